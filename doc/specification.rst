@@ -462,10 +462,10 @@ Budgets
      - 5 ns, 10 ns, 4 ns
      - sign-off port budgets
    * - Size
-     - about 50,000 standard cells; limit 100,000
+     - about 50,000 standard cells, against a limit of 100,000
      - synthesis count
    * - Throughput
-     - 12,000 cycles for 8,192 tokens and k = 2,048; planned 8,550
+     - 12,000 cycles for 8,192 tokens and k = 2,048, with 8,550 planned
      - ``bench_max_select_cycles``
    * - SLVT share
      - at most 28% of cells
