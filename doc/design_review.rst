@@ -12,7 +12,7 @@ First review
    :header-rows: 1
    :widths: 4 38 9 29 20
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
@@ -131,7 +131,7 @@ Second review
    :header-rows: 1
    :widths: 4 38 9 29 20
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
