@@ -1,0 +1,153 @@
+Bonobo-IDX integration notes
+============================
+
+Bonobo-IDX is one token-selection slice, and the attention cluster places 32
+of them in a row on its shared stream bus. These notes give the cluster owner
+what the slice needs from its surroundings and how it is tested. The interface
+specification defines the behavior at the ports, and the specification gives
+the floorplan and the power grid. Timing, power and IR figures of the built
+block are not repeated here, since they come from the run records in
+``runs/``.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks to provide
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Frequency
+     - Notes
+   * - ``clk``
+     - 1.0 GHz
+     - core clock, also for BIST
+   * - ``pclk``
+     - 100 MHz
+     - APB clock
+   * - ``tck``
+     - up to 50 MHz
+     - TAP clock, may be stopped outside test
+
+The three clocks are asynchronous to each other, and every crossing is inside
+the block. In scan shift all three are driven at 100 MHz from one tester
+source.
+
+.. list-table:: Resets to provide
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Port
+     - Minimum low time
+     - Notes
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk`` must run during the reset
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``pclk`` must run during the reset
+   * - ``trst_n``
+     - 1 ``tck`` cycle, or any time with ``tck`` stopped
+     - must be low at power-up
+
+The resets may be released in any order. ``trst_n`` must be low at power-up,
+because the TAP flops, among them the BIST request, are cleared only by it. It
+may be held low in functional operation, which keeps the TAP in
+Test-Logic-Reset. ``scan_mode`` and ``scan_en`` must be tied low outside scan
+test.
+
+After ``rst_n`` is released the slice clears its histogram banks and fetches
+k and LENGTH from its APB registers before ``s_axis_tready`` rises. The
+stream source and sink need no other start-up sequence.
+
+Pins and timing
+---------------
+
+Both streams leave the south edge in the cluster's shared-bus order, so that
+the slices line up on the bus. The key stream pins run in dimension order, the
+bits of element 0 first, across the score lanes. The index stream pins lie at
+the south-east corner, under the compactor. APB, TAP, scan, the clocks and the
+resets are on the west edge. The flow places the pins from
+``flow/pin_order.tcl`` and writes the resulting pin order with the hand-off
+views.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Interface
+     - External budget
+     - Notes
+   * - key stream
+     - 450 ps in and out
+     - ``s_axis_tready`` comes from a flop
+   * - index stream
+     - 400 ps in and out
+     - ``m_axis_tready`` is used in the same cycle
+   * - APB
+     - 5 ns
+     -
+   * - TAP
+     - 10 ns
+     - ``tap_tdo`` from the falling edge, see below
+   * - scan
+     - 4 ns
+     - scan shift only
+
+``tap_tdo`` is launched on the falling edge of ``tck``, as IEEE 1149.1
+requires, and is sampled by the tester on the next rising edge, half a period
+later. Its 10 ns budget is counted from the falling launch edge. The TDO flop
+sits at its pin, and the time left to the outside is 10 ns less its
+clock-to-pin delay, which the run records give. ``tap_tdo_en`` follows the
+same edge.
+
+Scan test
+---------
+
+The block has 24 scan chains between ``scan_in[23:0]`` and
+``scan_out[23:0]``, stitched in placement order, with about 333 flops each and
+lengths within 1% of each other. A chain that crosses between clock domains
+does so through a lockup latch. The TAP controller, its instruction register
+and its BIST request flop are off the chains, and the scan step lists them.
+
+1. Hold ``trst_n`` low and ``scan_mode`` high for the whole test. The
+   synchronized resets are then inactive and the macros' outputs are forced
+   to known values.
+2. Set ``scan_en`` high and shift at 100 MHz on ``clk``, ``pclk`` and
+   ``tck`` together.
+3. Set ``scan_en`` low and apply the capture pulses. Capture is timed at
+   1.0 GHz on ``clk``, 100 MHz on ``pclk`` and 50 MHz on ``tck``.
+4. Set ``scan_en`` high and shift out while the next pattern shifts in.
+
+The chain list and the test procedure are written by the scan step with the
+netlist.
+
+Memory BIST
+-----------
+
+BIST tests all 12 macros with March C- at 1.0 GHz. It is started from the TAP
+and runs only while the slice is idle, so no stream traffic should be sent
+during it. ``scan_mode`` and ``scan_en`` stay low, and ``clk`` runs at full
+speed.
+
+1. Reset the TAP with ``trst_n`` or five TCK cycles with ``tap_tms`` high.
+2. Load the instruction register with BIST_START (4'b1000).
+3. Shift a 1 into the one-bit data register and pass through Update-DR.
+4. Poll by capturing BIST_START until it reads 0, or wait at least 4 us.
+5. Load BIST_RESULT (4'b1001) and shift out its 120 bits. Each macro m has
+   bits [10m+9:10m] holding its first failing address, its fail flag and its
+   done flag.
+
+A pass has every done flag at 1 and every fail flag at 0. The same results
+can be read through APB in BIST_SUMMARY and BIST_ADDR_0 to BIST_ADDR_11.
+Continue polling until BIST_START reads 0 before ``tck`` is stopped, or
+pulse ``trst_n`` afterwards. A request still held by a stopped TAP would
+otherwise start another run after the next core reset.
+
+Hand-off views
+--------------
+
+``make`` builds the hand-off views from a clean checkout: GDS, LEF, Liberty,
+the netlist, SPEF and the SDC of each mode, together with the pin order and
+the scan and BIST procedures. The macros' Liberty views are typical only, so
+the timing model's figures through the macros are estimates.
