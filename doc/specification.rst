@@ -21,8 +21,8 @@ one-cycle loops described below. Synthesis keeps the module hierarchy so that
 placement can be guided by module.
 
 What is seen at the ports and registers, including the bit-exact numerics, is
-specified in the interface specification (``doc/interface.rst``). The reference
-model ``model/bonobo_idx_model.py`` implements the same rules and generates the
+specified in the "Bonobo-IDX interface specification". The reference model
+``model/bonobo_idx_model.py`` implements the same rules and generates the
 numerics vectors in ``tests/cases/``.
 
 Data flow and units
