@@ -1,0 +1,114 @@
+module fakeram_256x128 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    parameter BITS = 128;
+    parameter WORD_DEPTH = 256;
+    parameter ADDR_WIDTH = 8;
+
+    output reg [BITS-1:0] rd_out;
+    input [ADDR_WIDTH-1:0] addr_in;
+    input we_in;
+    input [BITS-1:0] wd_in;
+    input clk;
+    input ce_in;
+
+    reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+    reg [8*512-1:0] instance_path;
+    integer macro_index;
+    integer stuck_macro;
+    integer stuck_addr;
+    integer stuck_bit;
+    integer stuck_value;
+    reg stuck_enable;
+    integer i;
+    integer j;
+    integer digit;
+
+    // the macro index is the number after "u_bank[" or "u_bank_" in the
+    // instance path, which also matches a flattened netlist's escaped name
+    initial begin
+        $sformat(instance_path, "%m");
+        macro_index = -1;
+        for (i = 511; i >= 7; i = i - 1) begin
+            if (macro_index < 0
+                && instance_path[8*i +: 8] == "u"
+                && instance_path[8*(i-1) +: 8] == "_"
+                && instance_path[8*(i-2) +: 8] == "b"
+                && instance_path[8*(i-3) +: 8] == "a"
+                && instance_path[8*(i-4) +: 8] == "n"
+                && instance_path[8*(i-5) +: 8] == "k"
+                && (instance_path[8*(i-6) +: 8] == "[" || instance_path[8*(i-6) +: 8] == "_")
+                && instance_path[8*(i-7) +: 8] >= "0"
+                && instance_path[8*(i-7) +: 8] <= "9") begin
+                macro_index = 0;
+                j = i - 7;
+                digit = 1;
+                while (j >= 0 && digit == 1) begin
+                    if (instance_path[8*j +: 8] >= "0" && instance_path[8*j +: 8] <= "9") begin
+                        macro_index = macro_index * 10 + ({24'd0, instance_path[8*j +: 8]} - 32'd48);
+                        j = j - 1;
+                    end else begin
+                        digit = 0;
+                    end
+                end
+            end
+        end
+
+        stuck_enable = 1'b0;
+        stuck_macro = -1;
+        stuck_addr = 0;
+        stuck_bit = 0;
+        stuck_value = 0;
+        if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+            if (!$value$plusargs("stuck_addr=%d", stuck_addr))
+                $display("error: %m: +stuck_macro given without +stuck_addr");
+            if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+                $display("error: %m: +stuck_macro given without +stuck_bit");
+            if (!$value$plusargs("stuck_value=%d", stuck_value))
+                $display("error: %m: +stuck_macro given without +stuck_value");
+            if (macro_index < 0)
+                $display("error: %m: no macro index found in the instance path");
+            if (macro_index >= 0 && stuck_macro == macro_index) begin
+                stuck_enable = 1'b1;
+                $display("note: %m: macro %0d address %0d bit %0d stuck at %0d",
+                         macro_index, stuck_addr, stuck_bit, stuck_value);
+            end
+        end
+    end
+
+    function [BITS-1:0] with_stuck;
+        input [BITS-1:0] word;
+        input [ADDR_WIDTH-1:0] location;
+        begin
+            with_stuck = word;
+            if (stuck_enable && location == stuck_addr[ADDR_WIDTH-1:0])
+                with_stuck[stuck_bit] = stuck_value[0];
+        end
+    endfunction
+
+    // writes replace the word, unlike the kit's model, which ORs them in
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+                for (j = 0; j < WORD_DEPTH; j = j + 1)
+                    mem[j] <= {BITS{1'bx}};
+                rd_out <= {BITS{1'bx}};
+                $display("warning: %m: ce_in=1 with we_in=%b addr_in=%h at %0t", we_in, addr_in, $time);
+            end else begin
+                if (we_in)
+                    mem[addr_in] <= with_stuck(wd_in, addr_in);
+                rd_out <= with_stuck(mem[addr_in], addr_in);
+            end
+        end else begin
+            rd_out <= {BITS{1'bx}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,128 @@
+module fakeregfile_64x64 (
+    rclk,
+    ren_in,
+    raddr_in,
+    rdata_out,
+    wclk,
+    wen_in,
+    waddr_in,
+    wdata_in,
+    wmask_in
+);
+
+    parameter BITS = 64;
+    parameter WORD_DEPTH = 64;
+    parameter ADDR_WIDTH = 6;
+
+    input rclk;
+    input ren_in;
+    input [ADDR_WIDTH-1:0] raddr_in;
+    output reg [BITS-1:0] rdata_out;
+    input wclk;
+    input wen_in;
+    input [ADDR_WIDTH-1:0] waddr_in;
+    input [BITS-1:0] wdata_in;
+    input [BITS-1:0] wmask_in;
+
+    reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+    reg [8*512-1:0] instance_path;
+    integer macro_index;
+    integer stuck_macro;
+    integer stuck_addr;
+    integer stuck_bit;
+    integer stuck_value;
+    reg stuck_enable;
+    integer i;
+    integer j;
+    integer digit;
+
+    // the bank number follows "u_hist[" or "u_hist_" in the instance path,
+    // and the histogram banks are macros 8 to 11 after the score macros
+    initial begin
+        $sformat(instance_path, "%m");
+        macro_index = -1;
+        for (i = 511; i >= 7; i = i - 1) begin
+            if (macro_index < 0
+                && instance_path[8*i +: 8] == "u"
+                && instance_path[8*(i-1) +: 8] == "_"
+                && instance_path[8*(i-2) +: 8] == "h"
+                && instance_path[8*(i-3) +: 8] == "i"
+                && instance_path[8*(i-4) +: 8] == "s"
+                && instance_path[8*(i-5) +: 8] == "t"
+                && (instance_path[8*(i-6) +: 8] == "[" || instance_path[8*(i-6) +: 8] == "_")
+                && instance_path[8*(i-7) +: 8] >= "0"
+                && instance_path[8*(i-7) +: 8] <= "9") begin
+                macro_index = 0;
+                j = i - 7;
+                digit = 1;
+                while (j >= 0 && digit == 1) begin
+                    if (instance_path[8*j +: 8] >= "0" && instance_path[8*j +: 8] <= "9") begin
+                        macro_index = macro_index * 10 + ({24'd0, instance_path[8*j +: 8]} - 32'd48);
+                        j = j - 1;
+                    end else begin
+                        digit = 0;
+                    end
+                end
+                macro_index = macro_index + 8;
+            end
+        end
+
+        stuck_enable = 1'b0;
+        stuck_macro = -1;
+        stuck_addr = 0;
+        stuck_bit = 0;
+        stuck_value = 0;
+        if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+            if (!$value$plusargs("stuck_addr=%d", stuck_addr))
+                $display("error: %m: +stuck_macro given without +stuck_addr");
+            if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+                $display("error: %m: +stuck_macro given without +stuck_bit");
+            if (!$value$plusargs("stuck_value=%d", stuck_value))
+                $display("error: %m: +stuck_macro given without +stuck_value");
+            if (macro_index < 0)
+                $display("error: %m: no macro index found in the instance path");
+            if (macro_index >= 0 && stuck_macro == macro_index) begin
+                stuck_enable = 1'b1;
+                $display("note: %m: macro %0d address %0d bit %0d stuck at %0d",
+                         macro_index, stuck_addr, stuck_bit, stuck_value);
+            end
+        end
+    end
+
+    function [BITS-1:0] with_stuck;
+        input [BITS-1:0] word;
+        input [ADDR_WIDTH-1:0] location;
+        begin
+            with_stuck = word;
+            if (stuck_enable && location == stuck_addr[ADDR_WIDTH-1:0])
+                with_stuck[stuck_bit] = stuck_value[0];
+        end
+    endfunction
+
+    // write port, a mask bit of 1 writes that bit
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            if (^waddr_in === 1'bx) begin
+                for (j = 0; j < WORD_DEPTH; j = j + 1)
+                    mem[j] <= {BITS{1'bx}};
+                $display("warning: %m: wen_in=1 with waddr_in=%h at %0t", waddr_in, $time);
+            end else begin
+                mem[waddr_in] <= with_stuck((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in), waddr_in);
+            end
+        end else if (wen_in !== 1'b0) begin
+            for (j = 0; j < WORD_DEPTH; j = j + 1)
+                mem[j] <= {BITS{1'bx}};
+            $display("warning: %m: wen_in=%b at %0t", wen_in, $time);
+        end
+    end
+
+    // read port, a read in the cycle of a write to the same word returns the old word
+    always @(posedge rclk) begin
+        if (ren_in === 1'b1 && ^raddr_in !== 1'bx)
+            rdata_out <= with_stuck(mem[raddr_in], raddr_in);
+        else
+            rdata_out <= {BITS{1'bx}};
+    end
+
+endmodule
