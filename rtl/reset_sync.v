@@ -1,0 +1,28 @@
+module reset_sync (
+    input  wire clk,
+    input  wire reset_n_in,
+    input  wire scan_mode,
+    output wire reset
+);
+
+    reg sync_first;
+    reg sync_second;
+    reg reset_early;
+    reg reset_late;
+
+    // synchronizer
+    always @(posedge clk) begin
+        sync_first <= reset_n_in;
+        sync_second <= sync_first;
+    end
+
+    // distribution pipeline
+    always @(posedge clk) begin
+        reset_early <= ~sync_second;
+        reset_late <= reset_early;
+    end
+
+    // scan capture must exercise the logic, so the reset is held off in scan mode
+    assign reset = reset_late & ~scan_mode;
+
+endmodule
