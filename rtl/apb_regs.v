@@ -134,7 +134,7 @@ module apb_regs (
                                     bist_addr_word);
     wire hit_any = hit_k | hit_length | hit_flags | hit_score_index | hit_read_only;
 
-    // k and LENGTH take the whole word, so any upper bit set makes the value illegal
+    // k and LENGTH are checked as whole words, so a set upper bit makes the write illegal
     wire value_legal = (apb_pwdata != 32'd0) & (apb_pwdata <= 32'd8192);
 
     wire access_error = ~hit_any |

@@ -60,7 +60,7 @@ module cdc_handshake #(
 
     assign capture = (request_sync != acknowledge) & ~dest_reset;
 
-    // after a destination reset the last transfer is taken again if the request stands at 1
+    // after a destination reset, a request that stands at 1 is taken again
     always @(posedge dest_clk) begin
         if (dest_reset) begin
             acknowledge <= 1'b0;

@@ -30,7 +30,7 @@ module mbist_ctrl (
     localparam [7:0] BANK_LAST  = 8'd63;
     localparam [2:0] FINAL_ELEMENT = 3'd5;
 
-    // march c- elements 0..5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+    // march c- elements 0 to 5 are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0
     function element_reads;
         input [2:0] element;
         element_reads = (element != 3'd0);
@@ -119,7 +119,6 @@ module mbist_ctrl (
                       (~element_reads(bank_element) | bank_second);
     wire bank_last = bank_running & (bank_element == FINAL_ELEMENT) & (bank_address == BANK_LAST);
 
-    // run control
     reg         ram_check_early;
     reg         ram_check_late;
     reg  [7:0]  ram_addr_early;
@@ -135,6 +134,7 @@ module mbist_ctrl (
     reg         rf_last_early;
     reg         rf_last_late;
 
+    // run control
     wire run_start = bist_request & ~bist_ack & ~bist_active & slice_idle;
     wire score_finished = bist_done_flags[0] | ram_last_late;
     wire bank_finished = bist_done_flags[8] | rf_last_late;

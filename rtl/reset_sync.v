@@ -22,7 +22,7 @@ module reset_sync (
         reset_late <= reset_early;
     end
 
-    // scan capture must exercise the logic, so the reset is held off in scan mode
+    // hold the reset off in scan mode so that capture exercises the logic
     assign reset = reset_late & ~scan_mode;
 
 endmodule

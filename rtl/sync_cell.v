@@ -4,8 +4,8 @@ module sync_cell (
     output wire q
 );
 
-    // no reset: the stages flush while the domain's reset is held, and a reset
-    // pin here would put a second input on the first stage
+    // the stages have no reset because they flush while the domain's reset is held,
+    // and a reset pin would add a second input to the first stage
     reg stage1;
     reg stage2;
 

@@ -38,6 +38,7 @@ module tap_ctrl (
 
     localparam [31:0] IDCODE_VALUE = 32'h1B1D_0A5B;
 
+    // keep the encoding so that synthesis leaves four asynchronously cleared state flops
     (* fsm_encoding = "none" *)
     reg  [3:0]   state;
     reg  [3:0]   next_state;
@@ -82,6 +83,8 @@ module tap_ctrl (
     end
 
     // instruction register
+    // the instruction and the bist request change on the rising edge that leaves Update-IR or
+    // Update-DR, half a cycle after the standard's falling edge, so no TDO value differs
     always @(posedge tck or negedge trst_n) begin
         if (~trst_n)
             instruction <= IDCODE;
