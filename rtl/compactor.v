@@ -23,7 +23,7 @@ module compactor (
     output reg          done
 );
 
-    localparam DEPTH = 16;
+    localparam DEPTH = 8;
 
     reg         active;
     reg  [31:0] key_threshold;
@@ -49,24 +49,27 @@ module compactor (
     reg  [10:0] select_word;
     reg  [3:0]  select_lanes;
     reg  [13:0] remaining;
+    reg  [5:0]  select_before;
     reg  [2:0]  select_count;
     reg  [2:0]  select_taken;
-    reg  [7:0]  select_order;
+    reg  [3:0]  select_keep;
+    reg         remaining_small;
     wire        select_push;
     wire        select_last;
 
-    reg  [22:0] queue [0:DEPTH-1];
-    reg  [3:0]  queue_write;
-    reg  [3:0]  queue_read;
-    reg  [4:0]  queue_count;
-    wire [22:0] queue_head;
+    reg  [15:0] queue [0:DEPTH-1];
+    reg  [2:0]  queue_write;
+    reg  [2:0]  queue_read;
+    reg  [3:0]  queue_count;
+    wire [15:0] queue_head;
     wire        queue_valid;
 
     reg  [38:0] hold;
     reg  [1:0]  hold_count;
     reg         flush;
     wire [10:0] head_word;
-    wire [7:0]  head_order;
+    wire [3:0]  head_lanes;
+    reg  [7:0]  head_order;
     wire [2:0]  head_count;
     wire        head_last;
     wire [2:0]  merged_count;
@@ -149,7 +152,7 @@ module compactor (
         tie_take[3] = tie_equal[3] & ~tie_room[14] & (tie_room > {13'd0, tie_offset[5:4]});
     end
 
-    // selected lanes
+    // selected lanes, trimmed to the indices still owed
     always @(posedge clk) begin
         if (reset)
             select_valid <= 1'b0;
@@ -163,32 +166,23 @@ module compactor (
     end
 
     always @(*) begin
-        select_count = {2'b00, select_lanes[0]} + select_lanes[1] + select_lanes[2] + select_lanes[3];
-        case (select_lanes)
-            4'b0011: select_order = 8'b00_00_01_00;
-            4'b0101: select_order = 8'b00_00_10_00;
-            4'b0110: select_order = 8'b00_00_10_01;
-            4'b0111: select_order = 8'b00_10_01_00;
-            4'b1001: select_order = 8'b00_00_11_00;
-            4'b1010: select_order = 8'b00_00_11_01;
-            4'b1011: select_order = 8'b00_11_01_00;
-            4'b1100: select_order = 8'b00_00_11_10;
-            4'b1101: select_order = 8'b00_11_10_00;
-            4'b1110: select_order = 8'b00_11_10_01;
-            4'b1111: select_order = 8'b11_10_01_00;
-            4'b0010: select_order = 8'b00_00_00_01;
-            4'b0100: select_order = 8'b00_00_00_10;
-            4'b1000: select_order = 8'b00_00_00_11;
-            default: select_order = 8'b00_00_00_00;
-        endcase
-        if (remaining[13:3] == 11'd0 && remaining[2:0] < select_count)
+        select_before[1:0] = {1'b0, select_lanes[0]};
+        select_before[3:2] = select_lanes[0] + select_lanes[1];
+        select_before[5:4] = select_lanes[0] + select_lanes[1] + select_lanes[2];
+        select_count = {1'b0, select_before[5:4]} + {2'b00, select_lanes[3]};
+        remaining_small = remaining[13:3] == 11'd0;
+        select_keep[0] = select_lanes[0];
+        select_keep[1] = select_lanes[1] & (~remaining_small | ({1'b0, select_before[1:0]} < remaining[2:0]));
+        select_keep[2] = select_lanes[2] & (~remaining_small | ({1'b0, select_before[3:2]} < remaining[2:0]));
+        select_keep[3] = select_lanes[3] & (~remaining_small | ({1'b0, select_before[5:4]} < remaining[2:0]));
+        if (remaining_small && remaining[2:0] < select_count)
             select_taken = remaining[2:0];
         else
             select_taken = select_count;
     end
 
     assign select_push = select_valid & (select_count != 3'd0) & (remaining != 14'd0);
-    assign select_last = remaining[13:3] == 11'd0 && remaining[2:0] <= select_count;
+    assign select_last = remaining_small & (remaining[2:0] <= select_count);
 
     always @(posedge clk) begin
         if (reset)
@@ -202,32 +196,52 @@ module compactor (
     // index queue
     always @(posedge clk) begin
         if (select_push)
-            queue[queue_write] <= {select_last, select_taken, select_order, select_word};
+            queue[queue_write] <= {select_last, select_keep, select_word};
     end
 
     assign queue_head = queue[queue_read];
-    assign queue_valid = queue_count != 5'd0;
-    assign read_ready = queue_count <= 5'd8;
+    assign queue_valid = queue_count != 4'd0;
+    assign read_ready = queue_count <= 4'd1;
 
     always @(posedge clk) begin
         if (reset) begin
-            queue_write <= 4'd0;
-            queue_read <= 4'd0;
-            queue_count <= 5'd0;
+            queue_write <= 3'd0;
+            queue_read <= 3'd0;
+            queue_count <= 4'd0;
         end else begin
             if (select_push)
-                queue_write <= queue_write + 4'd1;
+                queue_write <= queue_write + 3'd1;
             if (pop)
-                queue_read <= queue_read + 4'd1;
-            queue_count <= queue_count + select_push - pop;
+                queue_read <= queue_read + 3'd1;
+            queue_count <= queue_count + {3'd0, select_push} - {3'd0, pop};
         end
     end
 
     // output pointer loop
     assign head_word = queue_head[10:0];
-    assign head_order = queue_head[18:11];
-    assign head_count = queue_head[21:19];
-    assign head_last = queue_head[22];
+    assign head_lanes = queue_head[14:11];
+    assign head_last = queue_head[15];
+    assign head_count = {2'b00, head_lanes[0]} + {2'b00, head_lanes[1]} + {2'b00, head_lanes[2]} + {2'b00, head_lanes[3]};
+
+    always @(*) begin
+        case (head_lanes)
+            4'b0011: head_order = 8'b00_00_01_00;
+            4'b0101: head_order = 8'b00_00_10_00;
+            4'b0110: head_order = 8'b00_00_10_01;
+            4'b0111: head_order = 8'b00_10_01_00;
+            4'b1001: head_order = 8'b00_00_11_00;
+            4'b1010: head_order = 8'b00_00_11_01;
+            4'b1011: head_order = 8'b00_11_01_00;
+            4'b1100: head_order = 8'b00_00_11_10;
+            4'b1101: head_order = 8'b00_11_10_00;
+            4'b1110: head_order = 8'b00_11_10_01;
+            4'b1111: head_order = 8'b11_10_01_00;
+            4'b0010: head_order = 8'b00_00_00_01;
+            4'b0100: head_order = 8'b00_00_00_10;
+            4'b1000: head_order = 8'b00_00_00_11;
+            default: head_order = 8'b00_00_00_00;
+        endcase
+    end
     assign merged_count = {1'b0, hold_count} + head_count;
 
     always @(*) begin

@@ -38,7 +38,7 @@ module radix_select (
     reg  [31:0]  lane_bucket;
     reg  [3:0]   lane_keep;
     reg  [31:0]  lane_byte;
-    wire [255:0] bank_read_data;
+    wire [223:0] bank_fields;
     wire [3:0]   stage1_active;
     wire [3:0]   stage2_active;
     wire [3:0]   stage3_active;
@@ -49,19 +49,23 @@ module radix_select (
     reg          clear_pending;
     reg  [5:0]   clear_address;
 
-    reg  [5:1]   sum_valid;
-    reg  [5:1]   sum_last;
-    reg  [29:0]  sum_word;
+    reg  [7:1]   sum_valid;
     reg          search_mode;
     reg  [55:0]  pair_low;
     reg  [55:0]  pair_high;
     reg  [55:0]  bucket_total;
-    reg  [13:0]  upper_pair;
-    reg  [13:0]  lower_pair;
     reg  [13:0]  top_count;
+    reg  [13:0]  upper_pair;
     reg  [13:0]  third_count;
-    reg  [13:0]  prefix [0:3];
+    reg  [13:0]  lower_pair;
+    reg  [55:0]  prefix;
+    reg  [13:0]  above;
+    reg  [55:0]  level;
+    reg  [13:0]  level_above;
+    reg  [5:0]   level_word;
     reg          found;
+    reg  [13:0]  found_above;
+    reg          search_finish;
     integer      f;
 
     // lane filter
@@ -116,12 +120,16 @@ module radix_select (
             reg         forward3;
             reg         forward4;
             reg         forward5;
-            reg  [13:0] read_count;
+            reg  [55:0] read_fields;
+            wire [13:0] read_count;
             reg  [13:0] count3;
             reg  [13:0] count4;
             reg  [13:0] count5;
             reg  [13:0] base_count;
+            // the top two bits of each field are always written zero
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [63:0] read_word;
+            /* verilator lint_on UNUSEDSIGNAL */
             wire [7:0]  bucket0;
             wire        write_enable;
             wire [5:0]  write_address;
@@ -134,11 +142,13 @@ module radix_select (
             always @(posedge clk) begin
                 bucket1 <= bucket0;
                 bucket2 <= bucket1;
-                read_count <= read_word[16*bucket1[1:0] +: 14];
+                read_fields <= {read_word[48 +: 14], read_word[32 +: 14], read_word[16 +: 14], read_word[0 +: 14]};
                 forward3 <= valid2 & (bucket2 == bucket1);
                 forward4 <= valid3 & (bucket3 == bucket1);
                 forward5 <= valid4 & (bucket4 == bucket1);
             end
+
+            assign read_count = read_fields[14*bucket2[1:0] +: 14];
 
             // same-bucket forwarding loop
             always @(*) begin
@@ -203,7 +213,7 @@ module radix_select (
                 .bist_error    (bist_rf_error[b])
             );
 
-            assign bank_read_data[64*b +: 64] = read_word;
+            assign bank_fields[56*b +: 56] = read_fields;
             assign stage1_active[b] = valid1;
             assign stage2_active[b] = valid2;
             assign stage3_active[b] = valid3;
@@ -241,68 +251,91 @@ module radix_select (
     // bucket sums
     always @(posedge clk) begin
         if (reset)
-            sum_valid <= 5'd0;
+            sum_valid <= 7'd0;
         else
-            sum_valid <= {sum_valid[4:1], sweeping};
+            sum_valid <= {sum_valid[6:1], sweeping};
     end
 
     always @(posedge clk) begin
-        sum_last <= {sum_last[4:1], sweep_address == 6'd0};
-        sum_word <= {sum_word[23:0], sweep_address};
         if (sweep_start)
             search_mode <= sweep_search;
     end
 
     always @(posedge clk) begin
         for (f = 0; f < 4; f = f + 1) begin
-            pair_low[14*f +: 14] <= bank_read_data[16*f +: 14] + bank_read_data[64+16*f +: 14];
-            pair_high[14*f +: 14] <= bank_read_data[128+16*f +: 14] + bank_read_data[192+16*f +: 14];
+            pair_low[14*f +: 14] <= bank_fields[14*f +: 14] + bank_fields[56+14*f +: 14];
+            pair_high[14*f +: 14] <= bank_fields[112+14*f +: 14] + bank_fields[168+14*f +: 14];
             bucket_total[14*f +: 14] <= pair_low[14*f +: 14] + pair_high[14*f +: 14];
         end
-        upper_pair <= bucket_total[42 +: 14] + bucket_total[28 +: 14];
-        lower_pair <= bucket_total[14 +: 14] + bucket_total[0 +: 14];
         top_count <= bucket_total[42 +: 14];
+        upper_pair <= bucket_total[42 +: 14] + bucket_total[28 +: 14];
         third_count <= bucket_total[14 +: 14];
-        prefix[3] <= top_count;
-        prefix[2] <= upper_pair;
-        prefix[1] <= upper_pair + third_count;
-        prefix[0] <= upper_pair + lower_pair;
+        lower_pair <= bucket_total[14 +: 14] + bucket_total[0 +: 14];
+        prefix[42 +: 14] <= top_count;
+        prefix[28 +: 14] <= upper_pair;
+        prefix[14 +: 14] <= upper_pair + third_count;
+        prefix[0 +: 14] <= upper_pair + lower_pair;
     end
 
-    // rank search, prefix[j] counts bucket 4w+j and the buckets above it in the word
+    // running count of the buckets above each word, top word first
     always @(posedge clk) begin
-        if (rank_load) begin
-            rank <= rank_init;
-            threshold <= 32'd0;
-        end else if (sum_valid[5] & search_mode & ~found) begin
-            if (prefix[3] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {sum_word[29:24], 2'd3};
-            end else if (prefix[2] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {sum_word[29:24], 2'd2};
-                rank <= rank - prefix[3];
-            end else if (prefix[1] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {sum_word[29:24], 2'd1};
-                rank <= rank - prefix[2];
-            end else if (prefix[0] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {sum_word[29:24], 2'd0};
-                rank <= rank - prefix[1];
-            end else begin
-                rank <= rank - prefix[0];
-            end
-        end
+        if (sweep_start)
+            above <= 14'd0;
+        else if (sum_valid[6])
+            above <= above + prefix[0 +: 14];
+        for (f = 0; f < 4; f = f + 1)
+            level[14*f +: 14] <= above + prefix[14*f +: 14];
+        level_above <= above;
+    end
+
+    // first bucket whose level reaches the rank
+    always @(posedge clk) begin
+        if (sweep_start)
+            level_word <= 6'd63;
+        else if (sum_valid[7])
+            level_word <= level_word - 6'd1;
     end
 
     always @(posedge clk) begin
         if (reset) begin
             found <= 1'b0;
+            search_finish <= 1'b0;
             sweep_done <= 1'b0;
         end else begin
             if (sweep_start)
                 found <= 1'b0;
-            else if (sum_valid[5] & search_mode & (prefix[0] >= rank))
+            else if (sum_valid[7] & search_mode & (level[0 +: 14] >= rank))
                 found <= 1'b1;
-            sweep_done <= sum_valid[5] & sum_last[5];
+            search_finish <= sum_valid[7] & (level_word == 6'd0);
+            sweep_done <= search_finish;
         end
+    end
+
+    always @(posedge clk) begin
+        if (rank_load) begin
+            threshold <= 32'd0;
+        end else if (sum_valid[7] & search_mode & ~found & (level[0 +: 14] >= rank)) begin
+            if (level[42 +: 14] >= rank) begin
+                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd3};
+                found_above <= level_above;
+            end else if (level[28 +: 14] >= rank) begin
+                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd2};
+                found_above <= level[42 +: 14];
+            end else if (level[14 +: 14] >= rank) begin
+                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd1};
+                found_above <= level[28 +: 14];
+            end else begin
+                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd0};
+                found_above <= level[14 +: 14];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rank_load)
+            rank <= rank_init;
+        else if (search_finish & search_mode & found)
+            rank <= rank - found_above;
     end
 
 endmodule

@@ -32,12 +32,14 @@ module score_buffer (
     reg          write_pending;
     reg  [10:0]  write_word;
     reg          read_pending;
-    reg  [2:0]   read_bank;
+    reg  [7:0]   read_select;
+    reg  [127:0] read_merge;
     reg  [10:0]  read_pending_word;
     reg  [3:0]   read_pending_lanes;
     wire [7:0]   bank_address;
     wire [127:0] bank_read_data [0:7];
     integer      f;
+    integer      m;
 
     // write packing
     always @(posedge clk) begin
@@ -98,13 +100,21 @@ module score_buffer (
         end
     end
 
+    // one-hot select, so an idle read returns zero rather than a macro's x
+    always @(*) begin
+        read_merge = 128'd0;
+        for (m = 0; m < 8; m = m + 1)
+            read_merge = read_merge | ({128{read_select[m]}} & bank_read_data[m]);
+    end
+
     always @(posedge clk) begin
-        read_bank <= read_word[10:8];
+        for (m = 0; m < 8; m = m + 1)
+            read_select[m] <= read_enable & ~write_pending & (read_word[10:8] == m[2:0]);
         read_pending_word <= read_word;
         read_pending_lanes <= read_lanes;
         read_data_word <= read_pending_word;
         read_data_lanes <= read_pending_lanes;
-        read_data <= bank_read_data[read_bank];
+        read_data <= read_merge;
     end
 
     assign read_busy = read_pending | read_valid;

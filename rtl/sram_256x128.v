@@ -61,7 +61,7 @@ module sram_256x128 (
             bist_error <= 1'b0;
         end else begin
             check_pending <= bist_select & bist_check;
-            bist_error <= check_pending & (read_data != {128{expect_value}});
+            bist_error <= check_pending & (expect_value ? ~&read_data : |read_data);
         end
     end
 
