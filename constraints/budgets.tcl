@@ -38,4 +38,4 @@ set_output_delay {*}$tap_outside -clock_fall -min 0 $tap_outputs
 
 # scan_out is strobed only while shifting, which scan_shift times against the 4 ns budget. here the path
 # from each chain's last flop is only bounded, to one core period, so that it stays short in every mode
-set_max_delay 1000 -to [get_ports {scan_out[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -11,7 +11,7 @@ source [file join $constraints clocks.tcl]
 source [file join $constraints derates.tcl]
 
 # capture at speed runs in scan mode with the chains' muxes on their functional inputs. the bist select
-# is left free, since it is one more flop on a chain here
+# is left free, since patterns load it like any other flop, so both sides of the wrappers' muxes are timed
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -65,7 +65,7 @@ reason = "each reset enters a two-flop synchronizer of its own domain and is the
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["bist", "scan_capture"]
+modes = ["bist", "scan_capture", "scan_shift"]
 reason = "the synchronizers are as in func, and in scan mode their outputs are held inactive after the second stage so that capture tests the logic"
 
 [[crossing]]
