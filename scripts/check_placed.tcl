@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# PLACEMENT is global for a database straight from global placement, whose
+# standard cells are not legal yet
+set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "detailed"}]
+set ::failures 0
+
+proc fail {message} {
+  puts "check placed: FAIL, $message"
+  incr ::failures
+}
+
+foreach lib [liberty_files SS] {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# constraints
+# Every object query of the SDC must match, except those marked -quiet, whose
+# results the SDC checks itself.
+set ::unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set result [::sdc_COMMAND {*}$args]
+    if {[llength $result] == 0 && "-quiet" ni $args} {
+      lappend ::unmatched "COMMAND $args"
+    }
+    return $result
+  }]
+}
+if {[catch {read_sdc $::env(SDC)} message]} {
+  fail "the SDC does not read: $message"
+}
+foreach query $::unmatched {
+  fail "matches nothing: $query"
+}
+
+# endpoints and clocks
+foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+  fail "[lindex $problem 0] [lrange $problem 1 5]"
+}
+
+# macros
+set tech [[ord::get_db] getTech]
+set grid [$tech getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 12} {
+  fail "expected 12 macros, found [llength $macros]"
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {![$macro isFixed]} {
+    fail "$name is [$macro getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "$name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# standard cells
+if {$placement eq "detailed"} {
+  set violations [check_placement -verbose]
+  if {$violations > 0} {
+    fail "check_placement reports $violations violations"
+  }
+}
+
+# supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "[$inst getName] [[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail "[expr {$unconnected - 5}] more supply pins are not on a supply net"
+}
+set grid_options [expr {$placement eq "detailed" ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
+    fail "$net grid: $message"
+  }
+}
+
+if {$::failures > 0} {
+  puts "check placed: $::failures failures"
+  exit 1
+}
+puts "check placed: PASS"
