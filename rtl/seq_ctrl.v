@@ -3,6 +3,8 @@ module seq_ctrl (
     input  wire         reset,
 
     input  wire         cfg_valid,
+    input  wire         bist_request,
+    input  wire         bist_ack,
     input  wire         bist_active,
     input  wire         input_pending,
     output wire         port_enable,
@@ -76,9 +78,17 @@ module seq_ctrl (
     wire        sweep_issue;
     wire        window_issue;
     wire        final_word;
+    wire        open_state;
+    wire        between_requests;
 
     // port and bist handshakes
-    assign port_enable = cfg_valid & ~bist_active & (state != CLEAR_START) & (state != CLEAR) & (state != BIST_HOLD);
+    // a pending bist run closes the port only between requests, so a request
+    // already begun always completes and the slice can fall idle
+    assign open_state = (state != CLEAR_START) & (state != CLEAR) & (state != BIST_HOLD);
+    assign between_requests = ((state == IDLE) & ~input_pending & ~req_start)
+                              | ((state != IDLE) & (state != QUERY) & (state != KEYS));
+    assign port_enable = cfg_valid & ~bist_active & open_state
+                         & ~(bist_request & ~bist_ack & between_requests);
     assign decode_enable = ~bist_active & ((state == IDLE) | (state == QUERY) | (state == KEYS));
     assign slice_idle = (state == IDLE) & ~input_pending & ~req_start & ~window_busy & ~bist_active;
 
