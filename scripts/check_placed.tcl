@@ -3,11 +3,14 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # PLACEMENT is global for a database straight from global placement, whose
 # standard cells are not legal yet
 set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "detailed"}]
-set ::failures 0
+set ::failures [dict create]
 
-proc fail {message} {
-  puts "check placed: FAIL, $message"
-  incr ::failures
+# each kind of failure is printed five times at most, and then counted
+proc fail {kind message} {
+  dict incr ::failures $kind
+  if {[dict get $::failures $kind] <= 5} {
+    puts "check placed: FAIL, $message"
+  }
 }
 
 foreach lib [liberty_files SS] {
@@ -31,15 +34,15 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 if {[catch {read_sdc $::env(SDC)} message]} {
-  fail "the SDC does not read: $message"
+  fail sdc "the SDC does not read: $message"
 }
 foreach query $::unmatched {
-  fail "matches nothing: $query"
+  fail sdc "matches nothing: $query"
 }
 
 # endpoints and clocks
 foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
-  fail "[lindex $problem 0] [lrange $problem 1 5]"
+  fail endpoints "[lindex $problem 0] [lrange $problem 1 5]"
 }
 
 # macros
@@ -53,20 +56,20 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $macros] != 12} {
-  fail "expected 12 macros, found [llength $macros]"
+  fail macros "expected 12 macros, found [llength $macros]"
 }
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
   if {![$macro isFixed]} {
-    fail "$name is [$macro getPlacementStatus], not fixed"
+    fail macros "$name is [$macro getPlacementStatus], not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "$name lies outside the core"
+    fail macros "$name lies outside the core"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    fail "$name is off the manufacturing grid"
+    fail macros "$name is off the manufacturing grid"
   }
   foreach other $macros {
     if {$other eq $macro} {
@@ -75,7 +78,7 @@ foreach macro $macros {
     set other_box [$other getBBox]
     if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      fail "$name overlaps [$other getName]"
+      fail macros "$name overlaps [$other getName]"
     }
   }
 }
@@ -84,12 +87,11 @@ foreach macro $macros {
 if {$placement eq "detailed"} {
   set violations [check_placement -verbose]
   if {$violations > 0} {
-    fail "check_placement reports $violations violations"
+    fail cells "check_placement reports $violations violations"
   }
 }
 
 # supplies
-set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -98,25 +100,19 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne $type} {
-      incr unconnected
-      if {$unconnected <= 5} {
-        fail "[$inst getName] [[$iterm getMTerm] getName] is not on a $type net"
-      }
+      fail supplies "[$inst getName] [[$iterm getMTerm] getName] is not on a $type net"
     }
   }
-}
-if {$unconnected > 5} {
-  fail "[expr {$unconnected - 5}] more supply pins are not on a supply net"
 }
 set grid_options [expr {$placement eq "detailed" ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
-    fail "$net grid: $message"
+    fail supplies "$net grid: $message"
   }
 }
 
-if {$::failures > 0} {
-  puts "check placed: $::failures failures"
+if {[dict size $::failures] > 0} {
+  puts "check placed: [join [lmap {kind count} $::failures {list $kind $count}] {, }] failures"
   exit 1
 }
 puts "check placed: PASS"

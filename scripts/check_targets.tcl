@@ -5,10 +5,13 @@ source [file join $scripts .. flow setup.tcl]
 source [file join $scripts utilization.tcl]
 set netlist [ord::get_db_block]
 
-set ::failures 0
-proc fail {message} {
-  puts "check targets: FAIL, $message"
-  incr ::failures
+set ::failures [dict create]
+# each kind of failure is printed five times at most, and then counted
+proc fail {kind message} {
+  dict incr ::failures $kind
+  if {[dict get $::failures $kind] <= 5} {
+    puts "check targets: FAIL, $message"
+  }
 }
 
 set placed [odb::dbDatabase_create]
@@ -25,7 +28,7 @@ set core [$block getCoreArea]
 # outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $::die_aspect_ratio) > 0.001} {
-  fail [format "die is %.4f:1, not %.1f:1 with the long edge south" $aspect $::die_aspect_ratio]
+  fail outline [format "die is %.4f:1, not %.1f:1 with the long edge south" $aspect $::die_aspect_ratio]
 }
 
 # macros
@@ -43,7 +46,7 @@ foreach inst [$block getInsts] {
 set score [lmap entry [lsort -integer -index 0 $score] {lindex $entry 1}]
 set bank [lmap entry [lsort -integer -index 0 $bank] {lindex $entry 1}]
 if {[llength $score] != 8 || [llength $bank] != 4} {
-  fail "expected 8 score macros and 4 banks, found [llength $score] and [llength $bank]"
+  fail macros "expected 8 score macros and 4 banks, found [llength $score] and [llength $bank]"
 }
 
 # score buffer pairs face a channel of the set width, flush north, west to east
@@ -52,19 +55,19 @@ foreach {west east} $score {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-    fail "[$west getName] and [$east getName] are [$west getOrient] and [$east getOrient], not MY and R0"
+    fail orientation "[$west getName] and [$east getName] are [$west getOrient] and [$east getOrient], not MY and R0"
   }
   set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
   if {abs($channel - $::score_channel) > 0.01} {
-    fail "channel of [$west getName] is $channel um"
+    fail channel "channel of [$west getName] is $channel um"
   }
   foreach box [list $west_box $east_box] {
     if {[$core yMax] - [$box yMax] > $m4_pitch} {
-      fail "score macro at [um [$box xMin]] um is not flush with the north core edge"
+      fail north "score macro at [um [$box xMin]] um is not flush with the north core edge"
     }
   }
   if {[$west_box xMin] < $previous_x} {
-    fail "pair of [$west getName] is not east of the pair before it"
+    fail order "pair of [$west getName] is not east of the pair before it"
   }
   set previous_x [$east_box xMax]
 }
@@ -75,13 +78,13 @@ set bank_top 0
 foreach inst $bank {
   set box [$inst getBBox]
   if {[$inst getOrient] ne "R0"} {
-    fail "[$inst getName] is [$inst getOrient], not R0"
+    fail orientation "[$inst getName] is [$inst getOrient], not R0"
   }
   set bank_right [expr {max($bank_right, [$box xMax])}]
   set bank_top [expr {max($bank_top, [$box yMax])}]
 }
 if {[$core xMax] - $bank_right > $m4_pitch || [$core yMax] - $bank_top > $m4_pitch} {
-  fail "the banks are not in the north-east corner of the core"
+  fail banks "the banks are not in the north-east corner of the core"
 }
 
 # keep-outs: no row and no cell within a macro's halo, no row narrower than the minimum
@@ -105,10 +108,10 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set macro [inside_keepout $box $keepouts]
   if {$macro ne ""} {
-    fail "row [$row getName] enters the halo of $macro"
+    fail halo "row [$row getName] enters the halo of $macro"
   }
   if {[um [$box dx]] < $::row_min_width} {
-    fail "row [$row getName] is a sliver of [um [$box dx]] um"
+    fail sliver "row [$row getName] is a sliver of [um [$box dx]] um"
   }
 }
 if {![info exists ::env(PLACEMENT)] || $::env(PLACEMENT) ne "global"} {
@@ -119,7 +122,7 @@ if {![info exists ::env(PLACEMENT)] || $::env(PLACEMENT) ne "global"} {
     }
   }
   if {$intruders > 0} {
-    fail "$intruders cells lie within a macro halo"
+    fail halo "$intruders cells lie within a macro halo"
   }
 }
 
@@ -132,7 +135,7 @@ foreach group [read_pin_order] {
   foreach pin [expand_pins $names] {
     set bterm [$block findBTerm $pin]
     if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
-      fail "$pin is not a placed port"
+      fail pins "$pin is not a placed port"
       continue
     }
     set bpin [lindex [$bterm getBPins] 0]
@@ -147,10 +150,10 @@ foreach group [read_pin_order] {
       set position [$box yMin]
     }
     if {!$on_edge} {
-      fail "$pin is not on the $edge edge on its layer"
+      fail pins "$pin is not on the $edge edge on its layer"
     }
     if {$position <= $previous} {
-      fail "$pin is out of order on the $edge edge"
+      fail pins "$pin is out of order on the $edge edge"
     }
     set previous $position
   }
@@ -162,7 +165,7 @@ set settings [read $config]
 close $config
 foreach {variable layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![regexp "export $variable *= *$layer\\M" $settings]} {
-    fail "the flow does not set $variable to $layer"
+    fail layers "the flow does not set $variable to $layer"
   }
 }
 foreach net [$block getNets] {
@@ -174,7 +177,7 @@ foreach net [$block getNets] {
       }
       set layer [[$wire getTechLayer] getName]
       if {!$supply && $layer ni $::signal_layers} {
-        fail "signal net [$net getName] has a special wire on $layer"
+        fail layers "signal net [$net getName] has a special wire on $layer"
       }
     }
   }
@@ -191,7 +194,7 @@ foreach layer $::power_layers {
     }
   }
   if {[lsort [dict keys $found]] ne {VDD VSS}} {
-    fail "$layer carries [lsort [dict keys $found]], not VDD and VSS alone"
+    fail layers "$layer carries [lsort [dict keys $found]], not VDD and VSS alone"
   }
 }
 
@@ -212,7 +215,7 @@ set plain [count_masters $block {^DFF[HL]Q}]
 set kept [count_masters $block {^DFFASRHQN}]
 puts "check targets: $scan scan flops for $flops netlist flops, $kept asynchronous flops kept"
 if {$scan != $flops || $plain != 0 || $kept != $async} {
-  fail "scan flops $scan, netlist flops $flops, plain flops left $plain, asynchronous $kept of $async"
+  fail scan "scan flops $scan, netlist flops $flops, plain flops left $plain, asynchronous $kept of $async"
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
@@ -229,13 +232,13 @@ foreach inst [$block getInsts] {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$net ne $scan_enable} {
-    fail "SE of [$inst getName] is not driven from scan_en"
+    fail scan "SE of [$inst getName] is not driven from scan_en"
     break
   }
 }
 
-if {$::failures > 0} {
-  puts "check targets: $::failures failures"
+if {[dict size $::failures] > 0} {
+  puts "check targets: [join [lmap {kind count} $::failures {list $kind $count}] {, }] failures"
   exit 1
 }
 puts "check targets: PASS"
