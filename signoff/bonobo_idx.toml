@@ -120,3 +120,8 @@ reason = "the results stay fixed from the end of a run until the next start, and
 
 [power]
 workload = "test=workload"
+
+# the bump points of power.sources, written from the layout by signoff/bump_sources.tcl
+[[rebuilt]]
+committed = "signoff/bonobo_idx.sources.toml"
+built = "build/bonobo_idx/sources.toml"

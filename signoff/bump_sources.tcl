@@ -1,4 +1,4 @@
-# bump array
+# bump array, with the pad under each bump taken as 16 um square
 set pitch 50.0
 set offset 25.0
 set footprint 16.0
@@ -63,7 +63,7 @@ for {set column 0} {$die_left + $offset + $column * $pitch < $die_right} {incr c
 }
 
 set file [open $::env(SOURCES_TOML) w]
-puts $file "# written by signoff/bump_sources.tcl from the routed database"
+puts $file "# written by signoff/bump_sources.tcl from the M9 straps of the layout"
 puts $file "\[power\]"
 foreach rail {VDD VSS} {
     if {![llength $points($rail)]} {
