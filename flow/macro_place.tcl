@@ -33,6 +33,16 @@ foreach {west east} $score {
 }
 set score_ux $x
 
+# Global placement spread the wrappers' muxes along the whole channels, where
+# the macro pins need the tracks. Soft blockages keep that logic at the channel
+# mouths and still let repair buffers in.
+foreach {west east} $score {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  create_blockage -soft -region [list [dbu_to_um [$west_box xMax]] [dbu_to_um [$west_box yMin]] \
+    [dbu_to_um [$east_box xMin]] [dbu_to_um [$west_box yMax]]]
+}
+
 # histogram banks
 # Two columns flush with the north-east corner, every bank in R0 with its pins
 # facing west. The east column's pins face a channel behind the west column,

@@ -1,4 +1,5 @@
 import os
+import re
 import struct
 import zlib
 
@@ -8,6 +9,7 @@ PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 200, 25), (0, 130, 200), (245, 130, 48),
     (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
     (0, 128, 128), (170, 110, 40), (128, 0, 0), (128, 128, 0), (0, 0, 128),
+    (255, 215, 180), (255, 250, 200), (170, 255, 195),
 ]
 BACKGROUND = (255, 255, 255)
 CORE = (238, 238, 238)
@@ -70,9 +72,8 @@ for inst in block.getInsts():
         continue
     if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED"):
         continue
-    name = inst.getName()
-    unit = name.split("/")[0] if "/" in name else "top"
-    unit = unit.split("[")[0].split("\\")[0]
+    name = inst.getName().replace("\\", "")
+    unit = re.split(r"[/.]", name)[0] if "/" in name else "top"
     if unit not in units:
         units[unit] = PALETTE[len(units) % len(PALETTE)] if unit != "top" else OTHER
     fill(inst.getBBox(), units[unit])

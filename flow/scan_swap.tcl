@@ -46,4 +46,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Destroying a flop drops the constraints on its pins (the BIST select's case
+# analysis is one), so the synthesized design's SDC is read again.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
 puts "scan swap: $swapped flops replaced by scan flops, $kept asynchronous TAP flops kept"

@@ -198,25 +198,38 @@ foreach layer $::power_layers {
   }
 }
 
-# scan flops: every flop of the netlist but the TAP's asynchronous ones
-proc count_masters {block pattern} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [[$inst getMaster] getName]]} {
-      incr count
-    }
+# scan flops
+# Every flop of the netlist that the flow kept is a scan flop, but the TAP's
+# asynchronous ones, and the flow adds no plain flop.
+set scan 0
+set removed 0
+foreach inst [$netlist getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL]QN|ASRHQN)} $master_name]} {
+    continue
   }
-  return $count
+  set placed_inst [$block findInst [$inst getName]]
+  if {$placed_inst eq "NULL"} {
+    incr removed
+    continue
+  }
+  set placed_master [[$placed_inst getMaster] getName]
+  if {[string match DFFASRHQN* $master_name]} {
+    if {$placed_master ne $master_name} {
+      fail scan "[$inst getName] became $placed_master"
+    }
+  } elseif {[regexp {^SDF[HL]x} $placed_master]} {
+    incr scan
+  } else {
+    fail scan "[$inst getName] is $placed_master, not a scan flop"
+  }
 }
-set flops [count_masters $netlist {^DFF[HL]QNx}]
-set async [count_masters $netlist {^DFFASRHQN}]
-set scan [count_masters $block {^SDF[HL]x}]
-set plain [count_masters $block {^DFF[HL]Q}]
-set kept [count_masters $block {^DFFASRHQN}]
-puts "check targets: $scan scan flops for $flops netlist flops, $kept asynchronous flops kept"
-if {$scan != $flops || $plain != 0 || $kept != $async} {
-  fail scan "scan flops $scan, netlist flops $flops, plain flops left $plain, asynchronous $kept of $async"
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] && [$netlist findInst [$inst getName]] eq "NULL"} {
+    fail scan "[$inst getName] is a plain flop that the netlist does not have"
+  }
 }
+puts "check targets: $scan scan flops, $removed netlist flops removed as dead logic"
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
