@@ -40,21 +40,22 @@ module block_dot (
     end
   endfunction
 
-  // two 3:2 stages, each carry row taking one extra bit at its free LSB
+  // A 4:2 compressor with three XOR levels. Each carry row takes one extra
+  // bit at its free low position.
   function [27:0] compress(input [13:0] a, input [13:0] b, input [13:0] c, input [13:0] d,
                            input low_bit, input high_bit);
-    reg [13:0] first_sum;
-    reg [13:0] first_majority;
-    reg [13:0] first_carry;
-    reg [13:0] second_sum;
-    reg [13:0] second_majority;
+    reg [13:0] majority;
+    reg [13:0] carry_in;
+    reg [13:0] parity;
+    reg [13:0] sum;
+    reg [13:0] carry;
     begin
-      first_sum = a ^ b ^ c;
-      first_majority = (a & b) | (a & c) | (b & c);
-      first_carry = {first_majority[12:0], low_bit};
-      second_sum = first_sum ^ first_carry ^ d;
-      second_majority = (first_sum & first_carry) | (first_sum & d) | (first_carry & d);
-      compress = {second_majority[12:0], high_bit, second_sum};
+      majority = (a & b) | (a & c) | (b & c);
+      carry_in = {majority[12:0], low_bit};
+      parity = (a ^ b) ^ (c ^ d);
+      sum = parity ^ carry_in;
+      carry = (parity & carry_in) | (~parity & d);
+      compress = {carry[12:0], high_bit, sum};
     end
   endfunction
 

@@ -48,9 +48,11 @@ module fp32_add (
   end
 
   // add or subtract, count leading zeros
+  // one adder for both, with the carry-in of the subtraction in an extra low bit
   wire [27:0] operand_larger = {1'b0, align_larger, 3'd0};
-  wire [27:0] operand_smaller = {1'b0, align_smaller};
-  wire [27:0] total = align_subtract ? operand_larger - operand_smaller : operand_larger + operand_smaller;
+  wire [27:0] operand_smaller = {1'b0, align_smaller} ^ {28{align_subtract}};
+  wire [28:0] carry_total = {operand_larger, 1'b1} + {operand_smaller, align_subtract};
+  wire [27:0] total = carry_total[28:1];
 
   reg [4:0] leading_zeros;
   integer i;

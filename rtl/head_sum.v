@@ -1,5 +1,6 @@
 module head_sum #(
   parameter SCORE_LANES = 4,
+  // register stages of score_lane from its key input to its output
   parameter LANE_LATENCY = 11
 ) (
   input clk,
@@ -107,8 +108,8 @@ module head_sum #(
     end
     score_key <= score[31] ? ~score : {1'b1, score[30:0]};
     score_token <= next_token;
-    score_last <= last_line[DEPTH-1];
-    score_early <= early_line[DEPTH-1];
+    score_last <= output_valid & last_line[DEPTH-1];
+    score_early <= output_valid & early_line[DEPTH-1];
   end
 
 endmodule

@@ -101,8 +101,8 @@ module stream_in #(
     end
   end
 
-  // keys_left and the sampled configuration are loaded by the first query
-  // beat, before the key phase uses them
+  // no reset, since the first query beat loads these before the key phase
+  // reads them
   always @(posedge clk) begin
     if (handshake && state == QUERY && query_flag && query_head == 2'd0) begin
       request_k <= cfg_k;
@@ -203,15 +203,19 @@ module stream_in #(
       ev_scale_error <= (take_query | take_key) & scale_error;
       ev_weight_error <= take_query & (beat_weight[14:7] == 8'hFF);
     end
-    token_last <= beat_tag[TAG_LAST];
-    token_early <= beat_tag[TAG_EARLY];
+    token_last <= take_key & beat_tag[TAG_LAST];
+    token_early <= take_key & beat_tag[TAG_EARLY];
   end
+
+  // The query registers and key copies hold the complement of the beat. Their
+  // outputs leave the module, and the library flops have only an inverted
+  // output, so true storage would cost an inverter on each of 2,240 bits.
 
   // query registers
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_query
       wire query_clock;
-      reg [287:0] query;
+      reg [287:0] query_inverted;
 
       clock_gate u_clock_gate (
         .clk_in(clk),
@@ -221,11 +225,11 @@ module stream_in #(
       );
 
       always @(posedge query_clock)
-        query <= {beat_weight, beat_scales, beat_data};
+        query_inverted <= ~{beat_weight, beat_scales, beat_data};
 
-      assign query_elements[256*i +: 256] = query[255:0];
-      assign query_scales[16*i +: 16] = query[271:256];
-      assign query_weights[16*i +: 16] = query[287:272];
+      assign query_elements[256*i +: 256] = ~query_inverted[255:0];
+      assign query_scales[16*i +: 16] = ~query_inverted[271:256];
+      assign query_weights[16*i +: 16] = ~query_inverted[287:272];
     end
   endgenerate
 
@@ -233,7 +237,7 @@ module stream_in #(
   generate
     for (i = 0; i < SCORE_LANES; i = i + 1) begin : g_key
       wire key_clock;
-      reg [271:0] key;
+      reg [271:0] key_inverted;
 
       clock_gate u_clock_gate (
         .clk_in(clk),
@@ -243,10 +247,10 @@ module stream_in #(
       );
 
       always @(posedge key_clock)
-        key <= {beat_scales, beat_data};
+        key_inverted <= ~{beat_scales, beat_data};
 
-      assign key_elements[256*i +: 256] = key[255:0];
-      assign key_scales[16*i +: 16] = key[271:256];
+      assign key_elements[256*i +: 256] = ~key_inverted[255:0];
+      assign key_scales[16*i +: 16] = ~key_inverted[271:256];
     end
   endgenerate
 
