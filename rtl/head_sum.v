@@ -20,7 +20,8 @@ module head_sum #(
   // With two lanes a token takes two cycles, and the first head of each
   // pair waits one cycle for the second.
   localparam PAIR_DELAY = (SCORE_LANES == 4) ? 0 : 1;
-  localparam DEPTH = LANE_LATENCY + PAIR_DELAY + 8;
+  localparam ADD_LATENCY = 4;
+  localparam DEPTH = LANE_LATENCY + PAIR_DELAY + 2 * ADD_LATENCY;
 
   // token sideband
   reg [DEPTH-1:0] valid_line;
