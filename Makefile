@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: synth floorplan global_place place check check_global_place utilization vt_share picture clean
 
 synth: $(BUILD)/synth.v
-floorplan: $(RESULTS)/2_floorplan.odb
+floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/sources.toml
 global_place: $(RESULTS)/3_3_place_gp.odb
 place: $(BUILD)/placed.odb
 
@@ -37,9 +37,9 @@ place: $(BUILD)/placed.odb
 $(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
 	$(ORFS_SYNTH) clean_synth
 	$(ORFS_SYNTH) synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 
 $(BUILD)/synth.v: $(RESULTS)/1_synth.odb
-	cp $(RESULTS)/1_2_yosys.v $@
 
 # floorplan
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/setup.tcl flow/floorplan.tcl \
@@ -58,8 +58,12 @@ $(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 	$(ORFS) do-2_floorplan do-2_floorplan.sdc
 
+# bump points on the M9 straps, for the IR drop sign-off
+$(BUILD)/sources.toml: $(RESULTS)/2_floorplan.odb signoff/bump_sources.tcl
+	SOURCES_DB=$< SOURCES_TOML=$@ $(OPENROAD) signoff/bump_sources.tcl
+
 # placement
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/supplies.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl

@@ -41,8 +41,20 @@ foreach query $::unmatched {
 }
 
 # endpoints and clocks
+# check_timing also lists endpoints that only a set_max_delay times, such as
+# the first stage of a reset synchronizer, so those with a timed path pass.
 foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
-  fail endpoints "[lindex $problem 0] [lrange $problem 1 5]"
+  set untimed {}
+  foreach object [lrange $problem 1 end] {
+    set pins [get_pins -quiet $object]
+    if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+      continue
+    }
+    lappend untimed $object
+  }
+  if {[llength $untimed] > 0 || [llength $problem] == 1} {
+    fail endpoints "[lindex $problem 0] untimed: [lrange $untimed 0 4]"
+  }
 }
 
 # macros

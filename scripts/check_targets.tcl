@@ -87,7 +87,23 @@ if {[$core xMax] - $bank_right > $m4_pitch || [$core yMax] - $bank_top > $m4_pit
   fail banks "the banks are not in the north-east corner of the core"
 }
 
-# keep-outs: no row and no cell within a macro's halo, no row narrower than the minimum
+# keep-outs: soft blockages over the score channels, no row or cell within a macro's
+# halo, and no row narrower than the minimum
+foreach {west east} $score {
+  set x0 [[$west getBBox] xMax]
+  set x1 [[$east getBBox] xMin]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1
+        && [$box yMin] <= [[$west getBBox] yMin] && [$box yMax] >= [[$west getBBox] yMax]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail channel "no soft blockage covers the channel of [$west getName]"
+  }
+}
 set halo [expr {round($::macro_halo * $units)}]
 set keepouts {}
 foreach inst [concat $score $bank] {

@@ -1,0 +1,2 @@
+# supplies of the buffers that the step added
+global_connect
