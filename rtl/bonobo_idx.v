@@ -1,5 +1,5 @@
 module bonobo_idx #(
-    parameter SCORE_LANES = 4
+    parameter SCORE_LANES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
