@@ -31,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 synth: $(BUILD)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/sources.toml
 global_place: $(RESULTS)/3_3_place_gp.odb
-place: $(BUILD)/placed.odb
+place: $(BUILD)/placed.odb $(BUILD)/sources.toml
 
 # synthesis
 $(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
@@ -66,7 +66,8 @@ $(BUILD)/sources.toml: $(RESULTS)/2_floorplan.odb signoff/bump_sources.tcl
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/supplies.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_scan_nets.tcl \
+    flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_report.tcl

@@ -252,7 +252,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm SE] getNet]
-  for {set depth 0} {$net ne "NULL" && $net ne $scan_enable && $depth < 32} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $net ne $scan_enable && $depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getMTerm] getMaster] getName]]} {
       set net "NULL"
