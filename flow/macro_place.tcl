@@ -6,10 +6,26 @@ set core_lx [dbu_to_um [$core xMin]]
 set core_ux [dbu_to_um [$core xMax]]
 set core_uy [dbu_to_um [$core yMax]]
 
-# place_macro moves a macro to the nearest track of its pins, so every request
-# sits half an M4 pitch low and the macro never crosses the north core edge
-set m4_pitch [dbu_to_um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
-set north_y [expr {$core_uy - $m4_pitch / 2}]
+# Each macro sits as high under its top edge as keeps its M4 pins on the M4
+# tracks, which place_macro would otherwise reach by moving it up, past the edge.
+proc place_under {inst x top orientation} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set y [expr {[um_to_dbu $top] - [$master getHeight]}]
+  set y [expr {$origin - $pin_center + int(floor(($y + $pin_center - $origin) / double($step))) * $step}]
+  place_macro -macro_name [$inst getName] -location [list $x [dbu_to_um $y]] \
+    -orientation $orientation -exact
+}
 
 # score buffer
 # Banks 2k and 2k+1 form a pair whose pin edges face a channel between them.
@@ -22,13 +38,11 @@ if {[llength $score] != 8} {
 }
 set score_master [[lindex $score 0] getMaster]
 set score_width [dbu_to_um [$score_master getWidth]]
-set score_height [dbu_to_um [$score_master getHeight]]
-set score_y [expr {$north_y - $score_height}]
 set x $core_lx
 foreach {west east} $score {
-  place_macro -macro_name [$west getName] -location [list $x $score_y] -orientation MY
+  place_under $west $x $core_uy MY
   set x [expr {$x + $score_width + $::score_channel}]
-  place_macro -macro_name [$east getName] -location [list $x $score_y] -orientation R0
+  place_under $east $x $core_uy R0
   set x [expr {$x + $score_width}]
 }
 set score_ux $x
@@ -53,14 +67,11 @@ if {[llength $bank] != 4} {
 }
 set bank_master [[lindex $bank 0] getMaster]
 set bank_width [dbu_to_um [$bank_master getWidth]]
-set bank_height [dbu_to_um [$bank_master getHeight]]
 set east_x [expr {$core_ux - $bank_width}]
 set west_x [expr {$east_x - $::bank_channel - $bank_width}]
 foreach {upper lower} $bank x [list $west_x $east_x] {
-  place_macro -macro_name [$upper getName] -location [list $x [expr {$north_y - $bank_height}]] \
-    -orientation R0
-  set lower_y [expr {[dbu_to_um [[$upper getBBox] yMin]] - $m4_pitch - $bank_height}]
-  place_macro -macro_name [$lower getName] -location [list $x $lower_y] -orientation R0
+  place_under $upper $x $core_uy R0
+  place_under $lower $x [dbu_to_um [[$upper getBBox] yMin]] R0
 }
 
 set gap [expr {$west_x - $score_ux}]
