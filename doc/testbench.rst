@@ -1,0 +1,183 @@
+Bonobo-IDX testbench
+====================
+
+The testbench ``tb/bonobo_idx_tb.sv`` (top ``bonobo_idx_tb``) drives the slice
+at its ports only and checks it against the interface specification. It was
+written from the specification, not from the RTL. It holds its own reference
+model of the numerics and the selection, in integer arithmetic, and compares
+every index that the slice emits with that model, in order. Scores cannot be
+seen on the streams, so the bench reads stored keys back through the APB score
+window and compares them with the model as well.
+
+Structure
+---------
+
+Each clock has its own driver. The core driver acts on the falling edge of
+``clk``: it offers key stream beats, sets ``m_axis_tready``, and decides which
+handshakes the next rising edge will make. The APB master and the TAP driver
+run in their own processes on ``pclk`` and ``tck``. The clocks run at the
+periods of the specification (``clk`` from ``+period_ns``, ``pclk`` at 10 ns,
+``tck`` at 20 ns) with unrelated phases, and ``tck`` can be stopped.
+
+Keys are generated in the bench by a 64-bit xorshift generator, so the long
+runs need no files. Five score profiles are used.
+
+.. list-table:: Score profiles
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Profile
+     - Keys and query
+   * - ReLU
+     - The four heads share their sign pattern, and 85% of the keys oppose
+       it, so their heads are negative and the score is +0. With k = 2,048
+       of 8,192 the threshold is the zero key, and every pass of the radix
+       search lands in one bucket on every lane.
+   * - spread
+     - Random signs, scales and weights (a quarter of them negative), so the
+       scores spread over both signs and ties are rare.
+   * - ties
+     - Every key is one of four patterns, so only four scores occur.
+   * - negative
+     - Every weight is negative, so no score is above zero.
+   * - extreme
+     - Scale codes at 0x00, 0x01, 0xFD, 0xFE and 0xFF and weights with
+       exponent 0, 1, 0xFE and 0xFF, which reach flush, saturation, scale
+       errors and weight errors.
+
+Checks made in every run
+------------------------
+
+The following are checked in every run, once ``rst_n`` has been low for 6
+cycles at power-up. Outputs are not judged before that, so the bench also runs
+on netlists that start from random or all-one states.
+
+* Every index beat against the model: indices in token order, four to a beat,
+  ``m_axis_tkeep``, unused fields at zero, ``m_axis_tlast`` on the last beat,
+  and min(k, N) indices in all.
+* An index beat that is stalled stays unchanged until it is taken, and no
+  index beat comes when none is expected.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the seventh cycle of
+  ``rst_n`` low, no key stream beat is taken there, and ``s_axis_tready``
+  stays low for at least the 64 cycles of the bank clear after ``rst_n``
+  rises.
+* Every APB access completes in its first access phase, except the first
+  access after an APB reset.
+* ``tap_tdo_en`` is high in every Shift-IR and Shift-DR cycle and low in
+  Exit1, and Capture-IR gives 0001.
+* Status flags and counters read through APB against the events that the
+  bench sent.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs in ``design.json``. The stuck
+cell of the fault runs is chosen by the macro models from the same plusargs.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Run
+     - What it checks
+     - Design review finding
+   * - ``+test=workload``
+     - 8,192 keys of the ReLU profile with k = 2,048 and ``m_axis_tready``
+       high. Prints ``FIGURE select_cycles`` and the power window
+       ``FIGURE score_start_ns`` and ``FIGURE score_end_ns`` (handshakes of
+       the first and last key). Register values after reset.
+     - throughput
+   * - ``+test=scores``
+     - 8,192 keys of the spread profile with k = 2,048, then 248 stored keys
+       read through the score window. Prints ``FIGURE select_cycles``.
+     - 8
+   * - ``+test=edges``
+     - Seven full segments (k = 1, k = N and others), each followed by a
+       segment of N = 1 to 7 whose scores are all at or below zero, with
+       k below, equal to and above N, and the unused fields of the last word
+       read as zero. N = 5 after a BIST run. Ties cut in the last word.
+       Negative weights. Extreme scales and weights with their error counts.
+     - 3, 7
+   * - ``+test=backpressure``
+     - Random gaps on the key stream and random, 10%, 90% and bursty
+       ``m_axis_tready`` through the compaction of several requests, two of
+       them back to back.
+     - 1
+   * - ``+test=framing``
+     - ``s_axis_tlast`` on key 1,500 of LENGTH = 8,192 with k = 2,048, then a
+       full request (prints ``FIGURE select_cycles``). 8,192 keys against
+       LENGTH = 4,096, then a normal request. Discarded beats before and
+       inside a query, ``s_axis_tlast`` on a query beat, the query flag on
+       keys and on a surplus beat. FLAGS write-one-to-clear, LAST_LENGTH and
+       every counter.
+     - 3, 6
+   * - ``+test=resets``
+     - All resets at their minimum length from power-up. ``rst_n`` alone
+       during keys, selection and the index stream, with the next query
+       offered inside the reset and taken in the first cycle allowed, using
+       the k and LENGTH that APB reads. ``presetn`` alone during a request,
+       an APB write in the first cycle after it, and an access started inside
+       it. ``trst_n`` alone inside a shift, and with ``tck`` stopped followed
+       by BIST_START. ``trst_n`` alone and ``rst_n`` alone after a BIST run,
+       with no new run. All resets together. ``rst_n`` in each of 40
+       ``clk`` cycles after a K write, and ``presetn`` alone and with
+       ``rst_n`` at 14 points of the transfer.
+     - 4, 5, 12, 14
+   * - ``+test=config``
+     - PSLVERR with no change for K and LENGTH outside 1 to 8,192, for
+       unmapped and misaligned addresses and for writes to read-only
+       registers. K and LENGTH at their limits. A K and LENGTH write after
+       the next request's first query beat was taken during the previous
+       selection, which must not change that request. A write in force
+       3 ``pclk`` plus 4 ``clk`` cycles after its access phase. STATUS during
+       a request.
+     - 14, 15
+   * - ``+test=window``
+     - The score window over every macro, word and field of an 8,192-key
+       segment, a fetch while busy, the last completed request winning, zero
+       in unused fields and the last of two index writes winning.
+     - 8
+   * - ``+test=numerics``
+     - The bench model against the vectors of the Python reference model,
+       then the slice against the same vectors: every index and every
+       stored key.
+     - 8
+   * - ``+test=bist``
+     - Power-up with ``trst_n`` low and ``tck`` stopped while the slice
+       serves a request. IDCODE from the first edges after release, a one-bit
+       BYPASS for 1111 and for an unused code, BIST_START with 0. A BIST run
+       on the idle slice closes ``s_axis_tready`` for at least 2,624 cycles,
+       and one asked for during a request runs after it. Results from TAP
+       and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
+       alone after a run.
+     - 2, 4, 5, 12
+   * - ``+test=bist_fault_ram``
+     - A stuck cell in score macro 5: macro, fail flag and first failing
+       address from TAP and APB, then a request that stays clear of that
+       macro.
+     - BIST
+   * - ``+test=bist_fault_bank``
+     - A stuck cell in histogram bank 2 (macro 10), as above.
+     - BIST
+
+The expected first failing address is derived by running March C- over the
+stuck cell in the bench. A cell stuck at 1 first fails at the read of 0 in
+the second element, and one stuck at 0 at the read of 1 in the third, so in
+both cases the first failing address is the address of the stuck cell.
+
+Files read
+----------
+
+Only ``+test=numerics`` reads files, from ``tests/cases/``: the query and key
+beats, the expected keys and indices, and k and LENGTH. A missing or short
+file fails the run.
+
+Limits of the bench
+-------------------
+
+A request is always ended by ``s_axis_tlast`` on its last beat, since after a
+LENGTH-th key without it every beat up to the next ``s_axis_tlast`` is
+surplus. Outcomes that the specification leaves free (a K write within the
+transfer bound of a first query beat, a BIST request near a first query beat)
+are avoided rather than checked both ways. STATUS is read only after its
+synchronizer has had time to follow.
