@@ -218,7 +218,6 @@ module bonobo_idx_tb;
   // fp32 reference arithmetic
 
   function automatic logic [31:0] fp_round(input bit negative, input logic [63:0] magnitude, input integer exponent);
-    /* verilator no_inline_task */
     integer length;
     integer shift;
     integer biased;
@@ -254,7 +253,6 @@ module bonobo_idx_tb;
   endfunction
 
   function automatic logic [31:0] fp_add(input logic [31:0] a, input logic [31:0] b);
-    /* verilator no_inline_task */
     logic [31:0] greater;
     logic [31:0] lesser;
     integer difference;
@@ -286,7 +284,6 @@ module bonobo_idx_tb;
   endfunction
 
   function automatic logic [31:0] fp_mul(input logic [31:0] a, input logic [31:0] b);
-    /* verilator no_inline_task */
     logic [63:0] product;
     if (a[30:23] == 0 || b[30:23] == 0)
       return 32'h0;
@@ -314,7 +311,6 @@ module bonobo_idx_tb;
   endfunction
 
   function automatic logic [31:0] block_value(input integer total, input logic [7:0] query_scale, input logic [7:0] key_scale);
-    /* verilator no_inline_task */
     if (query_scale == 8'hFF || key_scale == 8'hFF || total == 0)
       return 32'h0;
     return fp_round(total < 0, 64'(total < 0 ? -total : total), int'(query_scale) + int'(key_scale) - 256);
@@ -348,7 +344,6 @@ module bonobo_idx_tb;
 
   // the query is packed as {weight, scale, elements} per head, head 0 lowest
   function automatic logic [31:0] token_score(input logic [1151:0] query, input logic [255:0] data, input logic [15:0] scale);
-    /* verilator no_inline_task */
     integer key_halves [0:63];
     integer query_halves [0:63];
     logic [31:0] weighted [0:3];
@@ -423,7 +418,6 @@ module bonobo_idx_tb;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic logic [63:0] step_random(inout logic [63:0] state);
-    /* verilator no_inline_task */
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
     state = state ^ (state << 17);
@@ -437,7 +431,6 @@ module bonobo_idx_tb;
   // 64 e2m1 elements with magnitudes from lowest to 7
   function automatic logic [255:0] random_elements(inout logic [63:0] state, input logic [63:0] signs,
                                                    input integer sign_mode, input integer lowest);
-    /* verilator no_inline_task */
     logic [63:0] value;
     logic [255:0] elements;
     logic sign;
