@@ -158,7 +158,7 @@ set domain_order {}
 foreach entry [lsort -integer -index 1 [lsort -integer -decreasing -index 0 $ranked]] {
   lappend domain_order [lindex $entry 2]
 }
-set main_domain [lindex [lsort -integer -decreasing -index 1 $ranked] 0 2]
+set ::main_domain [lindex [lsort -integer -decreasing -index 1 $ranked] 0 2]
 puts "scan stitch: domains in chain order: $domain_order"
 
 # The largest domain is cut into bands by height. The others stay one block,
@@ -166,7 +166,7 @@ puts "scan stitch: domains in chain order: $domain_order"
 set minor_sum 0.0
 set minor_count 0
 foreach domain $domain_order {
-  if {$domain eq $main_domain} {
+  if {$domain eq $::main_domain} {
     continue
   }
   foreach flop [dict get $members $domain] {
@@ -179,7 +179,7 @@ foreach domain $domain_order {
   set rank [lsearch $domain_order $domain]
   foreach flop [dict get $members $domain] {
     lassign $flop inst x y
-    if {$domain eq $main_domain} {
+    if {$domain eq $::main_domain} {
       set key $y
     } else {
       set key [expr {$minor_sum / $minor_count}]
@@ -254,23 +254,80 @@ proc settle_tail {segment} {
   return $segment
 }
 
-# chains
+# bands of equal count, one a chain
 set base [expr {$flop_count / $chain_count}]
 set longer [expr {$flop_count % $chain_count}]
+set bands {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $longer ? 1 : 0)}]
+  lappend bands [lrange $keyed $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+
+# Every chain ends in the main domain, because the scan ports are timed against
+# its clock and a chain of another domain alone would end on a crossing to
+# scan_out. Such a chain trades the flop nearest a neighbour band, of a domain
+# that band already holds, for that band's westmost main-domain flop.
+proc main_flops {band} {
+  lsearch -all -inline -index 5 -exact $band $::main_domain
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set band [lindex $bands $chain]
+  if {[llength [main_flops $band]] > 0} {
+    continue
+  }
+  set taken ""
+  foreach neighbour [list [expr {$chain + 1}] [expr {$chain - 1}]] {
+    if {$neighbour < 0 || $neighbour >= $chain_count} {
+      continue
+    }
+    foreach flop [lsort -real -index 3 [main_flops [lindex $bands $neighbour]]] {
+      if {![dict exists $::first_stages [[lindex $flop 4] getName]]} {
+        set taken $flop
+        break
+      }
+    }
+    if {$taken ne ""} {
+      break
+    }
+  }
+  if {$taken eq ""} {
+    error "scan stitch: chain $chain holds no $::main_domain flop and no neighbour can give one"
+  }
+  set other [lindex $bands $neighbour]
+  set shared [lmap flop $band {
+    if {[lsearch -exact -index 5 $other [lindex $flop 5]] < 0} continue
+    set flop
+  }]
+  if {[llength $shared] == 0} {
+    set shared $band
+  }
+  set given [lindex $shared 0]
+  foreach flop $shared {
+    if {abs([lindex $flop 2] - [lindex $taken 2]) < abs([lindex $given 2] - [lindex $taken 2])} {
+      set given $flop
+    }
+  }
+  set other [lreplace $other [lsearch -exact $other $taken] [lsearch -exact $other $taken] $given]
+  set band [lreplace $band [lsearch -exact $band $given] [lsearch -exact $band $given] $taken]
+  lset bands $neighbour $other
+  lset bands $chain $band
+  puts "scan stitch: chain $chain takes [[lindex $taken 4] getName] from chain $neighbour"
+}
+
+# chains
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 if {$latch_master eq "NULL"} {
   error "scan stitch: no DLLx1_ASAP7_75t_R in the libraries"
 }
 set list_file [open $chain_list w]
 puts $list_file "chain position instance domain"
-set start 0
 set latch_total 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$base + ($chain < $longer ? 1 : 0)}]
-  lappend lengths $length
-  set band [lrange $keyed $start [expr {$start + $length - 1}]]
-  incr start $length
+  set band [lindex $bands $chain]
+  lappend lengths [llength $band]
 
   set segments {}
   foreach domain $domain_order {

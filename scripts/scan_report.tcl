@@ -210,6 +210,7 @@ foreach entry $chain_ports {
 
 # per chain: length, domains in order, lockup latches
 set listing {}
+set endings {}
 set lengths {}
 set latch_rows {}
 foreach chain $chains {
@@ -279,6 +280,9 @@ foreach chain $chains {
   if {$previous ne "" && [dict exists $first_stages [[lindex $previous 0] getName]]} {
     fail "chain $index ends on the synchronizer first stage [[lindex $previous 0] getName]"
   }
+  if {$previous ne ""} {
+    lappend endings [list $index [lindex $previous 1]]
+  }
   lappend lengths $flops
   set polarity [expr {$inversions % 2 ? "inverting" : "non-inverting"}]
   puts [format "scan report: chain %2d  %4d flops  %s  %.0f um  %s" $index $flops $polarity $wire \
@@ -289,6 +293,20 @@ foreach row $latch_rows {
   puts "scan report: lockup $row"
 }
 puts "scan report: [llength $latch_rows] lockup latches"
+
+# The scan ports are timed against the clock of the largest domain, so a
+# chain that ends in another domain ends on a crossing to scan_out.
+set domain_sizes [dict create]
+foreach inst $scan_flops {
+  dict incr domain_sizes [domain_of $inst]
+}
+set main_domain [lindex [lsort -integer -decreasing -stride 2 -index 1 $domain_sizes] 0]
+foreach ending $endings {
+  lassign $ending index domain
+  if {$domain ne $main_domain} {
+    fail "chain $index ends in $domain, not in $main_domain"
+  }
+}
 
 set missing {}
 foreach inst $scan_flops {
