@@ -201,6 +201,8 @@ module compactor (
 
     assign queue_head = queue[queue_read];
     assign queue_valid = queue_count != 4'd0;
+    // seven reads can still be in flight behind a full pipeline, so new reads
+    // are issued only while the eight-entry queue holds at most one index group
     assign read_ready = queue_count <= 4'd1;
 
     always @(posedge clk) begin
