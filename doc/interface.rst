@@ -13,7 +13,9 @@ implements the numerics, the selection and the stream framing below.
 Ports
 -----
 
-The module is ``bonobo_idx`` with one parameter, ``SCORE_LANES`` (default 4).
+The module is ``bonobo_idx`` with one parameter, ``SCORE_LANES`` (default 2,
+legal values 2 and 4). With two lanes the slice takes one key beat every
+second cycle, and ``s_axis_tready`` paces the key stream accordingly.
 The ports appear in the module header in the order of the table.
 
 .. list-table:: Ports

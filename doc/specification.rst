@@ -106,6 +106,13 @@ cycles, which is allowed if the first synthesis runs over. The value is set
 once the first synthesis has been counted, to the one whose count of standard
 cells comes nearest 50,000.
 
+The first synthesis, at four lanes, counted 78,659 cells, and the same
+netlist at two lanes counts 54,760 (both with the 12 macros and the clock
+gates). ``SCORE_LANES`` is therefore 2. Three lanes would still need two
+passes over the four heads, so they run no faster than two and leave one lane
+idle. The RTL supports 2 and 4 only. The per-unit counts are in the run
+records.
+
 Only control state (valid bits, state machines, counters, configuration) is
 reset. Datapath registers have no reset and are qualified by the valid bits,
 which keeps about 8,000 reset gates out of the count.
