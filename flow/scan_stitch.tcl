@@ -155,7 +155,7 @@ dict for {domain flops} $members {
   lappend ranked [list [string match *_fall $domain] [llength $flops] $domain]
 }
 set domain_order {}
-foreach entry [lsort -integer -index 1 [lsort -integer -decreasing -index 0 $ranked]] {
+foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ranked]] {
   lappend domain_order [lindex $entry 2]
 }
 set ::main_domain [lindex [lsort -integer -decreasing -index 1 $ranked] 0 2]
@@ -204,6 +204,7 @@ proc columns {flops eastward} {
   set ys [lsort -real [lmap flop $flops {lindex $flop 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  # this pitch balances the hops across a column against the climbs between columns
   set pitch [expr {max(1.0, sqrt(3.0 * $width * $height / $count))}]
   set origin [lindex $xs 0]
   set tagged {}
@@ -257,6 +258,23 @@ proc settle_tail {segment} {
 # bands of equal count, one a chain
 set base [expr {$flop_count / $chain_count}]
 set longer [expr {$flop_count % $chain_count}]
+
+# The block of other domains moves to the chain boundary nearest its place,
+# so that it shares no chain with the main domain at its start.
+if {$minor_count > 0} {
+  set first [lsearch -not -exact -index 5 $keyed $::main_domain]
+  set block_flops [lrange $keyed $first [expr {$first + $minor_count - 1}]]
+  set rest [lreplace $keyed $first [expr {$first + $minor_count - 1}]]
+  set boundary 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set edge [expr {$chain * $base + min($chain, $longer)}]
+    if {$edge + $minor_count <= $flop_count && abs($edge - $first) < abs($boundary - $first)} {
+      set boundary $edge
+    }
+  }
+  set keyed [concat [lrange $rest 0 [expr {$boundary - 1}]] $block_flops [lrange $rest $boundary end]]
+}
+
 set bands {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
