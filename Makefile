@@ -22,16 +22,28 @@ ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
   SDC_FILE=$(abspath $(SDC)) \
   NUM_CORES=$(NUM_CORES)
 ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(DONT_USE)'
+
+# The stages after placement run as the flow variant scan, whose 3_place.odb
+# is the placed database with its chains stitched.
+SCAN_RESULTS := $(BUILD)/results/asap7/bonobo_idx/scan
+SCAN_LOGS    := $(BUILD)/logs/asap7/bonobo_idx/scan
+ORFS_SCAN = $(ORFS) FLOW_VARIANT=scan
 ORFS_SYNTH = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan global_place place check check_global_place utilization vt_share picture clean
+.PHONY: synth floorplan global_place place stitch cts global_route route final signoff check \
+  check_global_place utilization vt_share picture clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/sources.toml
 global_place: $(RESULTS)/3_3_place_gp.odb
 place: $(BUILD)/placed.odb $(BUILD)/sources.toml
+stitch: $(SCAN_RESULTS)/3_place.odb
+cts: $(SCAN_RESULTS)/4_cts.odb
+global_route: $(SCAN_RESULTS)/5_1_grt.odb
+route: $(SCAN_RESULTS)/5_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # synthesis
 $(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
@@ -75,6 +87,48 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_report.tcl
 
 $(BUILD)/placed.odb: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_place.odb $@
+
+# scan stitching
+$(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_place.tcl flow/scan_stitch.tcl
+	mkdir -p $(SCAN_RESULTS) $(SCAN_LOGS)
+	cp $(RESULTS)/3_place.sdc $(SCAN_RESULTS)/3_place.sdc
+	PLACED_DB=$< PLACED_SDC=$(RESULTS)/3_place.sdc STITCHED_DB=$(SCAN_RESULTS)/3_6_scan.odb \
+	  SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(OPENROAD) -log $(SCAN_LOGS)/3_6_scan.log flow/scan_place.tcl
+	mv $(SCAN_RESULTS)/3_6_scan.odb $@
+
+# clock tree
+$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl
+	$(ORFS_SCAN) do-4_1_cts do-4_cts
+
+# routing
+$(SCAN_RESULTS)/5_1_grt.odb: $(SCAN_RESULTS)/4_cts.odb flow/grt_setup.tcl flow/grt_report.tcl
+	$(ORFS_SCAN) do-5_1_grt
+
+$(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_1_grt.odb
+	$(ORFS_SCAN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final report and GDS
+$(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb flow/final_timing.tcl
+	$(ORFS_SCAN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SCAN_RESULTS)/6_final.gds: $(SCAN_RESULTS)/6_final.odb
+	$(ORFS_SCAN) do-gds
+
+$(BUILD)/final.odb: $(SCAN_RESULTS)/6_final.odb
+	cp $< $@
+
+$(BUILD)/final.gds: $(SCAN_RESULTS)/6_final.gds
+	cp $< $@
+
+# sign-off and the project's own checks of the final layout
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources.toml
+	signoff run signoff/bonobo_idx.toml
+	DATABASE=$(BUILD)/final.odb SDC=$(abspath constraints/scan_shift.sdc) \
+	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt sh scripts/scan_shift_sim.sh
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl
+	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl
 
 # project checks
 # Each script fails on a miss. The global placement database is checked in CI,

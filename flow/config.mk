@@ -9,6 +9,9 @@ FLOW_DIR    := $(PROJECT_DIR)/flow
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE     ?= $(PROJECT_DIR)/constraints/func.sdc
 
+# The flow unsets SDC_FILE before the clock tree hook reads it again.
+export FLOW_SDC = $(SDC_FILE)
+
 # The SDC sources its parts from this folder when the flow reads its copy.
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
@@ -53,6 +56,19 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_scan_nets.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 
+# clock tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 15
+
 # routing
+# M8 and M9 carry the supplies only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
