@@ -133,7 +133,7 @@ cell of the fault runs is chosen by the macro models from the same plusargs.
        a request.
      - 14, 15
    * - ``+test=window``
-     - The score window over every macro, word and field of an 8,192-key
+     - The score window on a sample across every macro and field of an 8,192-key
        segment, a fetch while busy, the last completed request winning, zero
        in unused fields and the last of two index writes winning.
      - 8

@@ -2067,7 +2067,7 @@ module bonobo_idx_tb;
     watchdog_ns = 150000.0;
     power_up(1'b0, 1'b1);
 
-    // sample of a full segment
+    // sample across a full segment
     build_query(PROFILE_SPREAD);
     build_keys(PROFILE_SPREAD, MAX_TOKENS);
     configure(3000, 8192);
