@@ -42,8 +42,8 @@ openroad -no_init -no_splash -exit "$work/netlist.tcl" > "$work/netlist.log" 2>&
 # cell models in every Vt
 # The kit's models exist in RVT only, and the other flavors have the same
 # function. The UDP tables repeat in each file, so each is kept once.
-# Flop and latch outputs get 20 ps, since with zero delay a capturing flop
-# deeper in the clock tree would take the value launched on the same edge.
+# Flop and latch outputs get 20 ps, so that a capturing flop deeper in the
+# zero-delay clock tree can never take the value launched on the same edge.
 for flavor in R L SL; do
     for file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v; do
         sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavor/g" \
