@@ -65,6 +65,8 @@ module radix_select (
     reg  [5:0]   level_word;
     reg          found;
     reg  [13:0]  found_above;
+    reg  [7:0]   found_byte;
+    reg  [13:0]  found_count;
     reg          search_finish;
     integer      f;
 
@@ -311,23 +313,35 @@ module radix_select (
         end
     end
 
+    always @(*) begin
+        if (level[42 +: 14] >= rank) begin
+            found_byte = {level_word, 2'd3};
+            found_count = level_above;
+        end else if (level[28 +: 14] >= rank) begin
+            found_byte = {level_word, 2'd2};
+            found_count = level[42 +: 14];
+        end else if (level[14 +: 14] >= rank) begin
+            found_byte = {level_word, 2'd1};
+            found_count = level[28 +: 14];
+        end else begin
+            found_byte = {level_word, 2'd0};
+            found_count = level[14 +: 14];
+        end
+    end
+
+    // a case on the pass keeps the byte write a plain register enable; a
+    // variable part-select here was read by synthesis as writing no byte at all
     always @(posedge clk) begin
         if (rank_load) begin
             threshold <= 32'd0;
         end else if (sum_valid[7] & search_mode & ~found & (level[0 +: 14] >= rank)) begin
-            if (level[42 +: 14] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd3};
-                found_above <= level_above;
-            end else if (level[28 +: 14] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd2};
-                found_above <= level[42 +: 14];
-            end else if (level[14 +: 14] >= rank) begin
-                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd1};
-                found_above <= level[28 +: 14];
-            end else begin
-                threshold[31 - 8*pass_index -: 8] <= {level_word, 2'd0};
-                found_above <= level[14 +: 14];
-            end
+            case (pass_index)
+                2'd0: threshold[31:24] <= found_byte;
+                2'd1: threshold[23:16] <= found_byte;
+                2'd2: threshold[15:8] <= found_byte;
+                default: threshold[7:0] <= found_byte;
+            endcase
+            found_above <= found_count;
         end
     end
 

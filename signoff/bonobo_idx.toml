@@ -54,6 +54,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "each chain passes from one clock domain to the next through a DLLx1 lockup latch clocked by the launching domain"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "token indices are 13 bits wide and zero-extended into each 16-bit field of an index beat"
+
 # crossings
 
 [[crossing]]
