@@ -3,6 +3,41 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# macro clock drivers
+# A macro clock pin that hangs alone behind its clock gate is skipped by the
+# tree builder, and an ICGx1 some 70 um away left 306 ps of slew at TT
+# against the 60 ps limit. A BUFx12 goes beside each such pin.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set buffer_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || $net eq "NULL"} {
+      continue
+    }
+    set gated 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($units) - 4.0}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location $location -buffer_name macro_clock_buffer_$buffer_count
+    incr buffer_count
+  }
+}
+
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
