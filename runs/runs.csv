@@ -1,0 +1,5 @@
+run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+cts_first,1ddd1bb,cts,0.0,0.0,14.8,,,,macro clock pins at 306 ps slew at TT behind ICGx1; 5839 hold buffers
+grt_first,1ddd1bb,global route,0.0,0.0,0.5,0,,20617,core_clk worst setup +0.46 ps at SS; 13.5 min; superseded by the macro clock buffers
+cts_macro_buffers,fd86e62,cts,0.0,0.0,14.8,,,,BUFx12 at each gated macro clock pin; macro clock-pin slew 41 ps at TT
+grt_macro_buffers,fd86e62,global route,0.0,0.0,14.9,0,,20603,core_clk worst setup +0.46 ps at SS; 486 hold buffers; 11 min; detailed route started
