@@ -58,3 +58,20 @@ scan-enable pins on one unbuffered net, so the repair step frees both nets for
 Not checked at this stage: DRC of the power-grid cut pitches (M5 to M8 at
 0.08 um and M8 to M9 at 0.114 um), and 109 M4 to M5 grid vias that pdngen
 skipped at one edge of ``u_bank[0]``.
+
+Placement after the threshold-byte fix
+--------------------------------------
+
+The fix to ``radix_select`` (commit ``781a1f3``, see ``mutants.rst``) was
+placed again by ``.ci/run`` and ``make place`` in a fresh clone at commit
+``a882ea6``, with ``HOME`` empty. CI took 12 min 36 s and passed. The
+placement gives::
+
+  slow: setup wns -0.9 ps, tns -0.9 ps
+  fast: setup wns 321.9 ps, tns 0.0 ps
+  u_lane[1].u_score_lane/u_block_high/partial[0][33]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  947.23  948.09   -0.86 (VIOLATED)
+
+The synthesized netlist has 54,609 cells, utilization is 51.94%, and one
+cell of 54,176 is SLVT. The worst paths are now the block sums of both lanes,
+which the clock tree's repair step is expected to close. The figure is
+within the 50 ps allowed before routing.

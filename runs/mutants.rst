@@ -17,9 +17,10 @@ Swapping the Yosys form of one unit at a time into the source RTL left
 variable part-select, ``threshold[31 - 8*pass_index -: 8]``, and the
 elaborated form never wrote ``threshold`` at all. The threshold then stayed
 at zero, every key counted as above it, and the compactor emitted the first k
-tokens. Synthesis reads the RTL the same way, so the placed database of
-commit ``6e764a4`` carries the same fault, and only the timing of that run is
-meaningful.
+tokens. The flow's synthesis of commit ``6e764a4`` kept the ``threshold``
+registers, and whether its netlist carried the same fault was not checked.
+The placement and clock-tree runs of that netlist are kept for their timing
+only, and every later run starts from the fixed RTL.
 
 The fix (commit ``781a1f3``) writes the byte through a case on the pass
 number. With it the mutation run reached its draw::

@@ -1,4 +1,7 @@
 run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth_four_lanes,f098293,synthesis,,,,,,,78659 cells with SCORE_LANES = 4; set SCORE_LANES = 2
+place_first,6e764a4,detailed placement,9.4,0.0,,0,,19159,ideal clocks; 54760 cells; utilization 51.97%; netlist from before the threshold-byte fix
+place_threshold_fix,a882ea6,detailed placement,-0.9,-0.9,,,,19151,ideal clocks; 54609 cells; utilization 51.94%; SLVT 1 cell; built by .ci/run and make place in a fresh clone
 cts_first,1ddd1bb,cts,0.0,0.0,14.8,,,,macro clock pins at 306 ps slew at TT behind ICGx1; 5839 hold buffers
 grt_first,1ddd1bb,global route,0.0,0.0,0.5,0,,20617,core_clk worst setup +0.46 ps at SS; 13.5 min; superseded by the macro clock buffers
 cts_macro_buffers,fd86e62,cts,0.0,0.0,14.8,,,,BUFx12 at each gated macro clock pin; macro clock-pin slew 41 ps at TT
