@@ -1,0 +1,96 @@
+# Bonobo-IDX
+
+Bonobo-IDX is one token-selection indexer slice of a long-context LLM inference
+accelerator. It takes a decode request of four indexer heads in block-scaled FP4
+and up to 8,192 keys on a 256-bit AXI4-Stream, scores every key in FP32, keeps
+the scores in eight 256x128 SRAMs, finds the k-th largest score by a radix search
+over four two-port 64x64 histogram banks, and returns the surviving token
+indices in token order on a 64-bit AXI4-Stream. Configuration and status are on
+APB, and memory BIST on all twelve macros is started through an IEEE 1149.1 TAP.
+The block is `bonobo_idx`, built flat in ASAP7 for 1.0 GHz at SS (0.63 V,
+100 C).
+
+The design is **not signed off**. The RTL, testbench and flow through placement
+are complete at full size, scan chains are stitched, and the clock tree and
+global route have run once. Detailed routing, GDS and the full sign-off run are
+the next stage (see Status).
+
+![Placed bonobo_idx](runs/placed.png)
+
+The picture is the placed database at commit `a882ea6`, drawn by
+`flow/picture.py` (`make picture`). Grey blocks are the eight score SRAMs in
+mirrored pairs along the north edge and the four histogram banks at the
+north-east, with their pin channels in light blue. Cells are coloured by unit:
+the two score lanes (yellow and purple) and the stream input (brown) sit over
+the key pins on the south edge, the head sum (pink) and radix search (magenta)
+in the east, the compactor (red) at the south-east over the index pins, and
+APB, TAP and BIST (blue, dark red, teal) towards the west edge.
+
+## Targets and measured results
+
+Figures before routing use ideal clocks. The clock-tree and global-route
+figures come from a netlist synthesized before the fix of commit `781a1f3`
+(runs/mutants.rst) and are kept for their timing only.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, placed | 1.0 ns, WNS within 50 ps before routing | -0.9 ps WNS, -0.9 ps TNS | `.ci/run` and `make place`, commit `a882ea6`, runs/first_placement.rst |
+| Core clock at FF, placed | 1.0 ns | +321.9 ps WNS | same |
+| Core clock at SS after global route | 1.0 ns | +0.46 ps setup, +14.9 ps hold at FF, no overflow | commit `fd86e62`, runs/global_route.rst |
+| Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | `signoff run --only bench`, commit `781a1f3` |
+| Standard cells | about 50,000 (size check 150,000) | 54,609 after synthesis | `make synth`, commit `a882ea6` |
+| `SCORE_LANES` | 4 planned, 2 or 3 allowed | 2 | runs/first_synthesis.rst |
+| Utilization at the floorplan | 52% | 51.94% | `scripts/utilization.tcl`, commit `a882ea6` |
+| Outline | 1.5:1, long edge south | 236.25 x 156.06 um core | same |
+| SLVT share | at most 28% of cells | 1 of 54,176 cells (placed) | `scripts/vt_share.tcl`, commit `a882ea6` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl` on the stitched placement of commit `6e764a4` |
+| Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh`, same database |
+| Control outputs after reset | none unknown | passes | `scripts/reset_xcheck.sh`, commit `dcd0512` |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30, and 18 of 20 | `signoff run --only mutants`, commit `781a1f3`, runs/mutants.rst |
+| Coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit `781a1f3` |
+| Signal layers | M1 to M7, M8 and M9 power only | M7 top routing layer; not yet routed in detail | flow/config.mk |
+| Setup and hold in all four modes, SS and FF, routed | closed | not yet run | |
+| Static IR drop | 2.4% at the workload power | not yet run | |
+
+## Building
+
+The flow needs the tools installed on the build machine: OpenROAD-flow-scripts
+in `$FLOW_HOME` (OpenROAD, Yosys with `read_slang`), Verilator, Icarus Verilog,
+Python 3, and the `signoff` command, which is the project's sign-off and is run
+on `signoff/bonobo_idx.toml`. Results go to `build/`.
+
+| Command | Result |
+|---|---|
+| `make synth` | synthesized netlist `build/bonobo_idx/synth.v` |
+| `make floorplan` | floorplan with macros, pins and power grid, and the bump points for IR drop |
+| `make place` | placed database `build/bonobo_idx/placed.odb` |
+| `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
+| `make picture` | the layout picture |
+| `scripts/reset_xcheck.sh` | the four-state reset check in Icarus |
+| `scripts/scan_shift_sim.sh` | the scan shift simulation through every chain |
+
+The test command, which CI runs, is `.ci/run`. It runs `signoff run
+signoff/bonobo_idx.toml --only lock,design,bench`, the flow through global
+placement with its checks, and `signoff run --early` on the placed database.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file, top `bonobo_idx` |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the generator of the numerics vectors |
+| `tests/` | macro behavioural models with stuck-cell injection, test vectors, unit tests, the scan shift simulation |
+| `constraints/` | SDC for the modes `func`, `bist`, `scan_capture` and `scan_shift` |
+| `flow/` | the Tcl flow library, the pin order (`flow/pin_order.tcl`) and the flow settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, design review, testbench and integration notes |
+| `runs/` | run records and the layout picture |
+
+## Status
+
+Open items are listed in `signoff/pending`. The clock tree, routing, GDS,
+hand-off views and the full `signoff run` in every mode are not done yet, so
+no timing, power, IR, DRC or LVS figure of a routed layout exists. Mutation and
+coverage checks are not yet part of CI (see `signoff/pending`).
