@@ -105,10 +105,19 @@ Scan test
 ---------
 
 The block has 24 scan chains between ``scan_in[23:0]`` and
-``scan_out[23:0]``, stitched in placement order, with about 333 flops each and
-lengths within 1% of each other. A chain that crosses between clock domains
-does so through a lockup latch. The TAP controller, its instruction register
-and its BIST request flop are off the chains, and the scan step lists them.
+``scan_out[23:0]``, stitched in placement order, with 307 or 308 flops each
+at two score lanes (7,390 scan flops). A chain that crosses between clock
+domains does so through a lockup latch clocked by the launching domain, and
+every chain ends in the ``core_clk`` domain, against whose clock the scan
+ports are timed. The TAP controller, its instruction register and its BIST
+request flop are off the chains. ASAP7's scan flops have only an inverted
+output, so each chain inverts once per flop, and the chain list gives the
+polarity of each chain.
+
+Chain 15 starts with the two TDO flops, which are clocked on the falling edge
+of ``tck``. They capture ``scan_in[15]`` at the falling edge of the cycle in
+which it is driven, so that chain delivers its first bit after 307 shift
+cycles although it holds 308 flops.
 
 1. Hold ``trst_n`` low and ``scan_mode`` high for the whole test. The
    synchronized resets are then inactive and the macros' outputs are forced
@@ -119,8 +128,9 @@ and its BIST request flop are off the chains, and the scan step lists them.
    1.0 GHz on ``clk``, 100 MHz on ``pclk`` and 50 MHz on ``tck``.
 4. Set ``scan_en`` high and shift out while the next pattern shifts in.
 
-The chain list and the test procedure are written by the scan step with the
-netlist.
+The scan step writes the chain list (chain, position, instance, domain) with
+the netlist, and ``scripts/scan_report.tcl`` prints the lengths, the spread
+and each lockup latch from the final database.
 
 Memory BIST
 -----------
