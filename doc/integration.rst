@@ -106,7 +106,7 @@ Scan test
 
 The block has 24 scan chains between ``scan_in[23:0]`` and
 ``scan_out[23:0]``, stitched in placement order, with 307 or 308 flops each
-at two score lanes (7,390 scan flops). A chain that crosses between clock
+at two score lanes (about 7,400 scan flops). A chain that crosses between clock
 domains does so through a lockup latch clocked by the launching domain, and
 every chain ends in the ``core_clk`` domain, against whose clock the scan
 ports are timed. The TAP controller, its instruction register and its BIST
