@@ -50,7 +50,7 @@
       "+test=numerics",
       "+test=bist",
       "+test=bist_fault_ram +stuck_macro=5 +stuck_addr=77 +stuck_bit=93 +stuck_value=1",
-      "+test=bist_fault_bank +stuck_macro=10 +stuck_addr=41 +stuck_bit=30 +stuck_value=0"
+      "+test=bist_fault_every +stuck_every"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,8 @@ First review
      - high
      - A skipped search runs the 64-word read-and-zero sweep during the
        compaction, so every request leaves the banks at zero.
-     - ``+test=framing``, ``+test=edges``
+     - ``+test=framing``, ``+test=edges`` (a searched request right behind
+       each skipped search)
    * - 4
      - A ``trst_n`` that passes through a TCK synchronizer cannot reset the
        TAP while TCK is stopped, which is the usual case at power-up. The

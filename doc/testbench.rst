@@ -72,7 +72,7 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs in ``design.json``. The stuck
-cell of the fault runs is chosen by the macro models from the same plusargs.
+cells of the fault runs are placed by the macro models from the same plusargs.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -95,7 +95,10 @@ cell of the fault runs is chosen by the macro models from the same plusargs.
      - Seven full segments (k = 1, k = N and others), each followed by a
        segment of N = 1 to 7 whose scores are all at or below zero, with
        k below, equal to and above N, and the unused fields of the last word
-       read as zero. N = 5 after a BIST run. Ties cut in the last word.
+       read as zero. Three requests with k >= N, each followed at once by a
+       request that searches. The first must end within 100 cycles of its
+       last key, since it skips the search, and the second must find the
+       banks clear. N = 5 after a BIST run. Ties cut in the last word.
        Negative weights. Extreme scales and weights with their error counts.
      - 3, 7
    * - ``+test=backpressure``
@@ -147,8 +150,9 @@ cell of the fault runs is chosen by the macro models from the same plusargs.
        serves a request. IDCODE from the first edges after release, a one-bit
        BYPASS for 1111 and for an unused code, BIST_START with 0. A BIST run
        on the idle slice closes ``s_axis_tready`` for at least 2,624 cycles,
-       and one asked for during a request runs after it. Results from TAP
-       and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
+       and one asked for during a request runs after it. A request offered
+       while the request before it selects, with a BIST run pending, waits
+       for the run and the bank clear. Results from TAP and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
        alone after a run.
      - 2, 4, 5, 12
    * - ``+test=bist_fault_ram``
@@ -156,9 +160,14 @@ cell of the fault runs is chosen by the macro models from the same plusargs.
        address from TAP and APB, then a request that stays clear of that
        macro.
      - BIST
-   * - ``+test=bist_fault_bank``
-     - A stuck cell in histogram bank 2 (macro 10), as above.
+   * - ``+test=bist_fault_every``
+     - A stuck cell in every macro. Every fail flag and first failing
+       address from TAP and APB.
      - BIST
+
+With ``+stuck_every`` the models put one cell into each macro m, at word
+(37m + 19) mod depth and bit (23m + 7) mod width, stuck at m mod 2. The cells
+sit at distinct addresses, and half of them are stuck at each value.
 
 The expected first failing address is derived by running March C- over the
 stuck cell in the bench. A cell stuck at 1 first fails at the read of 0 in
@@ -181,3 +190,8 @@ surplus. Outcomes that the specification leaves free (a K write within the
 transfer bound of a first query beat, a BIST request near a first query beat)
 are avoided rather than checked both ways. STATUS is read only after its
 synchronizer has had time to follow.
+
+With a BIST run pending, the bench offers the next request 200 cycles after
+the last key of the request before it. The slice still takes a first query
+beat offered 20 cycles after that last key, ahead of the pending run, which
+the table of closed port cases does not allow. This remains open.

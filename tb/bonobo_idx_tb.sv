@@ -12,6 +12,7 @@ module bonobo_idx_tb;
   localparam integer RESET_LATENCY = 6;
   localparam integer BANK_CLEAR_CYCLES = 64;
   localparam integer MARCH_CYCLES = 2560;
+  localparam integer SKIP_SEARCH_CYCLES = 100;
   localparam integer WINDOW_PCLK_CYCLES = 8;
   localparam integer EVENT_PCLK_CYCLES = 16;
 
@@ -1350,12 +1351,9 @@ module bonobo_idx_tb;
     apb_expect(ADDR_BIST_SUMMARY, 32'h0300_0000, 32'h0100_0000, "BIST_SUMMARY valid and not running after the run", 40);
   endtask
 
-  task automatic check_bist_results(input integer fail_macro, input integer fail_address);
+  task automatic check_bist_failures(input logic [11:0] fail_flags, input integer fail_address [12]);
     logic [127:0] captured;
     logic [9:0] field;
-    logic [31:0] data;
-    logic [11:0] fail_flags;
-    fail_flags = (fail_macro >= 0) ? 12'(1 << fail_macro) : 12'h0;
 
     tap_load_ir(IR_BIST_RESULT);
     tap_shift(1'b0, 120, 128'h0, captured);
@@ -1365,16 +1363,26 @@ module bonobo_idx_tb;
         fail($sformatf("BIST_RESULT macro %0d: done is 0", m));
       if (field[1] != fail_flags[m])
         fail($sformatf("BIST_RESULT macro %0d: fail is %0b, expected %0b", m, field[1], fail_flags[m]));
-      if (m == fail_macro && field[9:2] != 8'(fail_address))
-        fail($sformatf("BIST_RESULT macro %0d: first failing address %0d, expected %0d", m, field[9:2], fail_address));
-      if (m != fail_macro && field[9:2] != 8'h0)
+      if (fail_flags[m] && field[9:2] != 8'(fail_address[m]))
+        fail($sformatf("BIST_RESULT macro %0d: first failing address %0d, expected %0d", m, field[9:2], fail_address[m]));
+      if (!fail_flags[m] && field[9:2] != 8'h0)
         fail($sformatf("BIST_RESULT macro %0d: failing address %0d without a failure", m, field[9:2]));
     end
 
     apb_expect(ADDR_BIST_SUMMARY, 32'hFFFF_FFFF, {6'h0, 1'b0, 1'b1, fail_flags, 12'hFFF}, "BIST_SUMMARY");
     for (int m = 0; m < 12; m++)
       apb_expect(ADDR_BIST_ADDR + 12'(4 * m), 32'hFFFF_FFFF,
-                 (m == fail_macro) ? {23'h0, 1'b1, 8'(fail_address)} : 32'h0, $sformatf("BIST_ADDR_%0d", m));
+                 fail_flags[m] ? {23'h0, 1'b1, 8'(fail_address[m])} : 32'h0, $sformatf("BIST_ADDR_%0d", m));
+  endtask
+
+  task automatic check_bist_results(input integer fail_macro, input integer fail_address);
+    logic [11:0] fail_flags;
+    integer addresses [12];
+    for (int m = 0; m < 12; m++) begin
+      fail_flags[m] = (m == fail_macro);
+      addresses[m] = (m == fail_macro) ? fail_address : 0;
+    end
+    check_bist_failures(fail_flags, addresses);
   endtask
 
   task automatic check_bist_cleared(input string when);
@@ -1483,6 +1491,7 @@ module bonobo_idx_tb;
   endtask
 
   task automatic run_edges();
+    integer request;
     integer count;
     integer cut;
     integer above;
@@ -1499,6 +1508,22 @@ module bonobo_idx_tb;
     edge_pair(100, 5, 2);
     edge_pair(8192, 6, 6);
     edge_pair(7000, 7, 3);
+
+    // requests that skip the search, each with a searched request right behind it
+    for (int pair = 0; pair < 3; pair++) begin
+      configure(6, 8192);
+      build_query(PROFILE_SPREAD);
+      build_keys(PROFILE_SPREAD, 1 + 2 * pair);
+      request = request_total;
+      queue_request(6, 8192, 1 + 2 * pair, 1 + 2 * pair);
+      build_query(PROFILE_SPREAD);
+      build_keys(PROFILE_SPREAD, 8 + 40 * pair);
+      queue_request(6, 8192, 8 + 40 * pair, 8 + 40 * pair);
+      wait_requests(4000);
+      if (request_done_cycle[request] - request_last_key_cycle[request] > SKIP_SEARCH_CYCLES)
+        fail($sformatf("request with k >= N ended %0d cycles after its last key, as if it had searched",
+                       request_done_cycle[request] - request_last_key_cycle[request]));
+    end
 
     // after a bist run
     bist_start();
@@ -2320,6 +2345,26 @@ module bonobo_idx_tb;
     for (int t = 0; t < 2000; t += 251)
       window_check(t);
 
+    // run asked for during a request, with the next request offered while it selects
+    configure(300, 8192);
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 2000);
+    request = request_total;
+    queue_request(300, 8192, 2000, 2000);
+    wait_taken(request, 2000);
+    bist_start();
+    wait_keys_done(request, 6000);
+    core_cycles(200);
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 600);
+    queue_request(300, 8192, 600, 600);
+    bist_wait(400);
+    wait_requests(12000);
+    if (request_query_wait[request + 1] < MARCH_CYCLES + BANK_CLEAR_CYCLES)
+      fail($sformatf("a request offered while a BIST run was pending waited only %0d cycles", request_query_wait[request + 1]));
+    check_bist_results(-1, 0);
+    configure(300, 2000);
+
     // trst_n alone after a run
     pulse_tap_reset();
     request = request_total;
@@ -2378,6 +2423,27 @@ module bonobo_idx_tb;
     end
   endtask
 
+  // one stuck cell in every macro, placed by the macro models from the macro number
+  task automatic run_bist_fault_every();
+    integer addresses [12];
+    integer words;
+    watchdog_ns = 100000.0;
+    if (!$test$plusargs("stuck_every"))
+      stop_run("this run needs +stuck_every");
+    for (int m = 0; m < 12; m++) begin
+      words = (m < 8) ? 256 : 64;
+      addresses[m] = march_first_failure(words, (37 * m + 19) % words, m % 2);
+      if (addresses[m] < 0)
+        stop_run($sformatf("bench: the stuck cell of macro %0d gives no March C- failure", m));
+    end
+
+    power_up(1'b0, 1'b1);
+    tap_move(1'b0);
+    bist_start();
+    bist_wait(400);
+    check_bist_failures(12'hFFF, addresses);
+  endtask
+
   // run selection
 
   initial begin
@@ -2405,7 +2471,7 @@ module bonobo_idx_tb;
       "numerics": run_numerics();
       "bist": run_bist();
       "bist_fault_ram": run_bist_fault(5);
-      "bist_fault_bank": run_bist_fault(10);
+      "bist_fault_every": run_bist_fault_every();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     if (source_beats.size() != 0 || expected_beats.size() != 0)

@@ -66,7 +66,18 @@ module fakeram_256x128 (
         stuck_addr = 0;
         stuck_bit = 0;
         stuck_value = 0;
-        if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+        // +stuck_every derives one cell per macro from the macro number
+        if ($test$plusargs("stuck_every")) begin
+            if (macro_index < 0)
+                $display("error: %m: no macro index found in the instance path");
+            stuck_macro = macro_index;
+            stuck_addr = (37 * macro_index + 19) % WORD_DEPTH;
+            stuck_bit = (23 * macro_index + 7) % BITS;
+            stuck_value = macro_index % 2;
+            stuck_enable = macro_index >= 0;
+            $display("note: %m: macro %0d address %0d bit %0d stuck at %0d",
+                     macro_index, stuck_addr, stuck_bit, stuck_value);
+        end else if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
             if (!$value$plusargs("stuck_addr=%d", stuck_addr))
                 $display("error: %m: +stuck_macro given without +stuck_addr");
             if (!$value$plusargs("stuck_bit=%d", stuck_bit))
