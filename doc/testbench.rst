@@ -20,7 +20,7 @@ periods of the specification (``clk`` from ``+period_ns``, ``pclk`` at 10 ns,
 ``tck`` at 20 ns) with unrelated phases, and ``tck`` can be stopped.
 
 Keys are generated in the bench by a 64-bit xorshift generator, so the long
-runs need no files. Five score profiles are used.
+runs need no files. Six score profiles are used.
 
 .. list-table:: Score profiles
    :header-rows: 1
@@ -44,6 +44,11 @@ runs need no files. Five score profiles are used.
      - Scale codes at 0x00, 0x01, 0xFD, 0xFE and 0xFF and weights with
        exponent 0, 1, 0xFE and 0xFF, which reach flush, saturation, scale
        errors and weight errors.
+   * - carry
+     - Every head has the weight 1.5078125, and three keys of every four give
+       a head significand that this weight rounds up into the next binade,
+       at biased exponents 75, 95 and 115. This reaches the exponent
+       increment of each lane's multiplier.
 
 Checks made in every run
 ------------------------
@@ -89,7 +94,8 @@ cells of the fault runs are placed by the macro models from the same plusargs.
      - throughput
    * - ``+test=scores``
      - 8,192 keys of the spread profile with k = 2,048, then 248 stored keys
-       read through the score window. Prints ``FIGURE select_cycles``.
+       read through the score window. Prints ``FIGURE select_cycles``. Then
+       eight keys of the carry profile, read back through the window.
      - 8
    * - ``+test=edges``
      - Seven full segments (k = 1, k = N and others), each followed by a

@@ -52,6 +52,7 @@ module bonobo_idx_tb;
   localparam integer PROFILE_TIES = 2;
   localparam integer PROFILE_NEGATIVE = 3;
   localparam integer PROFILE_EXTREME = 4;
+  localparam integer PROFILE_CARRY = 5;
 
   localparam integer MARK_FIRST_QUERY = 1;
   localparam integer MARK_FIRST_KEY = 2;
@@ -499,11 +500,22 @@ module bonobo_idx_tb;
     sign_mode = (profile == PROFILE_RELU || profile == PROFILE_NEGATIVE) ? SIGNS_GIVEN : SIGNS_RANDOM;
     for (int h = 0; h < 4; h++) begin
       query_data[h] = random_elements(random_state, query_signs, sign_mode, 1);
-      if (profile == PROFILE_EXTREME)
+      if (profile == PROFILE_CARRY)
+        query_scale[h] = {8'd100, 8'd100};
+      else if (profile == PROFILE_EXTREME)
         query_scale[h] = {extreme_scale(), extreme_scale()};
       else
         query_scale[h] = {8'(random_between(124, 130)), 8'(random_between(124, 130))};
       query_weight[h] = random_weight(profile);
+    end
+
+    // every head holds 24 elements of 6.0 and 8 of 0.5 in each block, so that each lane's multiplier sees the carry
+    if (profile == PROFILE_CARRY) begin
+      for (int h = 0; h < 4; h++) begin
+        query_weight[h] = 16'h3FC1;
+        for (int i = 0; i < 64; i++)
+          query_data[h][4*i +: 4] = (i % 32 < 24) ? 4'h7 : 4'h1;
+      end
     end
     for (int p = 0; p < 4; p++) begin
       tie_pool_data[p] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
@@ -530,6 +542,28 @@ module bonobo_idx_tb;
       PROFILE_EXTREME: begin
         key_data[token] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
         key_scale[token] = {extreme_scale(), extreme_scale()};
+      end
+      PROFILE_CARRY: begin
+
+        // block sums 2,716 and 2,122 twelve binades apart give the head significand 11,126,858,
+        // and times 1.5078125 it rounds up into the next binade, at biased exponent 75, 95 or 115
+        if (token % 4 == 3) begin
+          key_data[token] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
+          key_scale[token] = {8'd100, 8'd100};
+        end else begin
+          key_data[token] = '0;
+          for (int i = 0; i < 18; i++)
+            key_data[token][4*i +: 4] = 4'h7;
+          key_data[token][4*18 +: 4] = 4'h6;
+          key_data[token][4*19 +: 4] = 4'h2;
+          key_data[token][4*24 +: 4] = 4'h4;
+          for (int i = 32; i < 46; i++)
+            key_data[token][4*i +: 4] = 4'h7;
+          key_data[token][4*46 +: 4] = 4'h6;
+          key_data[token][4*56 +: 4] = 4'h6;
+          key_data[token][4*57 +: 4] = 4'h2;
+          key_scale[token] = {8'(80 + 20 * (token % 4)), 8'(92 + 20 * (token % 4))};
+        end
       end
       default: begin
         key_data[token] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
@@ -1465,6 +1499,17 @@ module bonobo_idx_tb;
       token = random_below(MAX_TOKENS);
       window_check(token);
     end
+
+    // weight products that carry into the next binade
+    build_query(PROFILE_CARRY);
+    build_keys(PROFILE_CARRY, 8);
+    configure(4, 8);
+    queue_request(4, 8, 8, 8);
+    wait_requests(4000);
+    for (int t = 0; t < 8; t++)
+      window_check(t);
+    if (model_key[0] != 32'hA680_0000)
+      fail($sformatf("bench: the carry key scores %08h, expected 2^-50", model_key[0]));
   endtask
 
   task automatic edge_pair(input integer full_k, input integer short_count, input integer short_k);
