@@ -59,5 +59,26 @@ number. With it the mutation run reached its draw::
      - not analysed yet
 
 Control logic passed its bar with 18 of 20. Coverage reached 99.6% of lines
-and 96.7% of branches in the bench engineer's run. The survivors stand in
-``signoff/pending`` until the bench catches them.
+and 96.7% of branches in the bench engineer's run.
+
+Better tests, not changes to the RTL, answered the survivors (commits
+``efe1157`` and ``5f62a55``). One run now puts a stuck cell into every macro
+and checks all twelve results through TAP and APB (mutant 4). The BIST run
+offers a request while a run is pending and requires it to wait for the run
+and the bank clear (22). The edges run requires requests with k at or above N
+to skip the search and to leave the banks clear for a searched request right
+behind them (92 and 5). The scores run adds keys whose weight products round
+up into the next binade on every head (8). The mutation run then gave::
+
+  29 of 30 caught over all modules (bar 26), 19 of 20 in control logic (bar 14)
+
+Mutant 91 still survives. It makes the last word of a segment with N mod 4 = 2
+read its two unused fields, which hold key 0, below every real key, so no
+output changes. Mutant 15 keeps a macro clocked while idle, which no output
+shows either.
+
+The new BIST step also showed a weakness of the design. With a run pending,
+the slice still takes a first query beat offered 20 cycles after the previous
+request's last key, ahead of the run, because the sequencer closes the port
+only once the last key has left the score pipeline. The interface
+specification does not allow this, and it stands open in ``signoff/pending``.

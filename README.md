@@ -46,7 +46,7 @@ figures come from a netlist synthesized before the fix of commit `781a1f3`
 | Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl` on the stitched placement of commit `6e764a4` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh`, same database |
 | Control outputs after reset | none unknown | passes | `scripts/reset_xcheck.sh`, commit `dcd0512` |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30, and 18 of 20 | `signoff run --only mutants`, commit `781a1f3`, runs/mutants.rst |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 | `signoff run --only mutants`, commit `5f62a55`, runs/mutants.rst |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit `781a1f3` |
 | Signal layers | M1 to M7, M8 and M9 power only | M7 top routing layer; not yet routed in detail | flow/config.mk |
 | Setup and hold in all four modes, SS and FF, routed | closed | not yet run | |
