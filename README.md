@@ -90,7 +90,16 @@ placement with its checks, and `signoff run --early` on the placed database.
 
 ## Status
 
-Open items are listed in `signoff/pending`. The clock tree, routing, GDS,
-hand-off views and the full `signoff run` in every mode are not done yet, so
-no timing, power, IR, DRC or LVS figure of a routed layout exists. Mutation and
-coverage checks are not yet part of CI (see `signoff/pending`).
+Open items are listed in `signoff/pending`. The clock tree and global route
+have run on a netlist from before commit `781a1f3`, and detailed routing of that
+netlist was started as a trial. Detailed routing of the current RTL, the GDS,
+the hand-off views and the full `signoff run` in every mode are not done yet,
+so no timing, power, IR, DRC or LVS figure of a routed layout exists. The
+scan-shift power comparison, the clock-pin slew script and the `tap_tdo`
+clock-to-pin figure are not written yet.
+
+CI runs lock, design, bench and mutants. Coverage passes but joins CI at RTL
+freeze, which has not been declared. A known weakness of the design is listed
+in `signoff/pending`: with a BIST run pending, the slice can still take the
+first query beat of a request offered right after the previous request's last
+key.
