@@ -6,3 +6,6 @@ cts_first,1ddd1bb,cts,0.0,0.0,14.8,,,,macro clock pins at 306 ps slew at TT behi
 grt_first,1ddd1bb,global route,0.0,0.0,0.5,0,,20617,core_clk worst setup +0.46 ps at SS; 13.5 min; superseded by the macro clock buffers
 cts_macro_buffers,fd86e62,cts,0.0,0.0,14.8,,,,BUFx12 at each gated macro clock pin; macro clock-pin slew 41 ps at TT
 grt_macro_buffers,fd86e62,global route,0.0,0.0,14.9,0,,20603,core_clk worst setup +0.46 ps at SS; 486 hold buffers; 11 min; detailed route started
+scan_shift_grt,fd86e62,global route,,,,,,,scan report PASS (24 chains of 307 to 308, 4 lockup latches); scan shift 24 passed 0 failed on the global-route netlist
+route_first,b71dbb5,detailed route,,,,0,0,20603,0 router violations after 7 passes; 43 min; 415207 um of wire
+final_first,b71dbb5,gds,0.0,0.0,4.2,0,0,20603,SPEF per corner: core_clk SS setup +30.1 ps; FF hold +4.2 ps; SS hold +27.1 ps
