@@ -9,6 +9,12 @@ the SDC checks pass. The functional mode meets setup and hold at every
 corner, and the clocks check passes its clock-pin slew and port skew items.
 The project's own checks of the same database pass, as ``final.rst`` lists.
 
+The layout comes from the placed database of 19:06, which predates the
+threshold-byte fix of ``781a1f3``. Sign-off's equivalence check compared it
+with the ``synth.v`` of that RTL. ``make final`` from the current RTL
+rebuilds synthesis and placement first, about 80 minutes to GDS on eight
+threads at this run's stage times.
+
 .. list-table:: Failing checks
    :header-rows: 1
 
