@@ -5,7 +5,8 @@ Final layout
 routed database, then copies ``6_final.odb`` and ``6_final.gds`` to
 ``build/bonobo_idx/final.odb`` and ``final.gds``. The report extracts one
 SPEF and reads it again for each corner in ``flow/final_timing.tcl``. The
-stage took about 2 minutes, of which the GDS merge took 10 seconds. The
+stage took about 4 minutes, the final report 3 min 44 s of it and the GDS
+merge 10 seconds. The
 fakeregfile and fakeram masters have no GDS and are left empty, as
 ``GDS_ALLOW_EMPTY`` allows::
 
