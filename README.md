@@ -11,9 +11,8 @@ The block is `bonobo_idx`, built flat in ASAP7 for 1.0 GHz at SS (0.63 V,
 100 C).
 
 The design is **not signed off**. The RTL, testbench and flow through placement
-are complete at full size, scan chains are stitched, and the clock tree and
-global route have run once. Detailed routing, GDS and the full sign-off run are
-the next stage (see Status).
+are complete at full size, and a first routed layout with its GDS and a full
+sign-off run exists, with misses listed (see Status).
 
 ![Placed bonobo_idx](runs/placed.png)
 
@@ -48,9 +47,17 @@ figures come from a netlist synthesized before the fix of commit `781a1f3`
 | Control outputs after reset | none unknown | passes | `scripts/reset_xcheck.sh`, commit `dcd0512` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 | `signoff run --only mutants`, commit `5f62a55`, runs/mutants.rst |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit `781a1f3` |
-| Signal layers | M1 to M7, M8 and M9 power only | M7 top routing layer; not yet routed in detail | flow/config.mk |
-| Setup and hold in all four modes, SS and FF, routed | closed | not yet run | |
-| Static IR drop | 2.4% at the workload power | not yet run | |
+| Functional setup and hold, routed, extracted | closed at SS and FF | met: +30.1 ps setup at SS, +4.2 ps hold at FF | `make signoff` on the first routed layout, runs/signoff.rst and runs/final.rst |
+| bist and scan_capture setup, routed | closed | -0.328 ns (bist, SS), -1.731 ns (scan_capture, SS) | same |
+| scan_shift hold, routed | closed | -0.332 ns at SS, -0.218 ns at FF | same |
+| Clock-pin slew at TT | at most 60 ps | 49.7 ps | same |
+| Routing, LVS, equivalence, gate simulation, power | pass | pass | same |
+| DRC | no class beyond a stock block's | 276 markers of M6.W.2 | same |
+| Static IR drop | 2.4% at the workload power | VSS 3.43% | same |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | same |
+
+The first routed layout was built from the placement of the netlist that
+predates commit `781a1f3`, so its figures show the flow, not the current RTL.
 
 ## Building
 
@@ -65,6 +72,9 @@ on `signoff/bonobo_idx.toml`. Results go to `build/`.
 | `make floorplan` | floorplan with macros, pins and power grid, and the bump points for IR drop |
 | `make place` | placed database `build/bonobo_idx/placed.odb` |
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
+| `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
+| `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and the project's scan, Vt share and utilization checks |
 | `make picture` | the layout picture |
 | `scripts/reset_xcheck.sh` | the four-state reset check in Icarus |
 | `scripts/scan_shift_sim.sh` | the scan shift simulation through every chain |
@@ -90,13 +100,13 @@ placement with its checks, and `signoff run --early` on the placed database.
 
 ## Status
 
-Open items are listed in `signoff/pending`. The clock tree and global route
-have run on a netlist from before commit `781a1f3`, and detailed routing of that
-netlist was started as a trial. Detailed routing of the current RTL, the GDS,
-the hand-off views and the full `signoff run` in every mode are not done yet,
-so no timing, power, IR, DRC or LVS figure of a routed layout exists. The
-scan-shift power comparison, the clock-pin slew script and the `tap_tdo`
-clock-to-pin figure are not written yet.
+Open items are listed in `signoff/pending`. The first routed layout, GDS
+and `signoff run` come from a netlist synthesized before commit `781a1f3`, and
+their misses (BIST select slew, bist and capture setup, shift hold at the
+synchronizers, M6.W.2, scan port delays in the functional modes, VSS drop) are
+the next work. `make final` rebuilds the layout from the current RTL. The
+hand-off views (abstract, Liberty), the scan-shift power comparison and the
+`tap_tdo` clock-to-pin figure are not done yet.
 
 CI runs lock, design, bench and mutants. Coverage passes but joins CI at RTL
 freeze, which has not been declared. A known weakness of the design is listed
