@@ -130,6 +130,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources
 	  sh scripts/scan_shift_sim.sh
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl
 	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl
+	sh scripts/reset_xcheck.sh
 
 # project checks
 # Each script fails on a miss. The global placement database is checked in CI,
