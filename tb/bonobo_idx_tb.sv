@@ -1247,14 +1247,20 @@ module bonobo_idx_tb;
   task automatic window_read(input integer token, output logic [31:0] key);
     logic [31:0] status;
     real written;
+    real idle_seen;
     integer reads;
     apb_write(ADDR_SCORE_INDEX, token);
     written = apb_complete_time;
+    idle_seen = -1.0;
     reads = 0;
     apb_read(ADDR_STATUS, status);
     while (!status[3] && reads < 100) begin
-      if (status[0] && apb_complete_time - written > WINDOW_PCLK_CYCLES * APB_PERIOD)
-        fail($sformatf("score window: token %0d not served within %0d pclk cycles of the write while idle", token, WINDOW_PCLK_CYCLES));
+      // the fetch waits for the slice to fall idle, so the bound counts from
+      // the first STATUS read that shows idle, or from the write if later
+      if (status[0] && idle_seen < 0.0)
+        idle_seen = (apb_complete_time > written) ? apb_complete_time : written;
+      if (status[0] && apb_complete_time - idle_seen > WINDOW_PCLK_CYCLES * APB_PERIOD)
+        fail($sformatf("score window: token %0d not served within %0d pclk cycles of the slice falling idle", token, WINDOW_PCLK_CYCLES));
       apb_read(ADDR_STATUS, status);
       reads = reads + 1;
     end
