@@ -9,4 +9,4 @@ grt_macro_buffers,fd86e62,global route,0.0,0.0,14.9,0,,20603,core_clk worst setu
 scan_shift_grt,fd86e62,global route,,,,,,,scan report PASS (24 chains of 307 to 308, 4 lockup latches); scan shift 24 passed 0 failed on the global-route netlist
 route_first,b71dbb5,detailed route,,,,0,0,20603,0 router violations after 7 passes; 43 min; 415207 um of wire
 final_first,b71dbb5,gds,0.0,0.0,4.2,0,0,20603,SPEF per corner: core_clk SS setup +30.1 ps; FF hold +4.2 ps; SS hold +27.1 ps
-signoff_first,b71dbb5,gds,0.0,0.0,4.2,0,276,20603,signoff FAIL: electrical slew on bist_active (197 loads on INVx1); bist and capture setup; shift hold -331.6 ps at tap synchronizers; M6.W.2; VSS drop 3.43%; scan port delays; bench edges
+signoff_first,b71dbb5,gds,0.0,0.0,4.2,0,276,20603,signoff FAIL: electrical slew on bist_active (197 loads on INVx1); bist and capture setup; shift hold -331.6 ps at tap synchronizers; M6.W.2; VSS drop 3.43%; scan port delays; coverage build's edges run (a bench bound, corrected after this run)

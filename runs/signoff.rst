@@ -50,7 +50,10 @@ threads at this run's stage times.
      - The VSS grid near the register files, from the floorplan's grid.
    * - coverage
      - ``score window: token 0 not served within 8 pclk cycles of the write while idle``
-     - A bench run of the RTL, ``+test=edges``, and not the layout.
+     - A bench run of the RTL, ``+test=edges``, and not the layout. The
+       bench counted the window's 8-cycle bound from the SCORE_INDEX write,
+       while the fetch waits for the slice to fall idle. Counted from the
+       first STATUS read that shows idle, bench and coverage pass.
 
 A trial hold repair of the clock-tree database under the shift constraints
 (all three clocks related) found 689 hold misses, worst -353.8 ps at
