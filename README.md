@@ -64,7 +64,9 @@ predates commit `781a1f3`, so its figures show the flow, not the current RTL.
 The flow needs the tools installed on the build machine: OpenROAD-flow-scripts
 in `$FLOW_HOME` (OpenROAD, Yosys with `read_slang`), Verilator, Icarus Verilog,
 Python 3, and the `signoff` command, which is the project's sign-off and is run
-on `signoff/bonobo_idx.toml`. Results go to `build/`.
+on `signoff/bonobo_idx.toml`. The block counts as signed off only when one
+`make signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
+checks pass. Results go to `build/`.
 
 | Command | Result |
 |---|---|
