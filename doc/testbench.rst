@@ -157,8 +157,8 @@ cells of the fault runs are placed by the macro models from the same plusargs.
        BYPASS for 1111 and for an unused code, BIST_START with 0. A BIST run
        on the idle slice closes ``s_axis_tready`` for at least 2,624 cycles,
        and one asked for during a request runs after it. A request offered
-       while the request before it selects, with a BIST run pending, waits
-       for the run and the bank clear. Results from TAP and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
+       while the request before it selects, or right behind its last key,
+       with a BIST run pending, waits for the run and the bank clear. Results from TAP and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
        alone after a run.
      - 2, 4, 5, 12
    * - ``+test=bist_fault_ram``
@@ -196,8 +196,3 @@ surplus. Outcomes that the specification leaves free (a K write within the
 transfer bound of a first query beat, a BIST request near a first query beat)
 are avoided rather than checked both ways. STATUS is read only after its
 synchronizer has had time to follow.
-
-With a BIST run pending, the bench offers the next request 200 cycles after
-the last key of the request before it. The slice still takes a first query
-beat offered 20 cycles after that last key, ahead of the pending run, which
-the table of closed port cases does not allow. This remains open.

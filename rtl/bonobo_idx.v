@@ -56,6 +56,7 @@ module bonobo_idx #(
     wire [13:0]                req_length;
     /* verilator lint_on UNUSEDSIGNAL */
     wire                       input_pending;
+    wire                       frame_boundary;
     wire                       ev_frame_error;
     wire                       ev_surplus;
     wire                       ev_scale_error;
@@ -175,6 +176,7 @@ module bonobo_idx #(
         .req_k           (req_k),
         .req_length      (req_length),
         .input_pending   (input_pending),
+        .frame_boundary  (frame_boundary),
         .ev_frame_error  (ev_frame_error),
         .ev_surplus      (ev_surplus),
         .ev_scale_error  (ev_scale_error),
@@ -234,6 +236,7 @@ module bonobo_idx #(
         .bist_ack        (bist_ack),
         .bist_active     (bist_active),
         .input_pending   (input_pending),
+        .frame_boundary  (frame_boundary),
         .port_enable     (port_enable),
         .decode_enable   (decode_enable),
         .slice_idle      (slice_idle),

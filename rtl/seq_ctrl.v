@@ -7,6 +7,7 @@ module seq_ctrl (
     input  wire         bist_ack,
     input  wire         bist_active,
     input  wire         input_pending,
+    input  wire         frame_boundary,
     output wire         port_enable,
     output wire         decode_enable,
     output wire         slice_idle,
@@ -79,16 +80,13 @@ module seq_ctrl (
     wire        window_issue;
     wire        final_word;
     wire        open_state;
-    wire        between_requests;
 
     // port and bist handshakes
-    // a pending bist run closes the port only between requests, so a request
-    // already begun always completes and the slice can fall idle
+    // a pending bist run closes the port only at the port's request boundary,
+    // so a request already begun always completes and the slice can fall idle
     assign open_state = (state != CLEAR_START) & (state != CLEAR) & (state != BIST_HOLD);
-    assign between_requests = ((state == IDLE) & ~input_pending & ~req_start)
-                              | ((state != IDLE) & (state != QUERY) & (state != KEYS));
     assign port_enable = cfg_valid & ~bist_active & open_state
-                         & ~(bist_request & ~bist_ack & between_requests);
+                         & ~(bist_request & ~bist_ack & frame_boundary);
     assign decode_enable = ~bist_active & ((state == IDLE) | (state == QUERY) | (state == KEYS));
     assign slice_idle = (state == IDLE) & ~input_pending & ~req_start & ~window_busy & ~bist_active;
 

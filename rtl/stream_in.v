@@ -17,6 +17,7 @@ module stream_in #(
   output [13:0] req_k,
   output [13:0] req_length,
   output input_pending,
+  output frame_boundary,
   output reg ev_frame_error,
   output reg ev_surplus,
   output reg ev_scale_error,
@@ -100,6 +101,21 @@ module stream_in #(
       endcase
     end
   end
+
+  // The port closes for a pending bist run only at a request boundary, and
+  // tready is registered, so the boundary counts this cycle's handshake.
+  reg boundary_next;
+
+  always @* begin
+    boundary_next = (state == QUERY) & (query_head == 2'd0);
+    if (handshake)
+      case (state)
+        QUERY: boundary_next = (query_head == 2'd0) & ~query_flag;
+        default: boundary_next = s_axis_tlast;
+      endcase
+  end
+
+  assign frame_boundary = boundary_next;
 
   // no reset, since the first query beat loads these before the key phase
   // reads them

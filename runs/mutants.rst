@@ -81,4 +81,8 @@ The new BIST step also showed a weakness of the design. With a run pending,
 the slice still takes a first query beat offered 20 cycles after the previous
 request's last key, ahead of the run, because the sequencer closes the port
 only once the last key has left the score pipeline. The interface
-specification does not allow this, and it stands open in ``signoff/pending``.
+specification does not allow this. The stream input unit now tells the
+sequencer when its framing sits at a request boundary, counting the handshake
+of the same cycle, and the port closes there. The bist run offers a request
+right behind the last key of the one before, which waited one cycle on the
+older RTL and now waits for the run and the bank clear (bench 17 of 17).

@@ -2416,6 +2416,24 @@ module bonobo_idx_tb;
     check_bist_results(-1, 0);
     configure(300, 2000);
 
+    // run asked for during a request, with the next request offered right behind its last key
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 2000);
+    request = request_total;
+    queue_request(300, 2000, 2000, 2000);
+    wait_taken(request, 2000);
+    bist_start();
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 600);
+    queue_request(300, 2000, 600, 600);
+    if (request_keys_done[request])
+      fail("the next request was queued only after the last key of the one before");
+    bist_wait(400);
+    wait_requests(12000);
+    if (request_query_wait[request + 1] < MARCH_CYCLES + BANK_CLEAR_CYCLES)
+      fail($sformatf("a request offered right behind the last key with a BIST run pending waited only %0d cycles", request_query_wait[request + 1]));
+    check_bist_results(-1, 0);
+
     // trst_n alone after a run
     pulse_tap_reset();
     request = request_total;

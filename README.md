@@ -111,7 +111,4 @@ hand-off views (abstract, Liberty), the scan-shift power comparison and the
 `tap_tdo` clock-to-pin figure are not done yet.
 
 CI runs lock, design, bench and mutants. Coverage passes but joins CI at RTL
-freeze, which has not been declared. A known weakness of the design is listed
-in `signoff/pending`: with a BIST run pending, the slice can still take the
-first query beat of a request offered right after the previous request's last
-key.
+freeze, which has not been declared.
