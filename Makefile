@@ -8,6 +8,7 @@ LOGS    := $(BUILD)/logs/asap7/bonobo_idx/base
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC ?= constraints/func.sdc
+CONSTRAINTS := $(SDC) $(wildcard constraints/*.tcl)
 
 # The platform overwrites DONT_USE_CELLS, so the full list is given here.
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan swap needs every flop as
@@ -54,7 +55,7 @@ $(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
 $(BUILD)/synth.v: $(RESULTS)/1_synth.odb
 
 # floorplan
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/setup.tcl flow/floorplan.tcl \
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl \
     flow/scan_swap.tcl flow/pins.tcl flow/pin_order.tcl
 	$(ORFS) do-2_1_floorplan
 
@@ -79,7 +80,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/supplies.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_scan_nets.tcl \
-    flow/place_repair.tcl
+    flow/free_bist_select.tcl flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_report.tcl
@@ -98,11 +99,13 @@ $(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_place.tcl flow/sca
 	mv $(SCAN_RESULTS)/3_6_scan.odb $@
 
 # clock tree
-$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl
+$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl \
+    flow/free_bist_select.tcl
 	$(ORFS_SCAN) do-4_1_cts do-4_cts
 
 # routing
-$(SCAN_RESULTS)/5_1_grt.odb: $(SCAN_RESULTS)/4_cts.odb flow/grt_setup.tcl flow/grt_report.tcl
+$(SCAN_RESULTS)/5_1_grt.odb: $(SCAN_RESULTS)/4_cts.odb flow/grt_setup.tcl flow/grt_report.tcl \
+    flow/free_bist_select.tcl
 	$(ORFS_SCAN) do-5_1_grt
 
 $(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_1_grt.odb

@@ -36,6 +36,10 @@ set_input_delay {*}$tap_outside -min 0 $tap_inputs
 set_output_delay {*}$tap_outside -clock_fall -max 10000 $tap_outputs
 set_output_delay {*}$tap_outside -clock_fall -min 0 $tap_outputs
 
-# scan_out is strobed only while shifting, which scan_shift times against the 4 ns budget. here the path
-# from each chain's last flop is only bounded, to one core period, so that it stays short in every mode
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan
+# the scan ports carry test data only while shifting, which scan_shift times against the tester's 4 ns.
+# here they take the core clock with no delay outside, so a path through either port gets one period
+set_input_delay {*}$core_outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -54,3 +54,16 @@ set_output_delay {*}$tap_outside -clock_fall -max 4000 $tap_outputs
 set_output_delay {*}$tap_outside -clock_fall -min 0 $tap_outputs
 
 source [file join $constraints resets.tcl]
+
+# capture pulses one clock at a time, so no pulse both launches and captures a path between domains. the
+# hold check of such a path into a functional data pin is dropped, and the scan inputs behind each lockup
+# latch stay timed
+set clocks {core_clk apb_clk tap_clk}
+foreach capture $clocks {
+    set data_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] -filter "lib_pin_name == D"]
+    foreach launch $clocks {
+        if {$launch ne $capture} {
+            set_false_path -hold -from [get_clocks $launch] -to $data_pins
+        }
+    }
+}

@@ -125,7 +125,9 @@ cycles although it holds 308 flops.
 2. Set ``scan_en`` high and shift at 100 MHz on ``clk``, ``pclk`` and
    ``tck`` together.
 3. Set ``scan_en`` low and apply the capture pulses. Capture is timed at
-   1.0 GHz on ``clk``, 100 MHz on ``pclk`` and 50 MHz on ``tck``.
+   1.0 GHz on ``clk``, 100 MHz on ``pclk`` and 50 MHz on ``tck``. The three
+   clocks are asynchronous in capture, so each capture cycle pulses one clock
+   only, and a path from one domain into another is not captured.
 4. Set ``scan_en`` high and shift out while the next pattern shifts in.
 
 The scan step writes the chain list (chain, position, instance, domain) with

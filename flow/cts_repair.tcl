@@ -2,6 +2,7 @@
 # constraints are read again now that clocks are propagated.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source [file join [file dirname [info script]] free_bist_select.tcl]
 
 # macro clock drivers
 # A macro clock pin that hangs alone behind its clock gate is skipped by the
