@@ -30,6 +30,9 @@ module fakeram_256x128 (
     integer i;
     integer j;
     integer digit;
+    reg idle_check;
+    reg idle_reported;
+    reg clock_seen;
 
     // the macro index is the number after "u_bank[" or "u_bank_" in the
     // instance path, which also matches a flattened netlist's escaped name
@@ -60,6 +63,12 @@ module fakeram_256x128 (
                 end
             end
         end
+
+        // idle clock edges are an error only under the functional bench, since
+        // scan shift clocks every macro with its enables held off
+        idle_check = $test$plusargs("test=");
+        idle_reported = 1'b0;
+        clock_seen = 1'b0;
 
         stuck_enable = 1'b0;
         stuck_macro = -1;
@@ -106,6 +115,16 @@ module fakeram_256x128 (
 
     // writes replace the word, unlike the kit's model, which ORs them in
     always @(posedge clk) begin
+
+        // no edge without an access
+        // The first edge is not judged, because a netlist started from a random
+        // state can hold its clock gate open before the gate has seen a low phase.
+        clock_seen <= 1'b1;
+        if (idle_check && clock_seen && ce_in === 1'b0 && !idle_reported) begin
+            idle_reported <= 1'b1;
+            $error("clock edge with ce_in low at %0t, the macro clock is not gated by its access", $time);
+        end
+
         if (ce_in) begin
             if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
                 for (j = 0; j < WORD_DEPTH; j = j + 1)

@@ -36,6 +36,9 @@ module fakeregfile_64x64 (
     integer i;
     integer j;
     integer digit;
+    reg idle_check;
+    reg idle_reported;
+    reg clock_seen;
 
     // the bank number follows "u_hist[" or "u_hist_" in the instance path,
     // and the histogram banks are macros 8 to 11 after the score macros
@@ -67,6 +70,12 @@ module fakeregfile_64x64 (
                 macro_index = macro_index + 8;
             end
         end
+
+        // idle clock edges are an error only under the functional bench, since
+        // scan shift clocks every macro with its enables held off
+        idle_check = $test$plusargs("test=");
+        idle_reported = 1'b0;
+        clock_seen = 1'b0;
 
         stuck_enable = 1'b0;
         stuck_macro = -1;
@@ -130,6 +139,17 @@ module fakeregfile_64x64 (
 
     // read port, a read in the cycle of a write to the same word returns the old word
     always @(posedge rclk) begin
+
+        // no edge without an access
+        // The wrapper drives both port clocks from one gate, so an edge with
+        // neither port enabled is idle. The first edge is not judged, because a
+        // netlist started from a random state can hold its gate open.
+        clock_seen <= 1'b1;
+        if (idle_check && clock_seen && ren_in === 1'b0 && wen_in === 1'b0 && !idle_reported) begin
+            idle_reported <= 1'b1;
+            $error("clock edge with ren_in and wen_in low at %0t, the macro clock is not gated by its access", $time);
+        end
+
         if (ren_in === 1'b1 && ^raddr_in !== 1'bx)
             rdata_out <= with_stuck(mem[raddr_in], raddr_in);
         else
