@@ -20,7 +20,7 @@ periods of the specification (``clk`` from ``+period_ns``, ``pclk`` at 10 ns,
 ``tck`` at 20 ns) with unrelated phases, and ``tck`` can be stopped.
 
 Keys are generated in the bench by a 64-bit xorshift generator, so the long
-runs need no files. Six score profiles are used.
+runs need no files. Seven score profiles are used.
 
 .. list-table:: Score profiles
    :header-rows: 1
@@ -49,6 +49,11 @@ runs need no files. Six score profiles are used.
        a head significand that this weight rounds up into the next binade,
        at biased exponents 75, 95 and 115. This reaches the exponent
        increment of each lane's multiplier.
+   * - saturated
+     - Every head has the weight 0xFF7F, the most negative finite BF16.
+       Tokens 0 to 3 align with the query, so their scores saturate to the
+       key 0x0080_0000 in top-byte bucket 0x00, and the later tokens score
+       +0.
 
 Checks made in every run
 ------------------------
@@ -72,6 +77,10 @@ on netlists that start from random or all-one states.
   Exit1, and Capture-IR gives 0001.
 * Status flags and counters read through APB against the events that the
   bench sent.
+* No macro sees a clock edge without an access. The macro models check this
+  on every edge of their clock after the first, and report the first idle
+  edge with ``$error``. Each macro's clock is gated by its own access enable,
+  so a free-running macro clock is a fault even when no data changes.
 
 Runs
 ----
@@ -106,6 +115,9 @@ cells of the fault runs are placed by the macro models from the same plusargs.
        last key, since it skips the search, and the second must find the
        banks clear. N = 5 after a BIST run. Ties cut in the last word.
        Negative weights. Extreme scales and weights with their error counts.
+       Segments of the saturated profile with N = 5 and N = 6, whose
+       threshold lies in top-byte bucket 0x00, so pass 1 compares the zero
+       keys in the unused fields of the last word with its prefix.
      - 3, 7
    * - ``+test=backpressure``
      - Random gaps on the key stream and random, 10%, 90% and bursty
@@ -196,3 +208,14 @@ surplus. Outcomes that the specification leaves free (a K write within the
 transfer bound of a first query beat, a BIST request near a first query beat)
 are avoided rather than checked both ways. STATUS is read only after its
 synchronizer has had time to follow.
+
+The idle clock check in the macro models is switched on by any ``+test=``
+plusarg. The scan shift simulation gives none, because in shift every macro
+clock runs with the enables held off. Another simulation that shifts scan
+must not give ``+test=`` either.
+
+The bench does not check latency beyond the throughput bound, so a change
+that only moves the end of a pass by a few cycles is not seen. The field mask
+of the last word is one such case. Its unused fields hold key 0, which is
+below every key that a score can give, so reading them changes no index,
+stored key or count.

@@ -53,6 +53,7 @@ module bonobo_idx_tb;
   localparam integer PROFILE_NEGATIVE = 3;
   localparam integer PROFILE_EXTREME = 4;
   localparam integer PROFILE_CARRY = 5;
+  localparam integer PROFILE_SATURATED = 6;
 
   localparam integer MARK_FIRST_QUERY = 1;
   localparam integer MARK_FIRST_KEY = 2;
@@ -497,7 +498,8 @@ module bonobo_idx_tb;
   task automatic generate_query(input integer profile);
     integer sign_mode;
     query_signs = next_random();
-    sign_mode = (profile == PROFILE_RELU || profile == PROFILE_NEGATIVE) ? SIGNS_GIVEN : SIGNS_RANDOM;
+    sign_mode = (profile == PROFILE_RELU || profile == PROFILE_NEGATIVE || profile == PROFILE_SATURATED)
+                ? SIGNS_GIVEN : SIGNS_RANDOM;
     for (int h = 0; h < 4; h++) begin
       query_data[h] = random_elements(random_state, query_signs, sign_mode, 1);
       if (profile == PROFILE_CARRY)
@@ -517,6 +519,11 @@ module bonobo_idx_tb;
           query_data[h][4*i +: 4] = (i % 32 < 24) ? 4'h7 : 4'h1;
       end
     end
+
+    // the most negative finite weight on every head
+    if (profile == PROFILE_SATURATED)
+      for (int h = 0; h < 4; h++)
+        query_weight[h] = 16'hFF7F;
     for (int p = 0; p < 4; p++) begin
       tie_pool_data[p] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
       tie_pool_scale[p] = {8'(random_between(124, 130)), 8'(random_between(124, 130))};
@@ -564,6 +571,15 @@ module bonobo_idx_tb;
           key_data[token][4*57 +: 4] = 4'h2;
           key_scale[token] = {8'(80 + 20 * (token % 4)), 8'(92 + 20 * (token % 4))};
         end
+      end
+      PROFILE_SATURATED: begin
+
+        // tokens 0 to 3 saturate to the key 0x0080_0000 in the lowest top-byte bucket, and the rest score +0
+        if (token < 4)
+          key_data[token] = random_elements(random_state, query_signs, SIGNS_GIVEN, 7);
+        else
+          key_data[token] = '0;
+        key_scale[token] = {8'd127, 8'd127};
       end
       default: begin
         key_data[token] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
@@ -1610,6 +1626,21 @@ module bonobo_idx_tb;
     configure(50, 300);
     queue_request(50, 300, 300, 300);
     wait_requests(6000);
+
+    // threshold in top-byte bucket 0x00 with N mod 4 = 1 and 2
+    // Pass 1 then compares the zero keys in the last word's unused fields with
+    // the prefix 0x00, which they match.
+    for (int length = 5; length <= 6; length++) begin
+      build_query(PROFILE_SATURATED);
+      build_keys(PROFILE_SATURATED, length);
+      configure(length - 3, length);
+      queue_request(length - 3, length, length, length);
+      wait_requests(4000);
+      if (model_threshold != 32'h0080_0000)
+        fail($sformatf("bench: saturated segment of %0d has threshold %08h, not 0x0080_0000", length, model_threshold));
+      for (int t = 0; t < 8; t++)
+        window_check(t);
+    end
 
     // extreme scales and weights
     for (int pass = 0; pass < 3; pass++) begin
