@@ -72,10 +72,37 @@ up into the next binade on every head (8). The mutation run then gave::
 
   29 of 30 caught over all modules (bar 26), 19 of 20 in control logic (bar 14)
 
-Mutant 91 still survives. It makes the last word of a segment with N mod 4 = 2
-read its two unused fields, which hold key 0, below every real key, so no
-output changes. Mutant 15 keeps a macro clocked while idle, which no output
-shows either.
+The macro models now report a clock edge that comes without an access,
+checked whenever the bench gives ``+test=``, so mutant 15 (the clock gate of
+score bank 6 held open) fails every run at its second clock edge (commit
+``fc936fb``). The mutation run on commit ``dff72fc`` gave::
+
+  30 of 30 caught over all modules, 19 of 20 in control logic
+
+Mutant 91 remains, and it changes no value that the specification defines.
+In the form Yosys reads, the case item ``2'd1`` compares against zero, so the
+last word reads one unused field when N mod 4 = 1 and two when N mod 4 = 2.
+Those fields always hold key 0, because the write packing clears fields 1 to 3
+when the word's first token arrives, and that token belongs to the same
+segment. Every score key is at least 0x0080_0000 (the most negative finite
+score), so key 0 lies below every key and below T, and the compaction never
+selects such a field as above T or as a tie. With k >= N the select-all path
+does mark it, but the remaining count is N and the field comes after every
+real token, so the trim keeps exactly the real fields. In the passes, a zero
+key matches the prefix only in pass 1 and only when the top byte of T is 0x00.
+Every real key in that bucket then has a second byte of at least 0x80, so the
+extra count lands in bucket 0 below the bucket found, and neither the
+threshold byte nor the count above it changes. Passes 2 and 3 compare 16 and
+24 bits, which a zero key never matches. The score window, LAST_LENGTH, the
+counters and STATUS do not use the field mask.
+
+The one effect is timing. In pass 1 of a request with T in bucket 0x00, the
+extra histogram update can hold the drain for up to four more cycles. The
+bench's saturated segments (N = 5 and 6, commit ``dff72fc``) reach that case
+and measured one cycle, 365 against 364 cycles from the last key to the last
+index beat, with identical indices. The specification bounds latency only
+through the throughput requirement, so no legal test tells the mutant from
+the design, and it stays a listed survivor.
 
 The new BIST step also showed a weakness of the design. With a run pending,
 the slice still takes a first query beat offered 20 cycles after the previous
