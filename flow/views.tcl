@@ -86,17 +86,20 @@ set_propagated_clock [all_clocks]
 set model [file join $views bonobo_idx_$corner.lib]
 write_timing_model -library_name bonobo_idx_$corner -cell_name bonobo_idx $model
 
-# the netlist and the abstract do not depend on the corner, so only the slow session writes them
+# the netlist, the constraints and the abstract do not depend on the corner, so only the slow session
+# writes them. the netlist keeps the unescaped names, as the spef has them
 if {$corner eq "SS"} {
   set physical {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-      if {![llength [lmap mterm [$master getMTerms] { if {[$mterm getSigType] in {POWER GROUND}} continue; set mterm }]]} {
+      set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] ni {POWER GROUND}} }]
+      if {1 ni $signals} {
         lappend physical [$master getName]
       }
     }
   }
   write_verilog -remove_cells $physical [file join $views bonobo_idx.v]
+  write_sdc -no_timestamp [file join $views bonobo_idx.sdc]
 
   set abstract [file join $views bonobo_idx.lef]
   write_abstract_lef -bloat_occupied_layers $abstract
