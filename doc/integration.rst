@@ -159,7 +159,73 @@ otherwise start another run after the next core reset.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from a clean checkout: GDS, LEF, Liberty,
-the netlist, SPEF and the SDC of each mode, together with the pin order and
-the scan and BIST procedures. The macros' Liberty views are typical only, so
-the timing model's figures through the macros are estimates.
+The views describe the final layout as the cluster's top level sees it.
+``make views`` writes them into ``build/bonobo_idx/views/`` after ``make
+signoff``, because the timing models are computed on the parasitics that
+sign-off extracts. ``flow/views.tcl`` writes each timing model in an OpenROAD
+session of its own, with only that corner's Liberty and parasitics loaded.
+With several corners in one session the fast model would take the slow
+clock-to-output delays and hide hold misses at the top.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``bonobo_idx.gds``
+     - the final layout
+   * - ``bonobo_idx.lef``
+     - abstract with every pin at its position in the layout (west pins on
+       M4, south pins on M5), ``VDD`` and ``VSS`` on the M9 straps, and M1 to
+       M9 obstructed over the block
+   * - ``bonobo_idx_SS.lib``
+     - timing model at SS, 0.63 V, 100 C
+   * - ``bonobo_idx_TT.lib``
+     - timing model at TT, 0.70 V, 25 C
+   * - ``bonobo_idx_FF.lib``
+     - timing model at FF, 0.77 V, 0 C
+   * - ``bonobo_idx.v``
+     - netlist without fill, tap and decap cells
+   * - ``bonobo_idx_SS.spef`` and the same for TT and FF
+     - sign-off's parasitics, named as in the netlist
+   * - ``bonobo_idx.sdc``
+     - the functional constraints as the timer holds them
+
+The models are written in functional mode from ``constraints/views.sdc``,
+which reads the same clocks, case analysis, budgets and exceptions as
+``constraints/func.sdc`` but leaves out the driving cell and the port loads.
+``write_timing_model`` would count a driving cell on ``clk`` into every arc
+(about 22 ps at SS), and it sets port loads aside anyway. Each model gives
+the setup and hold of every input against ``clk``, ``pclk`` and ``tck``, the
+clock-to-output delay of every output as a table over its load, and the
+shortest and longest clock tree latency of each clock. ``tap_tdo`` and
+``tap_tdo_en`` launch on the falling edge of ``tck``, and their arcs say so.
+
+Every session fails unless the parasitics annotate every driven net, the
+model reads back in a fresh ``sta``, its ports are the layout's, ``clk``,
+``pclk`` and ``tck`` are its only clocks with the arcs above, and the TT and FF
+clock-to-output delays of ``s_axis_tready``, ``apb_pready`` and ``tap_tdo``
+lie below the SS ones. The slow session also checks that every pin of the
+abstract matches the layout in layer and position and that the supplies lie
+on M9 alone.
+
+The views leave out the following, and the top level must allow for it:
+
+- The macros have a typical Liberty view only, so every path through them
+  carries typical delays at all three corners and is an estimate.
+- ``write_timing_model`` writes no power, so the models carry none. The
+  block's power is in the run records.
+- The models carry no on-chip variation. The tool sets the SDC's derates
+  aside, including the 10% on the macros, so the top applies its own.
+- The clock-to-output arcs hold the late delay of their corner. Hold at the
+  top is checked with the FF model.
+- Only the functional mode has a model. Scan shift, scan capture and BIST
+  are timed flat, with the netlist, the parasitics and the block's own
+  constraints for those modes.
+- The Liberty view lists ``VDD`` and ``VSS`` as inputs without arcs, since
+  the tool writes no power pins. The abstract gives their use.
+
+``scripts/tdo_delay.tcl`` prints the clock-to-pin delay of ``tap_tdo`` and
+``tap_tdo_en`` from the fall of ``tck`` at the block's pin, per corner, with
+sign-off's parasitics, the functional constraints and their 10 fF load.
