@@ -34,7 +34,7 @@ ORFS_SYNTH = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan global_place place stitch cts global_route route final signoff check \
-  check_global_place utilization vt_share picture clean
+  check_global_place utilization vt_share picture views clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/sources.toml
@@ -125,8 +125,12 @@ $(BUILD)/final.gds: $(SCAN_RESULTS)/6_final.gds
 	cp $< $@
 
 # sign-off and the project's own checks of the final layout
+PARASITICS := $(CURDIR)/build/signoff/bonobo_idx/parasitics
+
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources.toml
 	signoff run signoff/bonobo_idx.toml
+	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef $(OPENROAD) scripts/tdo_delay.tcl
+	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef $(OPENROAD) scripts/tdo_delay.tcl
 	DATABASE=$(BUILD)/final.odb SDC=$(abspath constraints/scan_shift.sdc) \
 	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/scan_sim \
@@ -134,6 +138,20 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl
 	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl
 	sh scripts/reset_xcheck.sh
+
+# hand-off views, from the final layout and the parasitics of the last sign-off run
+# The SS session comes first, since TT and FF compare their models against it.
+VIEWS := $(BUILD)/views
+
+views: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/views.sdc
+	mkdir -p $(VIEWS)
+	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
+	CORNER=TT DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/TT.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
+	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
+	cp $(BUILD)/final.gds $(VIEWS)/bonobo_idx.gds
+	cp $(PARASITICS)/SS.spef $(VIEWS)/bonobo_idx_SS.spef
+	cp $(PARASITICS)/TT.spef $(VIEWS)/bonobo_idx_TT.spef
+	cp $(PARASITICS)/FF.spef $(VIEWS)/bonobo_idx_FF.spef
 
 # project checks
 # Each script fails on a miss. The global placement database is checked in CI,
