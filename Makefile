@@ -135,6 +135,8 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources
 	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/scan_sim \
 	  sh scripts/scan_shift_sim.sh
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/shift_power \
+	  sh scripts/shift_power.sh
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl
 	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl
 	sh scripts/reset_xcheck.sh
