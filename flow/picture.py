@@ -68,12 +68,14 @@ for inst in block.getInsts():
     if master.isBlock():
         macros.append(inst)
         continue
-    if master.getType().startswith("CORE_WELLTAP") or master.getType().startswith("ENDCAP"):
+    if master.getType().startswith(("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")):
         continue
     if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED"):
         continue
     name = inst.getName().replace("\\", "")
-    unit = re.split(r"[/.]", name)[0] if "/" in name else "top"
+    # the tree builder names its buffers after the nets they drive, slashes included, so only a name
+    # that starts with a unit's instance counts as inside it
+    unit = re.split(r"[/.]", name)[0] if name.startswith("u_") and "/" in name else "top"
     if unit not in units:
         units[unit] = PALETTE[len(units) % len(PALETTE)] if unit != "top" else OTHER
     fill(inst.getBBox(), units[unit])
