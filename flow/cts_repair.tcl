@@ -46,8 +46,10 @@ repair_timing_helper
 # scan shift hold
 # The functional constraints hold scan_en at 0, which leaves the shift paths
 # from each QN to the next SI without a hold check. They are freed for one
-# hold pass and held again after it.
+# hold pass and held again after it. scan_en gets the shift mode's earliest
+# arrival for that pass, so that its own paths into the enables are held too.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 
