@@ -99,8 +99,8 @@ $(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_place.tcl flow/sca
 	mv $(SCAN_RESULTS)/3_6_scan.odb $@
 
 # clock tree
-$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl \
-    flow/free_bist_select.tcl
+$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb $(CONSTRAINTS) flow/cts_setup.tcl \
+    flow/cts_repair.tcl flow/free_bist_select.tcl
 	$(ORFS_SCAN) do-4_1_cts do-4_cts
 
 # routing

@@ -31,6 +31,13 @@ modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# the scan ports carry test data only in shift, so in the other modes they take half a core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist", "scan_capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # macros
 
 [[macro]]
