@@ -86,15 +86,25 @@ module block_dot (
     end
   endgenerate
 
-  reg [13:0] partial [0:7];
+  // Each row is a register of its own. As an array the rows were inferred as
+  // a memory and merged into wide words, which renamed every bit.
+  wire [13:0] partial [0:7];
   reg [7:0] partial_signs;
   reg [8:0] scale_sum;
   reg scale_error;
-  integer r;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_partial
+      reg [13:0] row;
+
+      always @(posedge clk)
+        row <= level2[i];
+
+      assign partial[i] = row;
+    end
+  endgenerate
 
   always @(posedge clk) begin
-    for (r = 0; r < 8; r = r + 1)
-      partial[r] <= level2[r];
     partial_signs <= signs[31:24];
     scale_sum <= query_scale + key_scale;
     scale_error <= (query_scale == 8'hFF) | (key_scale == 8'hFF);

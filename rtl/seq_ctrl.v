@@ -31,7 +31,7 @@ module seq_ctrl (
 
     output reg          read_enable,
     output reg  [10:0]  read_word,
-    output reg  [3:0]   read_lanes,
+    output wire [3:0]   read_lanes,
     input  wire         read_valid,
     input  wire [127:0] read_data,
     input  wire         read_busy,
@@ -69,7 +69,8 @@ module seq_ctrl (
     reg  [3:0]  state;
     reg  [13:0] request_k;
     reg  [12:0] last_token;
-    reg  [3:0]  last_lanes;
+    reg  [3:1]  last_lanes;
+    reg  [3:1]  read_upper_lanes;
     reg  [1:0]  pass;
     reg  [10:0] next_word;
     reg         issuing;
@@ -170,10 +171,10 @@ module seq_ctrl (
             select_all <= request_k > {1'b0, score_token};
             select_total <= (request_k > {1'b0, score_token}) ? {1'b0, score_token} + 14'd1 : request_k;
             case (score_token[1:0])
-                2'd0: last_lanes <= 4'b0001;
-                2'd1: last_lanes <= 4'b0011;
-                2'd2: last_lanes <= 4'b0111;
-                default: last_lanes <= 4'b1111;
+                2'd0: last_lanes <= 3'b000;
+                2'd1: last_lanes <= 3'b001;
+                2'd2: last_lanes <= 3'b011;
+                default: last_lanes <= 3'b111;
             endcase
         end
     end
@@ -234,8 +235,11 @@ module seq_ctrl (
 
     always @(posedge clk) begin
         read_word <= window_issue ? window_token[12:2] : next_word;
-        read_lanes <= (next_word == last_token[12:2]) ? last_lanes : 4'b1111;
+        read_upper_lanes <= (next_word == last_token[12:2]) ? last_lanes : 3'b111;
     end
+
+    // the first field of a word always holds a token of the segment
+    assign read_lanes = {read_upper_lanes, 1'b1};
 
     // score window
     always @(posedge clk) begin
