@@ -38,8 +38,9 @@ set_output_delay {*}$tap_outside -clock_fall -min 0 $tap_outputs
 
 # scan
 # the scan ports carry test data only while shifting, which scan_shift times against the tester's 4 ns.
-# here they take half a core period on the core clock, which bounds the path from each chain's last flop
-set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
+# here they take a quarter of a core period on the core clock. a chain that starts in the apb or tap domain
+# is then a crossing from the core clock, which the bound of one period in crossings.tcl must still cover
+set_input_delay {*}$core_outside -max 250 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -31,12 +31,12 @@ modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# the scan ports carry test data only in shift, so in the other modes they take half a core period
+# the scan ports carry test data only in shift, so in the other modes they take a quarter of a core period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist", "scan_capture"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 # macros
 
