@@ -91,15 +91,16 @@ views.
      - 10 ns
      - ``tap_tdo`` from the falling edge, see below
    * - scan
-     - 4 ns
-     - scan shift only
+     - 4 ns in shift, 250 ps in the other modes
+     - each scan port has a buffer at its pin
 
 ``tap_tdo`` is launched on the falling edge of ``tck``, as IEEE 1149.1
 requires, and is sampled by the tester on the next rising edge, half a period
 later. Its 10 ns budget is counted from the falling launch edge. The TDO flop
 sits at its pin, and the time left to the outside is 10 ns less its
 clock-to-pin delay, which the run records give. ``tap_tdo_en`` follows the
-same edge.
+same edge. The two TDO flops take ``scan_en`` from a buffer of their own,
+since in shift they capture half a cycle after the tester drives it.
 
 Scan test
 ---------
