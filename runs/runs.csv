@@ -10,3 +10,10 @@ scan_shift_grt,fd86e62,global route,,,,,,,scan report PASS (24 chains of 307 to 
 route_first,b71dbb5,detailed route,,,,0,0,20603,0 router violations after 7 passes; 43 min; 415207 um of wire
 final_first,b71dbb5,gds,0.0,0.0,4.2,0,0,20603,SPEF per corner: core_clk SS setup +30.1 ps; FF hold +4.2 ps; SS hold +27.1 ps
 signoff_first,b71dbb5,gds,0.0,0.0,4.2,0,276,20603,signoff FAIL: electrical slew on bist_active (197 loads on INVx1); bist and capture setup; shift hold -331.6 ps at tap synchronizers; M6.W.2; VSS drop 3.43%; scan port delays; coverage build's edges run (a bench bound, corrected after this run)
+place_second,6d74978,detailed placement,29.4,0.0,,,,,ideal clocks; 54018 cells; utilization 52.06%; BIST select freed for repair (456 buffers in 35 nets); SLVT 2 cells
+cts_second,6d74978,cts,0.0,0.0,14.7,,,,hold +17.9 ps at SS and +14.7 ps at FF on placement parasitics
+grt_second,6d74978,global route,-1.0,-1.0,14.9,0,,,no overflow; 397 hold endpoints repaired on macro pins; 9.7 min
+route_second,6d74978,detailed route,,,,0,0,,0 router violations; 39.6 min
+final_second,6d74978,gds,0.0,0.0,-11.9,0,0,,flow report with the BIST select free: SS hold -11.9 ps at one endpoint; FF hold +0.5 ps
+signoff_second,6d74978,gds,-59.6,,-48.9,0,0,,signoff FAIL: rtl (101 of 7613 registers unmatched); sdc (scan port budgets); open: slack (shift setup -59.6 ps into tap_tdo_en SE; shift hold -48.9 ps on scan_en; func hold -5.3 ps on scan_in[21]); electrical (2 pins at 0.3335 ns; 20 scan ports unbuffered); M6.W.2 gone; VSS 1.71% and VDD 0.86%; power 61.264 mW
+grt_scan_budget,30be4e4,global route,-118.5,-258.4,14.9,0,,,scan_in at 500 ps outside shift breaks the one-period crossing bound into apb and tap chains; stopped before detailed route
