@@ -113,3 +113,14 @@ sequencer when its framing sits at a request boundary, counting the handshake
 of the same cycle, and the port closes there. The bist run offers a request
 right behind the last key of the one before, which waited one cycle on the
 older RTL and now waits for the run and the bank clear (bench 17 of 17).
+
+After the RTL change of commit ``74cacbb`` (the block sums' partial rows as
+registers of their own, and the first lane bit of ``read_lanes`` as a
+constant, both for sign-off's rtl check), the mutation run drew a new set of
+mutants from the changed RTL::
+
+  100% caught over all modules, 100% in control logic
+
+Mutant 91 of the earlier draw no longer exists, since the constant it
+inverted is gone. Coverage of that run was 99.56% of lines and 96.74% of
+branches.
