@@ -17,3 +17,9 @@ route_second,6d74978,detailed route,,,,0,0,,0 router violations; 39.6 min
 final_second,6d74978,gds,0.0,0.0,-11.9,0,0,,flow report with the BIST select free: SS hold -11.9 ps at one endpoint; FF hold +0.5 ps
 signoff_second,6d74978,gds,-59.6,,-48.9,0,0,,signoff FAIL: rtl (101 of 7613 registers unmatched); sdc (scan port budgets); open: slack (shift setup -59.6 ps into tap_tdo_en SE; shift hold -48.9 ps on scan_en; func hold -5.3 ps on scan_in[21]); electrical (2 pins at 0.3335 ns; 20 scan ports unbuffered); M6.W.2 gone; VSS 1.71% and VDD 0.86%; power 61.264 mW
 grt_scan_budget,30be4e4,global route,-118.5,-258.4,14.9,0,,,scan_in at 500 ps outside shift breaks the one-period crossing bound into apb and tap chains; stopped before detailed route
+place_third,a63e9e3,detailed placement,-2.6,-2.6,,,,,ideal clocks; 54551 cells after placement; partial rows as registers (74cacbb)
+cts_third,a63e9e3,cts,-8.8,-8.8,14.8,,,,2266 hold buffers with scan_en timed in the shift hold pass; 6.4 min
+grt_third,a63e9e3,global route,-11.8,-45.4,15.0,0,,,no overflow; 13.3 min
+route_third,a63e9e3,detailed route,,,,0,0,,0 router violations; 42.1 min; 397421 um of wire
+final_third,a63e9e3,gds,0.0,0.0,9.4,0,0,,flow report: SS hold +30.6 ps; FF hold +9.4 ps; core_clk setup +13.0 ps at a macro clock gate
+signoff_third,e84eaed,gds,17.5,0.0,7.9,0,0,,SIGNOFF PASS (30 passed); IR VSS 1.72% VDD 0.87%; power 61.42 mW; own checks pass; tap_tdo 0.251 ns at SS

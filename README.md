@@ -10,54 +10,66 @@ APB, and memory BIST on all twelve macros is started through an IEEE 1149.1 TAP.
 The block is `bonobo_idx`, built flat in ASAP7 for 1.0 GHz at SS (0.63 V,
 100 C).
 
-The design is **not signed off**. The RTL, testbench and flow through placement
-are complete at full size, and a first routed layout with its GDS and a full
-sign-off run exists, with misses listed (see Status).
+The routed layout of commit `a63e9e3` passes sign-off: `make signoff` at
+commit `e84eaed` ended in SIGNOFF PASS (30 checks passed, 4 not applicable)
+and every project check passed. That layout was built in two steps, not from
+a clean checkout. Synthesis and global placement ran at commit `74cacbb`, and
+the stages from resizing on at `a63e9e3`, whose only change before them is
+the scan ports' budget outside shift, which has no path before the chains are
+stitched. A rebuild from a clean checkout has not been run yet, so the block
+does not yet meet this project's own bar for sign-off stated under Building.
+The RTL is frozen at commit `74cacbb`.
 
-![Placed bonobo_idx](runs/placed.png)
+![Routed bonobo_idx](runs/layout.png)
 
-The picture is the placed database at commit `a882ea6`, drawn by
-`flow/picture.py` (`make picture`). Grey blocks are the eight score SRAMs in
-mirrored pairs along the north edge and the four histogram banks at the
-north-east, with their pin channels in light blue. Cells are coloured by unit:
-the two score lanes (yellow and purple) and the stream input (brown) sit over
-the key pins on the south edge, the head sum (pink) and radix search (magenta)
-in the east, the compactor (red) at the south-east over the index pins, and
-APB, TAP and BIST (blue, dark red, teal) towards the west edge.
+The picture is the final database of that layout, drawn by `flow/picture.py`
+without filler. Grey blocks are the eight score SRAMs in mirrored pairs along
+the north edge and the four histogram banks at the north-east, with their pin
+channels in light blue. Cells are coloured by unit in this drawing: the two
+score lanes (yellow and cyan) with the stream input's key copies (brown) over
+the key pins on the south edge, the head sum (pink) and radix search (blue) in
+the east, the compactor (red) at the south-east over the index pins, the score
+buffer's logic (green) under the SRAMs, and APB (purple), TAP (dark red), BIST
+(teal) and the sequencer (olive) towards the west edge.
 
 ## Targets and measured results
 
-Figures before routing use ideal clocks. The clock-tree and global-route
-figures come from a netlist synthesized before the fix of commit `781a1f3`
-(runs/mutants.rst) and are kept for their timing only.
+Every figure comes from the layout of commit `a63e9e3` and the `make signoff`
+of commit `e84eaed` (runs/signoff.rst), unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.0 ns, WNS within 50 ps before routing | -0.9 ps WNS, -0.9 ps TNS | `.ci/run` and `make place`, commit `a882ea6`, runs/first_placement.rst |
-| Core clock at FF, placed | 1.0 ns | +321.9 ps WNS | same |
-| Core clock at SS after global route | 1.0 ns | +0.46 ps setup, +14.9 ps hold at FF, no overflow | commit `fd86e62`, runs/global_route.rst |
-| Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | `signoff run --only bench`, commit `781a1f3` |
-| Standard cells | about 50,000 (size check 150,000) | 54,609 after synthesis | `make synth`, commit `a882ea6` |
+| Setup, func, bist and scan_capture | closed at SS and FF | +17.5 ps at SS | `make signoff`, runs/signoff.rst |
+| Setup, scan_shift at 100 MHz | closed at SS and FF | +141.5 ps at SS | same |
+| Hold, all four modes | closed at SS and FF | +30.7 ps at SS, +7.9 ps at FF | same |
+| Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | same, bench |
+| Standard cells | about 50,000 (size check 100,000) | 54,666 after synthesis, 62,401 placed with tree, repair and scan | same |
 | `SCORE_LANES` | 4 planned, 2 or 3 allowed | 2 | runs/first_synthesis.rst |
-| Utilization at the floorplan | 52% | 51.94% | `scripts/utilization.tcl`, commit `a882ea6` |
+| Utilization at the floorplan | 52% | 51.95% | `scripts/utilization.tcl` in `make signoff` |
 | Outline | 1.5:1, long edge south | 236.25 x 156.06 um core | same |
-| SLVT share | at most 28% of cells | 1 of 54,176 cells (placed) | `scripts/vt_share.tcl`, commit `a882ea6` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl` on the stitched placement of commit `6e764a4` |
-| Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh`, same database |
-| Control outputs after reset | none unknown | passes | `scripts/reset_xcheck.sh`, commit `dcd0512` |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 | `signoff run --only mutants`, commit `5f62a55`, runs/mutants.rst |
-| Coverage | 90% of lines and branches | passes | `signoff run --only coverage`, commit `781a1f3` |
-| Functional setup and hold, routed, extracted | closed at SS and FF | met: +30.1 ps setup at SS, +4.2 ps hold at FF | `make signoff` on the first routed layout, runs/signoff.rst and runs/final.rst |
-| bist and scan_capture setup, routed | closed | -0.328 ns (bist, SS), -1.731 ns (scan_capture, SS) | same |
-| scan_shift hold, routed | closed | -0.332 ns at SS, -0.218 ns at FF | same |
-| Clock-pin slew at TT | at most 60 ps | 49.7 ps | same |
-| Routing, LVS, equivalence, gate simulation, power | pass | pass | same |
-| DRC | no class beyond a stock block's | 276 markers of M6.W.2 | same |
-| Static IR drop | 2.4% at the workload power | VSS 3.43% | same |
+| SLVT share | at most 28% of cells | 636 of 62,401 cells (1.0%) | `scripts/vt_share.tcl` in `make signoff` |
+| Clock-pin slew at TT | at most 60 ps | 22.6 ps | `make signoff` |
+| Port register skew, `core_clk` | at most 50 ps | 27.3 ps at SS | same |
+| Static IR drop | 2.4% at the workload power | VSS 1.72%, VDD 0.87% | same, runs/power_grid.rst |
+| Scan-shift power against workload | shift below workload | 10.82 mW against 61.42 mW | `scripts/shift_power.sh` in `make signoff` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl` in `make signoff` |
+| Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh` in `make signoff` |
+| Control outputs after reset | none unknown | 1 passed, 0 failed | `scripts/reset_xcheck.sh` in `make signoff` |
+| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.251 ns at SS, 0.132 ns at FF | `scripts/tdo_delay.tcl` in `make signoff` |
+| Mutants | 85% of all, 70% in control | 100% and 100% | `make signoff` |
+| Coverage | 90% of lines and branches | 99.56% of lines, 96.74% of branches | same |
+| DRC, LVS, routing, equivalence, rtl match, gate simulation | pass | pass | same |
 | Signal layers | M1 to M7, M8 and M9 power only | routing check passes | same |
 
-The first routed layout was built from the placement of the netlist that
-predates commit `781a1f3`, so its figures show the flow, not the current RTL.
+## RTL freeze
+
+The RTL was first frozen at commit `ed68d18`, when the BIST port closure was
+fixed. One change followed, commit `74cacbb`, for a failing sign-off report:
+the rtl check of the second layout could not match 101 registers, because
+synthesis had merged the block sums' partial rows into memory words. The
+freeze now stands at `74cacbb`. A later RTL change needs a reason from a
+report, a review or a failing test. CI runs coverage with the bench and the
+mutants.
 
 ## Building
 
@@ -76,14 +88,16 @@ checks pass. Results go to `build/`.
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
 | `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
 | `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and the project's scan, Vt share and utilization checks |
+| `make signoff` | rebuilds to GDS, runs `signoff run`, then the `tap_tdo` delay, scan report, scan shift simulation, scan-shift power, Vt share, utilization and four-state reset checks |
+| `make views` | hand-off views in `build/bonobo_idx/views/`: abstract LEF, netlist, SDC, Liberty at SS, TT and FF, GDS and SPEF, after a `make signoff` |
 | `make picture` | the layout picture |
 | `scripts/reset_xcheck.sh` | the four-state reset check in Icarus |
 | `scripts/scan_shift_sim.sh` | the scan shift simulation through every chain |
 
 The test command, which CI runs, is `.ci/run`. It runs `signoff run
-signoff/bonobo_idx.toml --only lock,design,bench`, the flow through global
-placement with its checks, and `signoff run --early` on the placed database.
+signoff/bonobo_idx.toml --only lock,design,bench,coverage,mutants`, the flow
+through global placement with its checks, and `signoff run --early` on the
+placed database.
 
 ## Repository
 
@@ -92,7 +106,7 @@ placement with its checks, and `signoff run --early` on the placed database.
 | `rtl/` | the Verilog, one module per file, top `bonobo_idx` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the generator of the numerics vectors |
-| `tests/` | macro behavioural models with stuck-cell injection, test vectors, unit tests, the scan shift simulation |
+| `tests/` | macro behavioural models with stuck-cell injection and an idle clock check, test vectors, unit tests, the scan shift and shift activity benches, the reset check |
 | `constraints/` | SDC for the modes `func`, `bist`, `scan_capture` and `scan_shift` |
 | `flow/` | the Tcl flow library, the pin order (`flow/pin_order.tcl`) and the flow settings |
 | `scripts/` | the project's own checks |
@@ -102,13 +116,10 @@ placement with its checks, and `signoff run --early` on the placed database.
 
 ## Status
 
-Open items are listed in `signoff/pending`. The first routed layout, GDS
-and `signoff run` come from a netlist synthesized before commit `781a1f3`, and
-their misses (BIST select slew, bist and capture setup, shift hold at the
-synchronizers, M6.W.2, scan port delays in the functional modes, VSS drop) are
-the next work. `make final` rebuilds the layout from the current RTL. The
-hand-off views (abstract, Liberty), the scan-shift power comparison and the
-`tap_tdo` clock-to-pin figure are not done yet.
-
-CI runs lock, design, bench and mutants. Coverage passes but joins CI at RTL
-freeze, which has not been declared.
+`signoff/pending` is empty. The open item is the rebuild of the signed-off
+layout from a clean checkout with one `make signoff`. Sign-off's DRC draws 85 of the die's 425 windows,
+and its rtl check rests 8 of 24,332 compare points on random simulation, as
+runs/signoff.rst says. The macros' timing and power come from typical views
+and the specification's stated macro power. The SDC sets no slew limit on
+clock paths, so the project measures no clock slew of its own. The hand-off
+views and their limits are described in the integration notes.
