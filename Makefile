@@ -28,13 +28,48 @@ ORFS = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(DONT_USE)'
 # is the placed database with its chains stitched.
 SCAN_RESULTS := $(BUILD)/results/asap7/bonobo_idx/scan
 SCAN_LOGS    := $(BUILD)/logs/asap7/bonobo_idx/scan
+SCAN_REPORTS := $(BUILD)/reports/asap7/bonobo_idx/scan
 ORFS_SCAN = $(ORFS) FLOW_VARIANT=scan
 ORFS_SYNTH = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan global_place place stitch cts global_route route final signoff check \
+# content stamps
+# Each stage depends on a stamp of its committed inputs, which is rewritten only when their content or
+# the settings below change. A checkout laid anew over a kept build folder then reruns nothing that it
+# did not change. The recipe runs under make -n too, so that a dry run shows the real plan.
+STAMPS := $(BUILD)/stamps
+SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) SYNTH_DONT_USE=$(SYNTH_DONT_USE) SDC=$(SDC)
+
+define stamp
+$(STAMPS)/$(1).md5: FORCE
+	+@mkdir -p $(STAMPS) && { echo '$(SETTINGS)'; md5sum $(2); } > $$@.new && \
+	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+.PHONY: synth floorplan global_place place stitch cts global_route route eco final signoff release signoff_steps check \
   check_global_place utilization vt_share picture views clean
+
+# stage inputs
+FLOW_COMMON := flow/config.mk flow/setup.tcl $(CONSTRAINTS)
+$(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk))
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.tcl))
+$(eval $(call stamp,macro_place,$(FLOW_COMMON) flow/macro_place.tcl))
+$(eval $(call stamp,tapcell,$(FLOW_COMMON) flow/tapcell.tcl))
+$(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl flow/setrc.tcl))
+$(eval $(call stamp,sources,signoff/bump_sources.tcl))
+$(eval $(call stamp,global_place,$(FLOW_COMMON) flow/supplies.tcl))
+$(eval $(call stamp,resize,$(FLOW_COMMON) flow/place_scan_nets.tcl flow/free_bist_select.tcl flow/place_repair.tcl))
+$(eval $(call stamp,detail_place,$(FLOW_COMMON) flow/place_report.tcl))
+$(eval $(call stamp,stitch,$(FLOW_COMMON) flow/scan_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts_setup.tcl flow/cts_repair.tcl flow/free_bist_select.tcl))
+$(eval $(call stamp,global_route,$(FLOW_COMMON) flow/grt_setup.tcl flow/grt_report.tcl flow/free_bist_select.tcl))
+$(eval $(call stamp,route,$(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(FLOW_COMMON) flow/eco.tcl flow/free_bist_select.tcl))
+$(eval $(call stamp,final,$(FLOW_COMMON) flow/final_timing.tcl))
 
 synth: $(BUILD)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/sources.toml
@@ -43,11 +78,12 @@ place: $(BUILD)/placed.odb $(BUILD)/sources.toml
 stitch: $(SCAN_RESULTS)/3_place.odb
 cts: $(SCAN_RESULTS)/4_cts.odb
 global_route: $(SCAN_RESULTS)/5_1_grt.odb
-route: $(SCAN_RESULTS)/5_route.odb
+route: $(SCAN_RESULTS)/5_3_routed.odb
+eco: $(SCAN_RESULTS)/5_route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # synthesis
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
 	$(ORFS_SYNTH) clean_synth
 	$(ORFS_SYNTH) synth
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
@@ -55,42 +91,40 @@ $(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
 $(BUILD)/synth.v: $(RESULTS)/1_synth.odb
 
 # floorplan
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(CONSTRAINTS) flow/setup.tcl flow/floorplan.tcl \
-    flow/scan_swap.tcl flow/pins.tcl flow/pin_order.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
 	$(ORFS) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macro_place.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macro_place.md5
 	$(ORFS) do-2_2_floorplan_macro
 
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.md5
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/setrc.tcl
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.md5
 	$(ORFS) do-2_4_floorplan_pdn
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 	$(ORFS) do-2_floorplan do-2_floorplan.sdc
 
 # bump points on the M9 straps, for the IR drop sign-off
-$(BUILD)/sources.toml: $(RESULTS)/2_floorplan.odb signoff/bump_sources.tcl
+$(BUILD)/sources.toml: $(RESULTS)/2_floorplan.odb $(STAMPS)/sources.md5
 	SOURCES_DB=$< SOURCES_TOML=$@ $(OPENROAD) signoff/bump_sources.tcl
 
 # placement
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/supplies.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_scan_nets.tcl \
-    flow/free_bist_select.tcl flow/place_repair.tcl
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/resize.md5
 	$(ORFS) do-3_4_place_resized
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_report.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(STAMPS)/detail_place.md5
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(BUILD)/placed.odb: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_place.odb $@
 
 # scan stitching
-$(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_place.tcl flow/scan_stitch.tcl
+$(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(STAMPS)/stitch.md5
 	mkdir -p $(SCAN_RESULTS) $(SCAN_LOGS)
 	cp $(RESULTS)/3_place.sdc $(SCAN_RESULTS)/3_place.sdc
 	PLACED_DB=$< PLACED_SDC=$(RESULTS)/3_place.sdc STITCHED_DB=$(SCAN_RESULTS)/3_6_scan.odb \
@@ -99,20 +133,27 @@ $(SCAN_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_place.tcl flow/sca
 	mv $(SCAN_RESULTS)/3_6_scan.odb $@
 
 # clock tree
-$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb $(CONSTRAINTS) flow/cts_setup.tcl \
-    flow/cts_repair.tcl flow/free_bist_select.tcl
+$(SCAN_RESULTS)/4_cts.odb: $(SCAN_RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	$(ORFS_SCAN) do-4_1_cts do-4_cts
 
 # routing
-$(SCAN_RESULTS)/5_1_grt.odb: $(SCAN_RESULTS)/4_cts.odb flow/grt_setup.tcl flow/grt_report.tcl \
-    flow/free_bist_select.tcl
+$(SCAN_RESULTS)/5_1_grt.odb: $(SCAN_RESULTS)/4_cts.odb $(STAMPS)/global_route.md5
 	$(ORFS_SCAN) do-5_1_grt
 
-$(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_1_grt.odb
+# The router's database is kept as 5_3_routed.odb, and the ECO writes the 5_route.odb that the final
+# stage reads.
+$(SCAN_RESULTS)/5_3_routed.odb: $(SCAN_RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
 	$(ORFS_SCAN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(SCAN_RESULTS)/5_route.odb $@
+
+# ECO on the routed database
+$(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
+	ROUTED_DB=$< ECO_DB=$@ FLOW_SDC=$(abspath $(SDC)) REPORTS=$(SCAN_REPORTS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)' \
+	  $(OPENROAD) -log $(SCAN_LOGS)/5_4_eco.log flow/eco.tcl
 
 # fill, final report and GDS
-$(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb flow/final_timing.tcl
+$(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS_SCAN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(SCAN_RESULTS)/6_final.gds: $(SCAN_RESULTS)/6_final.odb
@@ -125,35 +166,99 @@ $(BUILD)/final.gds: $(SCAN_RESULTS)/6_final.gds
 	cp $< $@
 
 # sign-off and the project's own checks of the final layout
+# Every step runs even after an earlier one fails, so that one run shows every miss, and the target
+# fails at the end if any step failed. The views and their checks follow sign-off, whose parasitics
+# they carry. make release runs sign-off with its release bars.
 PARASITICS := $(CURDIR)/build/signoff/bonobo_idx/parasitics
+VIEWS := $(BUILD)/views
+FAILED := $(BUILD)/failed_steps
+SIGNOFF_FLAGS ?=
+step = || echo "$(1)" >> $(FAILED)
+
+define own_checks
+	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef $(OPENROAD) scripts/tdo_delay.tcl \
+	  $(call step,tdo_delay SS)
+	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef $(OPENROAD) scripts/tdo_delay.tcl \
+	  $(call step,tdo_delay FF)
+	DATABASE=$(BUILD)/final.odb SDC=$(abspath constraints/scan_shift.sdc) \
+	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl $(call step,scan_report)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/scan_sim \
+	  sh scripts/scan_shift_sim.sh $(call step,scan_shift_sim)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/shift_power \
+	  sh scripts/shift_power.sh $(call step,shift_power)
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl $(call step,vt_share)
+	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl \
+	  $(call step,utilization)
+	sh scripts/reset_xcheck.sh $(call step,reset_xcheck)
+	for mode in func bist scan_capture scan_shift; do \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    WORK=$(BUILD)/setup_margin $(OPENROAD) scripts/setup_margin.tcl $(call step,setup_margin $$mode); \
+	done
+endef
+
+# hand-off views
+# The SS session comes first, since TT and FF compare their models against it.
+define view_steps
+	mkdir -p $(VIEWS)
+	VIEW=layout DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl $(call step,views layout)
+	cp $(BUILD)/final.gds $(VIEWS)/bonobo_idx.gds $(call step,views gds copy)
+	for corner in SS TT FF; do \
+	  cp $(PARASITICS)/$$corner.spef $(VIEWS)/bonobo_idx_$$corner.spef $(call step,views spef $$corner); \
+	done
+	DATABASE=$(BUILD)/final.odb LEF=$(VIEWS)/bonobo_idx.lef $(OPENROAD) scripts/views_abstract.tcl \
+	  $(call step,views_abstract)
+	DATABASE=$(BUILD)/final.odb GDS=$(VIEWS)/bonobo_idx.gds LEF=$(VIEWS)/bonobo_idx.lef WORK=$(BUILD) \
+	  $(OPENROAD) scripts/views_gds.tcl $(call step,views_gds)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner NETLIST=$(VIEWS)/bonobo_idx.v SPEF=$(VIEWS)/bonobo_idx_$$corner.spef \
+	    $(STA) scripts/views_parasitics.tcl $(call step,views_parasitics $$corner); \
+	done
+	for mode in func bist scan_capture scan_shift; do \
+	  VIEW=sdc MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef VIEWS=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl $(call step,views sdc $$mode); \
+	  MODE=$$mode NETLIST=$(VIEWS)/bonobo_idx.v SDC=$(VIEWS)/bonobo_idx_$$mode.sdc \
+	    $(STA) scripts/views_constraints.tcl $(call step,views_constraints $$mode); \
+	done
+	for model in func/SS func/TT func/FF scan_shift/SS scan_shift/FF; do \
+	  mode=$${model%/*}; corner=$${model#*/}; \
+	  VIEW=model MODE=$$mode CORNER=$$corner DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/$$corner.spef \
+	    VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl $(call step,views model $$mode $$corner); \
+	done
+	for model in func/SS func/TT func/FF scan_shift/SS scan_shift/FF; do \
+	  mode=$${model%/*}; corner=$${model#*/}; \
+	  MODE=$$mode CORNER=$$corner DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) scripts/views_models.tcl $(call step,views_models $$mode $$corner); \
+	done
+	DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) WORK=$(BUILD)/views_faults NUM_CORES=$(NUM_CORES) \
+	  sh scripts/views_faults.sh $(call step,views_faults)
+	DATABASE=$(BUILD)/final.odb PINS=$(VIEWS)/bonobo_idx.pins $(OPENROAD) scripts/pin_order_view.tcl \
+	  $(call step,pin_order_view)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SDC=$(abspath constraints/scan_shift.sdc) \
+	  SCAN=$(VIEWS)/bonobo_idx.scan LOCKUP=$(VIEWS)/bonobo_idx_lockup.txt $(OPENROAD) scripts/scan_chain_view.tcl \
+	  $(call step,scan_chain_view)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/handoff_faults \
+	  THREADS=$(NUM_CORES) sh scripts/handoff_faults.sh $(call step,handoff_faults)
+endef
 
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources.toml
-	signoff run signoff/bonobo_idx.toml
-	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef $(OPENROAD) scripts/tdo_delay.tcl
-	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef $(OPENROAD) scripts/tdo_delay.tcl
-	DATABASE=$(BUILD)/final.odb SDC=$(abspath constraints/scan_shift.sdc) \
-	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl
-	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/scan_sim \
-	  sh scripts/scan_shift_sim.sh
-	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/shift_power \
-	  sh scripts/shift_power.sh
-	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl
-	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl
-	sh scripts/reset_xcheck.sh
+	$(MAKE) --no-print-directory signoff_steps
 
-# hand-off views, from the final layout and the parasitics of the last sign-off run
-# The SS session comes first, since TT and FF compare their models against it.
-VIEWS := $(BUILD)/views
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-views: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/views.sdc
-	mkdir -p $(VIEWS)
-	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
-	CORNER=TT DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/TT.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
-	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
-	cp $(BUILD)/final.gds $(VIEWS)/bonobo_idx.gds
-	cp $(PARASITICS)/SS.spef $(VIEWS)/bonobo_idx_SS.spef
-	cp $(PARASITICS)/TT.spef $(VIEWS)/bonobo_idx_TT.spef
-	cp $(PARASITICS)/FF.spef $(VIEWS)/bonobo_idx_FF.spef
+# the sign-off steps on the layout as it stands, without rebuilding it
+signoff_steps:
+	rm -f $(FAILED)
+	signoff run signoff/bonobo_idx.toml $(SIGNOFF_FLAGS) $(call step,signoff run $(SIGNOFF_FLAGS))
+	$(own_checks)
+	$(view_steps)
+	@if [ -s $(FAILED) ]; then echo "make signoff: failed steps"; cat $(FAILED); exit 1; fi
+	@echo "make signoff: every step passed"
+
+views:
+	rm -f $(FAILED)
+	$(view_steps)
+	@if [ -s $(FAILED) ]; then echo "make views: failed steps"; cat $(FAILED); exit 1; fi
 
 # project checks
 # Each script fails on a miss. The global placement database is checked in CI,

@@ -1,21 +1,16 @@
+# the timing model is written under func.sdc less the driving cell and the port loads of ports.tcl.
+# write_timing_model would count a driving cell on the clock ports into every arc, and it tabulates each
+# output over its load, so both commands are turned into no-ops while func.sdc is read
 set constraints [file dirname [file normalize [info script]]]
 
-set core_period 1000
-set apb_period 10000
-set tap_period 20000
-source [file join $constraints clocks.tcl]
-source [file join $constraints derates.tcl]
+rename set_driving_cell kept_set_driving_cell
+rename set_load kept_set_load
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 
-# functional operation holds both scan controls low
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+source [file join $constraints func.sdc]
 
-# the engine's mux select is held low, as in func
-source [file join $constraints bist_select.tcl]
-set_case_analysis $select_low $bist_select
-
-# ports.tcl is left out. a driving cell on the clock ports would be counted into every arc of the model,
-# and write_timing_model sets port loads aside to tabulate each output over its load
-source [file join $constraints budgets.tcl]
-source [file join $constraints resets.tcl]
-source [file join $constraints crossings.tcl]
+rename set_driving_cell {}
+rename set_load {}
+rename kept_set_driving_cell set_driving_cell
+rename kept_set_load set_load

@@ -40,78 +40,172 @@ finds the threshold key, and the compactor emits the surviving indices.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 16 22 46 12
+   :widths: 14 20 38 13 15
 
    * - Unit
      - Module
      - Function
-     - Planned cells
+     - First estimate
+     - Plan
    * - Stream input
      - ``stream_in``
      - skid buffer, beat decode and framing, query capture, per-lane key copies
      - 4,000
+     - 3,286
    * - Score lanes
      - ``score_lane`` (``SCORE_LANES`` copies)
-     - one head each: 64 FP4 products, two block sums, block scaling, block
-       add in FP32, ReLU, head weight
-     - 30,000
+     - one head a cycle: 64 FP4 products, two block sums, block scaling,
+       block add in FP32, ReLU, head weight
+     - 7,500 a lane
+     - 12,927 and 13,005
    * - Head sum
      - ``head_sum``
      - FP32 sum of the four weighted heads, score key
      - 2,500
+     - 6,369
    * - Score buffer
      - ``score_buffer``
      - packing of four keys a word, eight ``sram_256x128`` wrappers, read
        multiplexer, X-bounding in scan
      - 1,500
+     - 5,117
    * - Radix search
      - ``radix_select``
      - four histogram update pipelines with same-bucket forwarding, four
        ``regfile_64x64`` wrappers, bucket search, pass control
      - 3,000
+     - 5,805
    * - Compactor
      - ``compactor``
      - threshold and tie selection, four-way prefix count, output packing
      - 1,500
+     - 2,403
    * - Sequencer
      - ``seq_ctrl``
      - request state machine: query, keys, passes, compaction, bank clear,
        score window and BIST arbitration
      - 500
+     - 971
    * - Control
      - ``apb_regs``, ``cdc_handshake``, ``sync_cell``, ``reset_sync``
      - APB registers, score window, configuration and status crossings,
        resets
      - 2,000
+     - 2,957
    * - Memory BIST
      - ``mbist_ctrl``
      - March C- on all 12 macros, per-macro results
      - 3,000
+     - 943
    * - TAP
      - ``tap_ctrl``
      - IEEE 1149.1 controller, IDCODE, BYPASS, BIST instructions
      - 500
+     - 858
    * - Clock gates
      - ``clock_gate``
-     - wrapper of ``ICGx1_ASAP7_75t_R``
+     - wrapper of ``ICGx1_ASAP7_75t_R``, 8 in the stream input and one in
+       each macro wrapper
      - 500
+     - 20, counted in their units
+   * - Top level
+     - ``bonobo_idx``
+     - buffers and inverters between the units
+     -
+     - 25
    * - Total
      -
      -
-     - about 49,000
+     - 34,000 at two lanes
+     - 54,666
 
 ``SCORE_LANES`` is the sizing parameter. Four lanes give one token per cycle
-and are planned. Two or three lanes share the heads and take one token per two
-cycles, which is allowed if the first synthesis runs over. The value is set
-once the first synthesis has been counted, to the one whose count of standard
-cells comes nearest 50,000.
+and were planned first. Two or three lanes share the heads and take one token
+per two cycles, which is allowed if the first synthesis runs over. The value
+was set once the first synthesis had been counted, to the one whose count of
+standard cells comes nearest 50,000. The first synthesis, at four lanes,
+counted 78,659 cells, and the same netlist at two lanes 54,760 (both with the
+12 macros and the clock gates). ``SCORE_LANES`` is therefore 2, the lowest
+setting that the requirements allow. Three lanes would still need two passes
+over the four heads, so they run no faster than two and leave one lane idle.
+The RTL supports 2 and 4 only.
 
-The first synthesis, at four lanes, counted 78,659 cells, and the same
-netlist at two lanes counts 54,760 (both with the 12 macros and the clock
-gates). ``SCORE_LANES`` is therefore 2. Three lanes would still need two
-passes over the four heads, so they run no faster than two and leave one lane
-idle. The RTL supports 2 and 4 only. The per-unit counts are in the run
-records.
+The plan column is the block's cell budget. It is the count of standard cells
+per unit in the synthesized netlist of the frozen RTL (commit ``74cacbb``),
+from ``make synth`` for the layout of commit ``a63e9e3`` that the last
+sign-off ran on, and the 12 macros come on top. The requirements estimate
+about 50,000 cells, and the plan is 9% above that. The first estimate was made
+before the RTL, and at two lanes it comes to 34,000. No function was added to
+reach the plan and none was removed to meet the estimate. The units that grew
+did so for the following reasons, read from the RTL and the cell counts of
+each module.
+
+.. list-table:: Units above the first estimate
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Cause
+   * - Score lanes
+     - Each lane holds two block sum units (``block_dot``) of about 4,450
+       cells. Each forms its 32 products as 9-bit one's-complement rows,
+       reduces them through four levels of 14-bit 4:2 compressors with about
+       1,050 XOR and XNOR cells, keeps the eight partial-sum rows between the
+       second and third level as registers of their own, and normalizes the
+       sum with a leading-zero count and a shifter. The lane's FP32 adder
+       takes 1,923 cells and its BF16 weight multiplier 1,435. Sharing four
+       heads over two lanes adds 665 cells of head-select multiplexers, with
+       the select's eight-stage delay line, to each lane. A lane holds 719
+       flops.
+   * - Head sum
+     - Its three FP32 adders (``fp32_add``) take 1,923 cells each, 5,769 in
+       all, against 2,500 for the whole unit in the estimate. An adder is a
+       four-stage pipeline of 199 flops with a 50-bit alignment shifter, a
+       28-bit add, a leading-zero count with its normalizing shifter and
+       rounding to nearest even. At two lanes the unit also holds the first
+       two heads of each token for a cycle (64 flops).
+   * - Score buffer
+     - The 128-bit datapath is repeated at each of the eight macros. Each
+       wrapper (``sram_256x128``, 421 cells) multiplexes the BIST data and
+       address onto the macro's 136 write data and address pins, forces the
+       128 read bits to 0 in scan and compares the read word with all zeros
+       or all ones for BIST. The unit itself (1,749 cells) holds the 128-bit
+       packing register, the 128-bit read register and the eight-way read
+       merge.
+   * - Radix search
+     - The unit holds 1,039 flops. Each of the four update pipelines keeps
+       the 56-bit bank word, its bucket over four stages and three 14-bit
+       counts for forwarding (about 140 flops). The bucket search adds the
+       four banks' counts of four buckets in pipelined stages with 21 adders
+       of 14 bits and holds the sums, prefixes and levels (about 400 flops).
+       Each bank wrapper (``regfile_64x64``, 237 cells) adds the BIST
+       multiplexers on the 64-bit write data, the mask and both addresses,
+       the scan forcing of the read word and the BIST compare.
+   * - Compactor
+     - The unit holds 392 flops, among them the eight-entry queue of index
+       groups (128 flops) and the 64-bit output register. Each of the four
+       lanes compares its 32-bit key with the threshold for greater and for
+       equal, and the output packing places up to four 13-bit indices behind
+       up to three held over from the last beat.
+   * - Sequencer
+     - Besides the state machine it holds the request's k, last token, total
+       and word counters and the score window's 32-bit key, selected from the
+       128-bit read word (130 flops).
+   * - Control
+     - The unit keeps a 120-bit copy of the BIST results for APB, the event
+       counts on both sides of their crossing (the core's pending counts and
+       their held snapshot), the score window's index and key, and the
+       configuration handshake's holding and destination registers. Its read
+       multiplexer selects among 23 registers. The unit holds 571 flops.
+   * - TAP
+     - The 120-bit BIST_RESULT and 32-bit IDCODE shift registers take most
+       of its 169 flops.
+
+The memory BIST is below its estimate because each macro's compare sits in
+its wrapper and counts in the score buffer or the radix search. The stream
+input is below because two lanes need two key copies, not four, and because
+the query registers and key copies are held inverted, which removed their
+output inverters.
 
 Only control state (valid bits, state machines, counters, configuration) is
 reset. Datapath registers have no reset and are qualified by the valid bits,
@@ -469,7 +563,9 @@ Budgets
      - 5 ns, 10 ns, 4 ns
      - sign-off port budgets
    * - Size
-     - about 50,000 standard cells, against a limit of 100,000
+     - 54,666 standard cells and 12 macros, planned per unit above (the
+       requirements estimate about 50,000), within the size check, which
+       plans 100,000 and allows 150,000
      - synthesis count
    * - Throughput
      - 12,000 cycles for 8,192 tokens and k = 2,048, with 8,550 planned

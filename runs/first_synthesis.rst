@@ -4,8 +4,9 @@ First synthesis and the lane count
 The first synthesis of ``bonobo_idx`` ran at RTL commit ``f098293`` with
 ``SCORE_LANES`` = 4 and the flow's settings (hierarchy kept, WC Liberty, LVT
 and RVT, no SLVT in synthesis). ``make synth`` took 5 minutes. The count per
-unit is in ``synth_cells.txt`` beside this record, taken from the flow's
-``synth_stat.txt``.
+unit was kept in ``synth_cells.txt`` beside this record, taken from the flow's
+``synth_stat.txt``. That file now holds the count of the frozen RTL, and the
+four-lane count stands in its history at commit ``8ffe645``.
 
 .. list-table:: Cells in the synthesized netlist (macros and clock gates included)
    :header-rows: 1

@@ -1,0 +1,345 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+proc fail {message} {
+  puts "eco: FAIL, $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc step {name body} {
+  set start [clock milliseconds]
+  if {[catch {uplevel 1 $body} message options]} {
+    puts "eco: step $name stopped: $message"
+    fail "step $name did not run"
+  }
+  puts [format "eco: step %s took %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+set routed_db [setting ROUTED_DB]
+set eco_db [setting ECO_DB]
+set flow_sdc [setting FLOW_SDC]
+set reports [setting REPORTS]
+set rcx_rules [setting RCX_RULES [file join $::platform_dir rcx_patterns.rules]]
+set dont_use [setting DONT_USE_CELLS]
+set ::env(CONSTRAINTS_DIR) [setting CONSTRAINTS_DIR [file dirname [file normalize $flow_sdc]]]
+set ::env(PLATFORM_DIR) [setting PLATFORM_DIR $::platform_dir]
+foreach file [list $routed_db $flow_sdc $rcx_rules] {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+}
+file mkdir $reports
+set spef [file join [file dirname [file normalize $eco_db]] 5_4_eco.spef]
+
+# Hold is repaired to 10 ps at every corner. Flat top-level timing reads hold
+# inside a block 4 to 6 ps worse than the block alone, and the flow's own
+# extraction read FF hold 1.5 ps better than sign-off's.
+set hold_margin [setting ECO_HOLD_MARGIN 10]
+set setup_margin 0
+set vt_limit 0.28
+
+# the flow's router settings
+set route_arguments [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+
+# counts of each Vt, as the Vt share check takes them
+proc vt_share {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match "*WELLTAP*" [$master getType]]} {
+      continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
+      fail "[$master getName] has no Vt suffix"
+    }
+    dict incr counts $tag
+  }
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  return [list [dict get $counts SL] $total]
+}
+
+proc masters {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+proc timing_summary {stage} {
+  set figures [dict create]
+  foreach scene {slow fast} {
+    set values [list \
+      [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
+      [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
+    foreach value $values {
+      if {![string is double -strict $value]} {
+        fail "no $stage slack at $scene"
+      }
+    }
+    dict set figures $scene $values
+    puts [format "eco %s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" \
+      $stage $scene {*}$values]
+  }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  dict set figures drv [list $slews $caps]
+  puts "eco $stage: $slews max slew and $caps max capacitance violations"
+  return $figures
+}
+
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  file delete bonobo_idx.totCap
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+}
+
+# libraries and database
+step load {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach {scene corner} {slow SS fast FF} {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $scene $lib
+    }
+  }
+  read_db $routed_db
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  source [file join $::flow_dir setrc.tcl]
+  set_dont_use $dont_use
+}
+set block [ord::get_db_block]
+
+# timing before
+step extract_before {
+  extract $spef
+}
+set before [timing_summary before]
+
+# repair
+lassign [vt_share] slvt_before cells_before
+set masters_before [masters]
+step start_incremental {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  est::set_parasitics_src placement
+}
+
+# Repair sees the BIST select free, as the flow does from placement on, so
+# that both sides of the wrappers' muxes are timed and its net is buffered.
+source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
+unset_case_analysis $bist_select
+
+step repair_design {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
+step repair_setup {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
+step repair_hold {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+
+# scan shift hold
+# The functional constraints hold scan_en at 0, which leaves the shift paths
+# without a hold check. It is freed for one more hold pass with the shift
+# mode's earliest arrival, as after the clock tree.
+step repair_shift_hold {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
+set_case_analysis $select_low $bist_select
+
+# what repair changed
+set masters_after [masters]
+set changed [dict create]
+set added 0
+set resized 0
+dict for {name master} $masters_after {
+  if {![dict exists $masters_before $name]} {
+    incr added
+    dict set changed $name 1
+  } elseif {[dict get $masters_before $name] ne $master} {
+    incr resized
+    dict set changed $name 1
+  }
+}
+set removed 0
+dict for {name master} $masters_before {
+  if {![dict exists $masters_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $resized cells sized, $added cells added, $removed cells removed"
+
+lassign [vt_share] slvt cells
+puts [format "eco: SLVT %d of %d cells (%.1f%%), before %d of %d" \
+  $slvt $cells [expr {100.0 * $slvt / $cells}] $slvt_before $cells_before]
+if {$slvt > $vt_limit * $cells} {
+  fail "SLVT share over [expr {round(100 * $vt_limit)}]%"
+}
+
+if {[dict size $changed] == 0 && $removed == 0} {
+  file copy -force $routed_db $eco_db
+  puts "eco: nothing to repair, $eco_db is the routed database unchanged"
+  exit 0
+}
+
+# legalize new and resized cells only
+step place {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# nets of the changed cells lose their wires
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set touched [dict create]
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+step global_route {
+  destroy_wires [dict values $touched]
+  global_route -end_incremental
+}
+
+# Every signal wire goes, and the router starts from the guides as the flow's
+# route does. Given the kept wires, this router rerouted the whole block over
+# them (628,715 violations at 30% of its first pass on the layout of a63e9e3).
+set signal_nets [lmap net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set net
+}]
+destroy_wires $signal_nets
+puts "eco: wires of [llength $signal_nets] signal nets removed, their guides kept"
+
+# An ECO route can stop with DRT-1231 on nets it was not given. Their wires
+# are destroyed too and the route runs again.
+set drc_report [file join $reports 5_4_eco_drc.rpt]
+file delete $drc_report
+step detailed_route {
+  set_propagated_clock [all_clocks]
+  if {[catch {detailed_route -output_drc $drc_report {*}$route_arguments} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set blocked {}
+    foreach word [regexp -all -inline {[^\s,:;'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        lappend blocked $net
+      }
+    }
+    if {[llength $blocked] == 0} {
+      error "DRT-1231 names no net: $message"
+    }
+    puts "eco: DRT-1231, [llength $blocked] more nets lose their wires"
+    destroy_wires $blocked
+    detailed_route -output_drc $drc_report {*}$route_arguments
+  }
+}
+if {![file readable $drc_report]} {
+  fail "the router wrote no violation report"
+}
+set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+puts "eco: $violations router violations"
+if {$violations > 0} {
+  fail "$violations router violations, see $drc_report"
+}
+
+# fill and supplies
+step fill {
+  filler_placement [concat {*}[lmap vt {L R SL} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      format %s_ASAP7_75t_%s $cell $vt
+    }
+  }]]
+  check_placement
+  global_connect
+}
+
+# timing after
+step extract_after {
+  extract $spef
+}
+set after [timing_summary after]
+
+# A check is worse when its slack falls below both its target and its value
+# before, or when its negative total grows.
+set worse {}
+foreach scene {slow fast} {
+  lassign [dict get $before $scene] setup_before setup_tns_before hold_before hold_tns_before
+  lassign [dict get $after $scene] setup_after setup_tns_after hold_after hold_tns_after
+  if {$setup_after < min($setup_before, $setup_margin) || $setup_tns_after < $setup_tns_before} {
+    lappend worse "$scene setup"
+  }
+  if {$hold_after < min($hold_before, $hold_margin) || $hold_tns_after < $hold_tns_before} {
+    lappend worse "$scene hold"
+  }
+}
+lassign [dict get $before drv] slews_before caps_before
+lassign [dict get $after drv] slews_after caps_after
+if {$slews_after > $slews_before || $caps_after > $caps_before} {
+  lappend worse "slew or capacitance"
+}
+if {[llength $worse] > 0} {
+  fail "worse after the ECO: [join $worse {, }]"
+}
+
+step write {
+  write_db $eco_db
+}
+puts "eco: $eco_db written, $resized cells sized and $added buffers added"
