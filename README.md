@@ -75,10 +75,12 @@ mutants.
 
 The flow needs the tools installed on the build machine: OpenROAD-flow-scripts
 in `$FLOW_HOME` (OpenROAD, Yosys with `read_slang`), Verilator, Icarus Verilog,
-Python 3, and the `signoff` command, which is the project's sign-off and is run
-on `signoff/bonobo_idx.toml`. The block counts as signed off only when one
-`make signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
-checks pass. Results go to `build/`.
+Python 3 with KLayout's Python module in `$PYTHON_EXE`, and the `signoff`
+command, which is the project's sign-off and is run on
+`signoff/bonobo_idx.toml`. The block counts as signed off only when one
+`make signoff` from a clean checkout ends in SIGNOFF PASS and every project
+check and view check passes. Results go to `build/`, and the flow runs with
+eight threads (`NUM_CORES`), at which its results repeat.
 
 | Command | Result |
 |---|---|
@@ -87,12 +89,24 @@ checks pass. Results go to `build/`.
 | `make place` | placed database `build/bonobo_idx/placed.odb` |
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
 | `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
+| `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, runs/eco.rst) |
 | `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
-| `make signoff` | rebuilds to GDS, runs `signoff run`, then the `tap_tdo` delay, scan report, scan shift simulation, scan-shift power, Vt share, utilization and four-state reset checks |
-| `make views` | hand-off views in `build/bonobo_idx/views/`: abstract LEF, netlist, SDC, Liberty at SS, TT and FF, GDS and SPEF, after a `make signoff` |
+| `make signoff` | rebuilds to GDS, runs `signoff run`, the project's checks and the hand-off views with their checks, and fails at the end if any step failed |
+| `make release` | the same with `signoff run --release` |
+| `make signoff_steps` | the steps of `make signoff` on the layout as it stands |
+| `make views` | the hand-off views in `build/bonobo_idx/views/` and their checks, after a sign-off run |
 | `make picture` | the layout picture |
-| `scripts/reset_xcheck.sh` | the four-state reset check in Icarus |
-| `scripts/scan_shift_sim.sh` | the scan shift simulation through every chain |
+
+Each stage depends on a content stamp of its committed inputs in
+`build/bonobo_idx/stamps/`, so a checkout laid anew over a kept build folder
+reruns only the stages whose inputs changed (runs/rebuild.rst).
+
+The project's checks in `make signoff` are the `tap_tdo` delay at SS and FF,
+the scan report, the scan shift simulation through every chain, scan-shift
+power, Vt share, utilization, the four-state reset check and the per-mode
+setup margin report. The view checks read each view back with a fresh tool
+and compare it with the database, and two scripts plant faults in copies of
+the views and require each check to catch them.
 
 The test command, which CI runs, is `.ci/run`. It runs `signoff run
 signoff/bonobo_idx.toml --only lock,design,bench,coverage,mutants`, the flow
