@@ -148,9 +148,11 @@ $(SCAN_RESULTS)/5_3_routed.odb: $(SCAN_RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
 
 # ECO on the routed database
 $(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
-	ROUTED_DB=$< ECO_DB=$@ FLOW_SDC=$(abspath $(SDC)) REPORTS=$(SCAN_REPORTS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)' \
-	  $(OPENROAD) -log $(SCAN_LOGS)/5_4_eco.log flow/eco.tcl
+	for phase in repair route report; do \
+	  ECO_PHASE=$$phase ROUTED_DB=$< ECO_DB=$@ FLOW_SDC=$(abspath $(SDC)) REPORTS=$(SCAN_REPORTS) \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)' \
+	    $(OPENROAD) -log $(SCAN_LOGS)/5_4_eco_$$phase.log flow/eco.tcl || exit 1; \
+	done
 
 # fill, final report and GDS
 $(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb $(STAMPS)/final.md5

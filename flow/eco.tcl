@@ -38,7 +38,20 @@ foreach file [list $routed_db $flow_sdc $rcx_rules] {
   }
 }
 file mkdir $reports
-set spef [file join [file dirname [file normalize $eco_db]] 5_4_eco.spef]
+
+# The stage runs as three sessions, repair, route and report, each from a database on disk. One
+# session held 25 GB of extraction and repair data when its router started, which left the router
+# too little memory.
+set phase [setting ECO_PHASE]
+if {$phase ni {repair route report}} {
+  fail "ECO_PHASE must be repair, route or report, not '$phase'"
+}
+set work [file dirname [file normalize $eco_db]]
+set spef [file join $work 5_4_eco.spef]
+set repaired_db [file join $work 5_4_eco_repaired.odb]
+set rerouted_db [file join $work 5_4_eco_routed.odb]
+set before_file [file join $work 5_4_eco_before.txt]
+set unchanged_file [file join $work 5_4_eco_unchanged.txt]
 
 # Hold is repaired to 10 ps at every corner. Flat top-level timing reads hold
 # inside a block 4 to 6 ps worse than the block alone, and the flow's own
@@ -110,8 +123,7 @@ proc extract {spef} {
   }
 }
 
-# libraries and database
-step load {
+proc load_timing {database} {
   suppress_message STA 1212
   define_corners slow fast
   foreach {scene corner} {slow SS fast FF} {
@@ -119,112 +131,14 @@ step load {
       read_liberty -corner $scene $lib
     }
   }
-  read_db $routed_db
+  read_db $database
   set ::clock_tree_built 1
-  read_sdc $flow_sdc
+  read_sdc $::flow_sdc
   set_propagated_clock [all_clocks]
   source [file join $::flow_dir setrc.tcl]
-  set_dont_use $dont_use
-}
-set block [ord::get_db_block]
-
-# timing before
-step extract_before {
-  extract $spef
-}
-set before [timing_summary before]
-
-# repair
-lassign [vt_share] slvt_before cells_before
-set masters_before [masters]
-step start_incremental {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -start_incremental
-  est::set_parasitics_src placement
+  set_dont_use $::dont_use
 }
 
-# Repair sees the BIST select free, as the flow does from placement on, so
-# that both sides of the wrappers' muxes are timed and its net is buffered.
-source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
-unset_case_analysis $bist_select
-
-step repair_design {
-  repair_design -slew_margin 0 -cap_margin 0 -verbose
-}
-step repair_setup {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-}
-step repair_hold {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-}
-
-# scan shift hold
-# The functional constraints hold scan_en at 0, which leaves the shift paths
-# without a hold check. It is freed for one more hold pass with the shift
-# mode's earliest arrival, as after the clock tree.
-step repair_shift_hold {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  set_case_analysis 0 [get_ports scan_en]
-}
-set_case_analysis $select_low $bist_select
-
-# what repair changed
-set masters_after [masters]
-set changed [dict create]
-set added 0
-set resized 0
-dict for {name master} $masters_after {
-  if {![dict exists $masters_before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[dict get $masters_before $name] ne $master} {
-    incr resized
-    dict set changed $name 1
-  }
-}
-set removed 0
-dict for {name master} $masters_before {
-  if {![dict exists $masters_after $name]} {
-    incr removed
-  }
-}
-puts "eco: $resized cells sized, $added cells added, $removed cells removed"
-
-lassign [vt_share] slvt cells
-puts [format "eco: SLVT %d of %d cells (%.1f%%), before %d of %d" \
-  $slvt $cells [expr {100.0 * $slvt / $cells}] $slvt_before $cells_before]
-if {$slvt > $vt_limit * $cells} {
-  fail "SLVT share over [expr {round(100 * $vt_limit)}]%"
-}
-
-if {[dict size $changed] == 0 && $removed == 0} {
-  file copy -force $routed_db $eco_db
-  puts "eco: nothing to repair, $eco_db is the routed database unchanged"
-  exit 0
-}
-
-# legalize new and resized cells only
-step place {
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# nets of the changed cells lose their wires
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -234,84 +148,223 @@ proc destroy_wires {nets} {
   }
 }
 
-set touched [dict create]
-foreach name [dict keys $changed] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+if {$phase eq "repair"} {
+  file delete $repaired_db $rerouted_db $before_file $unchanged_file
+  step load {
+    load_timing $routed_db
+  }
+  set block [ord::get_db_block]
+
+  # timing before
+  step extract_before {
+    extract $spef
+  }
+  set before [timing_summary before]
+  set channel [open $before_file w]
+  puts $channel $before
+  close $channel
+
+  # repair
+  lassign [vt_share] slvt_before cells_before
+  set masters_before [masters]
+  step start_incremental {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -start_incremental
+    est::set_parasitics_src placement
+  }
+
+  # Repair sees the BIST select free, as the flow does from placement on, so
+  # that both sides of the wrappers' muxes are timed and its net is buffered.
+  source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
+  unset_case_analysis $bist_select
+
+  step repair_design {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+  }
+  step repair_setup {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+  }
+  step repair_hold {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  }
+
+  # scan shift hold
+  # The functional constraints hold scan_en at 0, which leaves the shift paths
+  # without a hold check. It is freed for one more hold pass with the shift
+  # mode's earliest arrival, as after the clock tree.
+  step repair_shift_hold {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  set_case_analysis $select_low $bist_select
+
+  # what repair changed
+  set masters_after [masters]
+  set changed [dict create]
+  set added 0
+  set resized 0
+  dict for {name master} $masters_after {
+    if {![dict exists $masters_before $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $masters_before $name] ne $master} {
+      incr resized
+      dict set changed $name 1
     }
   }
-}
-puts "eco: [dict size $touched] nets on changed cells routed again globally"
-
-step global_route {
-  destroy_wires [dict values $touched]
-  global_route -end_incremental
-}
-
-# Every signal wire goes, and the router starts from the guides as the flow's
-# route does. Given the kept wires, this router rerouted the whole block over
-# them (628,715 violations at 30% of its first pass on the layout of a63e9e3).
-set signal_nets [lmap net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set net
-}]
-destroy_wires $signal_nets
-puts "eco: wires of [llength $signal_nets] signal nets removed, their guides kept"
-
-# An ECO route can stop with DRT-1231 on nets it was not given. Their wires
-# are destroyed too and the route runs again.
-set drc_report [file join $reports 5_4_eco_drc.rpt]
-file delete $drc_report
-step detailed_route {
-  set_propagated_clock [all_clocks]
-  if {[catch {detailed_route -output_drc $drc_report {*}$route_arguments} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  set removed 0
+  dict for {name master} $masters_before {
+    if {![dict exists $masters_after $name]} {
+      incr removed
     }
-    set blocked {}
-    foreach word [regexp -all -inline {[^\s,:;'"()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+  }
+  puts "eco: $resized cells sized, $added cells added, $removed cells removed"
+
+  lassign [vt_share] slvt cells
+  puts [format "eco: SLVT %d of %d cells (%.1f%%), before %d of %d" \
+    $slvt $cells [expr {100.0 * $slvt / $cells}] $slvt_before $cells_before]
+  if {$slvt > $vt_limit * $cells} {
+    fail "SLVT share over [expr {round(100 * $vt_limit)}]%"
+  }
+
+  if {[dict size $changed] == 0 && $removed == 0} {
+    file copy -force $routed_db $eco_db
+    set channel [open $unchanged_file w]
+    puts $channel "nothing to repair"
+    close $channel
+    puts "eco: nothing to repair, $eco_db is the routed database unchanged"
+    exit 0
+  }
+
+  # legalize new and resized cells only
+  step place {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+
+  # nets of the changed cells lose their wires
+  set touched [dict create]
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets on changed cells routed again globally"
+
+  step global_route {
+    destroy_wires [dict values $touched]
+    global_route -end_incremental
+  }
+
+  # Every signal wire goes, and the router starts from the guides as the flow's
+  # route does. Given the kept wires, this router rerouted the whole block over
+  # them (628,715 violations at 30% of its first pass on the layout of a63e9e3).
+  set signal_nets [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+  destroy_wires $signal_nets
+  puts "eco: wires of [llength $signal_nets] signal nets removed, their guides kept"
+  step write_repaired {
+    write_db $repaired_db
+  }
+  exit 0
+}
+
+# the sessions after repair pass on an unchanged database
+if {[file exists $unchanged_file]} {
+  puts "eco: nothing was repaired, so the $phase session has nothing to do"
+  exit 0
+}
+
+if {$phase eq "route"} {
+  step load {
+    read_db $repaired_db
+  }
+  set block [ord::get_db_block]
+
+  # An ECO route can stop with DRT-1231 on nets it was not given. Their wires
+  # are destroyed too and the route runs again.
+  set drc_report [file join $reports 5_4_eco_drc.rpt]
+  file delete $drc_report
+  step detailed_route {
+    if {[catch {detailed_route -output_drc $drc_report {*}$route_arguments} message]} {
+      if {![string match *DRT-1231* $message]} {
+        error $message
+      }
+      set blocked {}
+      foreach word [regexp -all -inline {[^\s,:;'"()]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL"} {
+          lappend blocked $net
         }
       }
-      if {$net ne "NULL"} {
-        lappend blocked $net
+      if {[llength $blocked] == 0} {
+        error "DRT-1231 names no net: $message"
       }
+      puts "eco: DRT-1231, [llength $blocked] more nets lose their wires"
+      destroy_wires $blocked
+      detailed_route -output_drc $drc_report {*}$route_arguments
     }
-    if {[llength $blocked] == 0} {
-      error "DRT-1231 names no net: $message"
-    }
-    puts "eco: DRT-1231, [llength $blocked] more nets lose their wires"
-    destroy_wires $blocked
-    detailed_route -output_drc $drc_report {*}$route_arguments
   }
-}
-if {![file readable $drc_report]} {
-  fail "the router wrote no violation report"
-}
-set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
-puts "eco: $violations router violations"
-if {$violations > 0} {
-  fail "$violations router violations, see $drc_report"
-}
+  if {![file readable $drc_report]} {
+    fail "the router wrote no violation report"
+  }
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  puts "eco: $violations router violations"
+  if {$violations > 0} {
+    fail "$violations router violations, see $drc_report"
+  }
 
-# fill and supplies
-step fill {
-  filler_placement [concat {*}[lmap vt {L R SL} {
-    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      format %s_ASAP7_75t_%s $cell $vt
-    }
-  }]]
-  check_placement
-  global_connect
+  # fill and supplies
+  step fill {
+    filler_placement [concat {*}[lmap vt {L R SL} {
+      lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        format %s_ASAP7_75t_%s $cell $vt
+      }
+    }]]
+    check_placement
+    global_connect
+  }
+
+  step write_routed {
+    write_db $rerouted_db
+  }
+  exit 0
 }
 
 # timing after
+step load {
+  load_timing $rerouted_db
+}
+set block [ord::get_db_block]
+set channel [open $before_file]
+set before [read $channel]
+close $channel
 step extract_after {
   extract $spef
 }
@@ -344,7 +397,5 @@ if {[llength $worse] > 0} {
   fail "worse after the ECO: [join $worse {, }]"
 }
 
-step write {
-  write_db $eco_db
-}
-puts "eco: $eco_db written, $resized cells sized and $added buffers added"
+file copy -force $rerouted_db $eco_db
+puts "eco: $eco_db written"
