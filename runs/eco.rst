@@ -1,125 +1,133 @@
 ECO stage
 =========
 
-``flow/eco.tcl`` repairs the routed block in place of a new run of the
-flow. It reads the SS and FF Liberty of every Vt with the macros' views as the
-scenes slow and fast, the routed database and ``constraints/func.sdc`` with
-the clock tree built and propagated clocks. It extracts the layout with
-OpenRCX and the platform's rules, as the flow's final report does, and reads
-the SPEF once for each scene. It then repairs max slew and capacitance,
-setup at SS and hold at both corners with a hold margin of 10 ps (``ECO_HOLD_MARGIN``
-sets another). Setup
-repair sizes first and buffers only where sizing falls short, with pin
-swapping, gate cloning and buffer removal left out. The BIST select is freed
-for repair and scan_en is freed for one more hold pass with the shift
-mode's earliest arrival, as after the clock tree. The cells that the flow
-bars stay barred, and the SLVT share is held to 28%.
+``make eco`` runs ``flow/eco.tcl`` on the routed database
+``5_3_routed.odb`` and writes the ``5_route.odb`` that the final stage reads.
+It runs as three sessions, each from a database on disk.
+
+The repair session reads the SS and FF Liberty of every Vt with the macros'
+views as the scenes slow and fast, the routed database and
+``constraints/func.sdc`` with the clock tree built. It extracts the layout
+with OpenRCX and the platform's rules, as the flow's final report does,
+reads the SPEF for each scene and reports setup and hold. It then repairs max
+slew and capacitance, setup at SS and hold at both corners to a margin of
+10 ps, with the BIST select freed and a second hold pass with ``scan_en``
+timed, as after the clock tree. Setup repair tries Vt and size first, with
+pin swapping, gate cloning and buffer removal left out. The barred cells stay
+barred and the SLVT share is held to 28%. If nothing changed, the routed
+database is copied unchanged and the later sessions do nothing.
 
 Flat top-level timing reads hold inside a block 4 to 6 ps worse than the
-block alone, and on this layout the flow's own extraction read FF hold 1.5 ps
-better than sign-off's (+9.4 against +7.9 ps). The hold margin of 10 ps
-covers both.
+block alone, so the block keeps a margin of 10 ps where its own extraction
+allows.
 
 When repair changes a cell, the fillers go, the new and resized cells are
-legalized with every other cell locked, the nets on their pins lose their
-wires, global routing finishes incrementally and the detailed router runs
-with the flow's settings. Fill, supply connection and a second extraction
-follow. The stage fails when a step cannot run, when the router leaves a
-violation, or when a check ends below both its target and its value before.
-A database with nothing to repair is copied unchanged.
+legalized with every other cell locked, and the nets on their pins are routed
+again globally. The route session then starts the detailed router with the
+flow's settings from the guides, with every signal wire removed, and fills
+again. Given the kept wires, this router rerouted the whole block over them
+(628,715 violations at 30% of its first pass on the layout of ``a63e9e3``).
+A single session for the whole stage already held 25 GB when its router
+started, and the router alone peaks near 26 GB. The
+report session extracts again and reports. The stage fails when a step
+cannot run, when the router leaves a violation, when a slack ends negative or
+a negative total grows, or when slew and capacitance misses grow. A slack
+left under its margin is reported.
 
-Run on the layout of commit a63e9e3
------------------------------------
+Run on the clean rebuild
+------------------------
 
-The stage ran with four threads on a copy of that sign-off's routed
-database (``5_route.odb`` with filler, and its ``5_route.sdc``)::
+The stage ran with eight threads on a copy of the routed database of the
+clean rebuild at commit ``86b55f7`` (runs/rebuild.rst), whose sign-off read
+FF hold at +1.1 ps::
 
-  ROUTED_DB=5_route.odb ECO_DB=5_4_eco.odb FLOW_SDC=constraints/func.sdc \
-    REPORTS=reports DONT_USE_CELLS='<the Makefile's DONT_USE>' \
-    RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
-    openroad -no_init -no_splash -threads 4 -exit -log 5_4_eco.log flow/eco.tcl
+  for phase in repair route report; do
+    ECO_PHASE=$phase ROUTED_DB=5_3_routed.odb ECO_DB=5_route.odb \
+      FLOW_SDC=constraints/func.sdc REPORTS=reports DONT_USE_CELLS='<DONT_USE>' \
+      RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+      openroad -no_init -no_splash -threads 8 -exit -log 5_4_eco_$phase.log flow/eco.tcl
+  done
 
-It printed before repair::
+The repair session printed::
 
-  eco before slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 30.4 ps, tns 0.0 ps
-  eco before fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 7.6 ps, tns 0.0 ps
+  eco before slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 6.6 ps, tns 0.0 ps
+  eco before fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 0.6 ps, tns 0.0 ps
   eco before: 0 max slew and 0 max capacitance violations
+  [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+  [INFO RSZ-0046] Found 37 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 35 hold buffers.
+  eco: 1 cells sized, 37 cells added, 0 cells removed
+  eco: SLVT 519 of 62791 cells (0.8%), before 518 of 62754
+  eco: 78 nets on changed cells routed again globally
+  eco: wires of 63814 signal nets removed, their guides kept
 
 Setup WNS reads 0 ps at the lockup latch after the falling-edge TDO flops,
-which borrows its slack. Sign-off read the worst flop endpoint at +17.5 ps
-and hold at +30.7 ps at SS and +7.9 ps at FF.
+which borrows its slack. Setup repair found a 5 ps miss at a score SRAM's data
+pin under the estimate that repair uses and swapped one cell's Vt. The route
+and report sessions printed::
 
-Design repair found nothing and setup repair found no violation. Hold
-repair found one endpoint under the margin and added one buffer, and the
-shift hold pass found none::
+  eco: 0 router violations
+  eco after slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 31.1 ps, tns 0.0 ps
+  eco after fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 8.1 ps, tns 0.0 ps
+  eco after: 0 max slew and 0 max capacitance violations
+  eco: fast hold 8.1 ps is under the margin of 10 ps, 0.6 ps before
 
-  [INFO RSZ-0046] Found 1 endpoints with hold violations.
-      0 | 0 | 0 | 0 | +0.0% |  7.602 | 0.000 | u_score_buffer/read_select[1]$_DFF_P_/SI
-  final | 0 | 1 | 0 | +0.0% | 10.681 | 0.000 | u_stream/g_entry[1].beat[288]$_DFF_P_/D
-  [INFO RSZ-0032] Inserted 1 hold buffers.
-  eco: 0 cells sized, 1 cells added, 0 cells removed
-  eco: SLVT 636 of 62402 cells (1.0%), before 636 of 62401
-
-The buffer was legalized 0.4 um from where repair put it, and two nets lost
-their wires.
-
-.. list-table:: Step times, four threads
+.. list-table:: Before and after, the flow's extraction
    :header-rows: 1
 
-   * - Step
+   * - Check
+     - Before
+     - After
+   * - Setup WNS at SS
+     - 0.0 ps
+     - 0.0 ps
+   * - Hold WNS at SS
+     - +6.6 ps
+     - +31.1 ps
+   * - Hold WNS at FF
+     - +0.6 ps
+     - +8.1 ps
+   * - Slew and capacitance misses
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+
+The full reroute moved the hold endpoints after repair by about 2 ps, which
+left FF hold under the margin but 7.5 ps better than before.
+
+.. list-table:: Session times and memory, eight threads
+   :header-rows: 1
+
+   * - Session
      - Time
-   * - Liberty, database and SDC
-     - 27.5 s
-   * - Extraction and SPEF for both scenes
-     - 58.9 s
-   * - Incremental global route set up
-     - 3.6 s
-   * - Design repair
-     - 22.7 s
-   * - Setup repair
-     - 9.1 s
-   * - Hold repair, functional
-     - 3.7 s
-   * - Hold repair, scan shift
-     - 21.0 s
-   * - Legalization
-     - 1.5 s
+     - Peak memory
+   * - repair
+     - 2 min 27 s
+     - 2.9 GB
+   * - route
+     - 41 min 14 s
+     - 25.9 GB
+   * - report
+     - 1 min 49 s
+     -
 
-Detailed route did not finish
------------------------------
+A database with nothing to repair
+---------------------------------
 
-The detailed router did not treat the existing wiring as routed. Track
-assignment took every guide of the design (259,909 vertical and 184,081
-horizontal wires), and the first pass counted its markers against the
-existing wires::
+The repair session ran again on the stage's own output with a margin of 5 ps,
+which its worst hold of +8.1 ps meets. It printed ``No setup violations
+found`` and ``No hold violations found`` twice, then::
 
-  [INFO DRT-0195] Start 0th optimization iteration.
-      Completing 10% with 0 violations.
-      elapsed time = 00:01:55, memory = 12197.51 (MB).
-      Completing 30% with 628715 violations.
-      elapsed time = 00:05:48, memory = 27324.77 (MB).
-
-The run was stopped there at 27 GB, before the first pass ended, so there is
-no routed result, no after figures and no after table. The stage as written
-would have failed on the router's violations and left no database. A route
-that first destroys every signal wire and keeps the guides is the next
-attempt. It is a full detailed route of the block (43 minutes and 24 GB on
-eight threads in the flow).
-
-Nothing to repair
------------------
-
-The route never finished, so the stage could not be run again on its own
-output. The same database with ``ECO_HOLD_MARGIN=5`` is a block with nothing
-to repair, since its worst hold is +7.6 ps. That run took 2 minutes 41
-seconds with a peak of 2.8 GB, and the database it wrote is byte for byte the
-routed one::
-
-  [INFO RSZ-0098] No setup violations found
-  [INFO RSZ-0033] No hold violations found.
-  [INFO RSZ-0033] No hold violations found.
   eco: 0 cells sized, 0 cells added, 0 cells removed
-  eco: nothing to repair, .../5_4_eco_again.odb is the routed database unchanged
+  eco: nothing to repair, .../again/5_route.odb is the routed database unchanged
+  eco: nothing was repaired, so the route session has nothing to do
+  eco: nothing was repaired, so the report session has nothing to do
 
-A run with a missing database stopped at once with
-``eco: FAIL, cannot read .../missing.odb`` and exit status 1.
+The written database equals its input byte for byte (``cmp``).
+
+The stage failed as it should on a missing database (``eco: FAIL, cannot read
+/tmp/missing.odb``) and on an unknown session name, with exit code 1. Its
+router-violation and worse-after checks have not been seen failing on a real
+database.

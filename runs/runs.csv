@@ -23,3 +23,8 @@ grt_third,a63e9e3,global route,-11.8,-45.4,15.0,0,,,no overflow; 13.3 min
 route_third,a63e9e3,detailed route,,,,0,0,,0 router violations; 42.1 min; 397421 um of wire
 final_third,a63e9e3,gds,0.0,0.0,9.4,0,0,,flow report: SS hold +30.6 ps; FF hold +9.4 ps; core_clk setup +13.0 ps at a macro clock gate
 signoff_third,e84eaed,gds,17.5,0.0,7.9,0,0,,SIGNOFF PASS (30 passed); IR VSS 1.72% VDD 0.87%; power 61.42 mW; own checks pass; tap_tdo 0.251 ns at SS
+cts_clean,86b55f7,cts,,,15.0,,,,fresh clone and empty build; hold repair to 15 ps with scan_en timed; 5.8 min
+grt_clean,86b55f7,global route,0.0,0.0,,0,,,no overflow; worst setup 0.0 ps at the borrowing lockup latch; 11.5 min
+route_clean,86b55f7,detailed route,,,,0,0,,0 router violations; 39.8 min; 397884 um of wire; 25.8 GB peak
+final_clean,86b55f7,gds,-5.0,-5.0,1.1,0,0,,flow report: SS setup -5.0 ps at a macro data pin; FF hold +1.1 ps
+signoff_clean,86b55f7,gds,0.0,0.0,1.1,0,0,,SIGNOFF PASS (30 passed) with the die area goal and the record check; own checks pass; IR VSS 1.72% VDD 0.87%; 61.46 mW; 96 min from a fresh clone

@@ -1,0 +1,46 @@
+Clean rebuilds and content stamps
+=================================
+
+Rebuild of the third layout
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit ``86b55f7`` with an empty
+build folder and eight threads. Its RTL, constraints and flow equal those of
+commit ``a63e9e3``, whose layout passed the earlier sign-off. It took 96
+minutes and ended in SIGNOFF PASS with 30 checks passed, the outline goal and
+the record check among them, and every project check passed (``make``
+returned 0).
+
+The synthesized netlist equals the one behind the layout of ``a63e9e3`` but
+for Yosys's source path attributes. The layouts part at global placement.
+
+.. list-table:: Where the two builds part
+   :header-rows: 1
+
+   * - Step
+     - Layout of ``a63e9e3``
+     - Clean rebuild at ``86b55f7``
+   * - Timing-driven placement, first worst slack
+     - -500 ps
+     - -250 ps
+   * - Global placement, iteration kept
+     - 1796
+     - 1980
+   * - Placed cells
+     - 62,401
+     - 62,754
+   * - FF hold at sign-off
+     - +7.9 ps
+     - +1.1 ps
+
+The cause is the two-step build of the third layout. Its synthesis and global
+placement ran at commit ``74cacbb``, where the scan ports had 500 ps of
+budget outside shift, and the later stages at ``a63e9e3`` with 250 ps. The
+timing-driven placer read the budget as its worst slack (``GPL-0106`` above)
+and weighted the nets by it, so the stages from global placement on had other
+inputs. The earlier record called that change inert before the chains are
+stitched, which was wrong. The rebuild, not the third layout, is the
+reference from here on, and every stage of a build now runs at one commit.
+
+The release run repeats the rebuild from a second fresh clone. Its figures
+and the comparison are in the release record.
