@@ -138,7 +138,8 @@ same in every slice, so that each bus bit meets every slice at the same
 offset. The west edge carries the scan, clock and reset, APB and TAP pins.
 South pins are on M5 and west pins on M4, each 0.024 by 0.192 um at the die
 edge. The positions below are pin centres from the die's lower-left corner in
-the layout of commit ``a63e9e3``, and ``bonobo_idx.pins`` lists every pin.
+the release layout (commit ``bead341``), and ``bonobo_idx.pins`` lists every
+pin.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -253,9 +254,9 @@ asynchronous and are bounded to 1 ns from the pin inside the block.
 IEEE Standard for Test Access Port and Boundary-Scan Architecture (IEEE
 1149.1) requires, and the tester samples them on the next rising edge. Their
 budget therefore counts from the falling edge. The TDO flops sit at their
-pins, and their clock-to-pin delay from the fall of ``tck`` was 0.251 ns at SS
-and 0.132 ns at FF in the last ``make signoff`` (commit ``e84eaed``, layout of
-commit ``a63e9e3``).
+pins, and their clock-to-pin delay from the fall of ``tck`` was 0.260 ns at SS
+and 0.138 ns at FF in the release run (``make release`` at commit
+``bead341``).
 
 Power
 -----
@@ -311,12 +312,12 @@ block's share is its drop at the workload power scaled by 1.25. The workload
 power is that of full-rate scoring with histogram updates, because scan shift
 draws less (10.82 mW, 0.176 of the workload's).
 
-.. list-table:: Static IR drop of the block, last sign-off
+.. list-table:: Static IR drop of the block, release run
    :header-rows: 1
    :widths: 12 24 20 20 24
 
    * - Rail
-     - At the workload power, 61.42 mW
+     - At the workload power, 61.46 mW
      - At 1.25 times
      - Share of the 3%
      - Left for the levels above
@@ -331,10 +332,9 @@ draws less (10.82 mW, 0.176 of the workload's).
      - 36%
      - 1.91%
 
-These figures and the shift power above come from the last ``make signoff``,
-at commit ``e84eaed`` on the layout of commit ``a63e9e3``, which held the drop
-at the workload power to 2.4%. They will be replaced by those of the release
-run. The worst ``VSS`` drop is at the north-east histogram bank and the worst
+These figures and the shift power above come from the release run
+(``make release`` at commit ``bead341``), which held the drop at the workload
+power to 2.4%. The worst ``VSS`` drop is at the north-east histogram bank and the worst
 ``VDD`` drop near the north-east corner. The macros' power is the
 specification's stated figure, 3.0 mW for each score macro and 1.5 mW for
 each bank, on top of what their views charge.
@@ -451,9 +451,9 @@ in placement order and ending at the west edge. The TAP controller, its
 instruction register and its BIST request flop are off the chains. ASAP7 scan
 flops have only an inverted output and the lockup latches do not invert, so a
 chain with an odd number of flops delivers the complement of its data. The
-chains in the layout of commit ``a63e9e3`` are below. Their lengths spread by
-0.32%, and the last ``make signoff`` shifted a pattern through every chain of
-the final netlist with all 24 passing.
+chains of the release layout are below. Their lengths spread by 0.32%, and
+the release run shifted a pattern through every chain of the final netlist
+with all 24 passing.
 
 .. list-table:: Scan chains
    :header-rows: 1

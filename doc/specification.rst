@@ -132,13 +132,13 @@ The RTL supports 2 and 4 only.
 
 The plan column is the block's cell budget. It is the count of standard cells
 per unit in the synthesized netlist of the frozen RTL (commit ``74cacbb``),
-from ``make synth`` for the layout of commit ``a63e9e3`` that the last
-sign-off ran on, and the 12 macros come on top. The requirements estimate
-about 50,000 cells, and the plan is 9% above that. The first estimate was made
-before the RTL, and at two lanes it comes to 34,000. No function was added to
-reach the plan and none was removed to meet the estimate. The units that grew
-did so for the following reasons, read from the RTL and the cell counts of
-each module.
+from ``make synth`` in the release run, whose netlist equals those of the
+clean rebuild and the third layout but for source paths, and the 12 macros
+come on top. The requirements estimate about 50,000 cells, and the plan is 9%
+above that. The first estimate was made before the RTL, and at two lanes it
+comes to 34,000. No function was added to reach the plan and none was removed
+to meet the estimate. The units that grew did so for the following reasons,
+read from the RTL and the cell counts of each module.
 
 .. list-table:: Units above the first estimate
    :header-rows: 1

@@ -44,3 +44,34 @@ reference from here on, and every stage of a build now runs at one commit.
 
 The release run repeats the rebuild from a second fresh clone. Its figures
 and the comparison are in the release record.
+
+Content stamps
+--------------
+
+Each stage of the Makefile depends on a stamp in ``build/bonobo_idx/stamps/``
+that holds the MD5 sums of the stage's committed inputs and the flow's
+settings (thread count, barred cells, SDC). The stamp's recipe runs on every
+call, under ``make -n`` too, and rewrites the stamp only when its content
+differs, so a stage reruns when its inputs change and not when their dates
+do.
+
+The CI rehearsal of commit ``056fb97`` built synthesis and global placement in
+a fresh clone. Every committed file of that clone was then touched, and the
+plan was empty::
+
+  $ git ls-files | xargs touch
+  $ make -n global_place | grep -v md5sum
+  $
+
+A comment line appended to ``flow/pdn.tcl`` then planned the power grid and
+every stage after it, and nothing before it::
+
+  $ echo "# content change" >> flow/pdn.tcl
+  $ make -n global_place | grep -v md5sum
+  make --no-print-directory -C /opt/orfs/flow ... do-2_4_floorplan_pdn
+  make --no-print-directory -C /opt/orfs/flow ... do-2_floorplan do-2_floorplan.sdc
+  make --no-print-directory -C /opt/orfs/flow ... do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+A change that is later undone rewrites the stamp twice, so its stage reruns
+once more. A build folder from before the stamps has none, and its first
+build under them reruns every stage.

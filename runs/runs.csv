@@ -28,3 +28,6 @@ grt_clean,86b55f7,global route,0.0,0.0,,0,,,no overflow; worst setup 0.0 ps at t
 route_clean,86b55f7,detailed route,,,,0,0,,0 router violations; 39.8 min; 397884 um of wire; 25.8 GB peak
 final_clean,86b55f7,gds,-5.0,-5.0,1.1,0,0,,flow report: SS setup -5.0 ps at a macro data pin; FF hold +1.1 ps
 signoff_clean,86b55f7,gds,0.0,0.0,1.1,0,0,,SIGNOFF PASS (30 passed) with the die area goal and the record check; own checks pass; IR VSS 1.72% VDD 0.87%; 61.46 mW; 96 min from a fresh clone
+route_release,bead341,detailed route,,,,0,0,,release run; repeats the clean rebuild: 397884 um of wire; 0 router violations; 36.2 min
+eco_release,bead341,eco,0.0,0.0,8.1,0,0,,flow extraction: FF hold +0.6 to +8.1 ps and SS hold +6.6 to +31.1 ps; 35 hold buffers and one Vt swap; reroute from the guides with 0 violations; 35 min
+signoff_release,bead341,gds,32.3,0.0,5.4,0,0,,make release: SIGNOFF PASS under --release (30 passed); every own check and view check passes; IR VSS 1.72% VDD 0.87%; 61.46 mW; 2 h 16 min from a fresh clone; wns is the worst flop endpoint at SS

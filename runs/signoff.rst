@@ -1,40 +1,39 @@
 Sign-off of the routed layout
 =============================
 
-``make signoff`` at commit ``e84eaed`` ran ``signoff run
-signoff/bonobo_idx.toml`` on the layout that ``make final`` built from the RTL
-and flow of commit ``a63e9e3``, and then the project's own checks. The later
-commits change only documents, run records and the empty pending list. The
-run ended::
+The release run, ``make release`` in a fresh clone of commit ``bead341``
+(release.rst), rebuilt the block from synthesis to GDS with the ECO stage and
+ran ``signoff run signoff/bonobo_idx.toml --release``, the project's checks
+and the hand-off views. Sign-off ended::
 
   SIGNOFF PASS bonobo_idx: 30 passed; not applicable: frozen, antenna, levels, faults
 
-and every own check passed, so ``make`` returned 0. ``runs/signoff.csv``
-holds the figures of the same layout, written by ``signoff run --record``
-about twenty minutes earlier, and the record check of this run compared against it.
+and every project check and view check passed, so ``make`` returned 0.
+``runs/signoff.csv`` was then written from the same build by ``signoff run
+--record``.
 
 Results
 -------
 
-.. list-table:: Sign-off figures
+.. list-table:: Sign-off figures of the release run
    :header-rows: 1
 
    * - Item
      - Measured
-   * - Setup, func, bist and scan_capture at SS
-     - +17.5 ps, worst at ``u_lane[1]`` block sum row registers
-   * - Setup, scan_shift at SS
-     - +141.5 ps, at ``u_tap/tap_tdo``
+   * - Setup, flop and macro endpoints at SS
+     - +32.3 ps in func, bist and scan_capture, +151.8 ps in scan_shift
    * - Hold, every mode
-     - +30.7 ps at SS, +7.9 ps at FF
+     - +33.7 ps at SS, +5.4 ps at FF (bist), +8.1 ps at FF in func
    * - Clock-pin slew at TT
      - 22.6 ps (limit 60 ps)
    * - Port register skew, core_clk at SS
-     - 27.3 ps (limit 50 ps)
+     - 31.7 ps (limit 50 ps)
    * - Static IR drop at the workload power
      - VSS 1.72%, VDD 0.87% (limit 2.4%)
    * - Workload power
-     - 61.42 mW, of which 37.33 mW in the macros
+     - 61.46 mW, of which 37.33 mW in the macros
+   * - Outline
+     - 38,583 um2 (goal at most 38,600)
    * - DRC
      - 0 violations beyond the classes stock blocks show
    * - Router violations, LVS, equivalence, rtl match, gate simulation
@@ -44,65 +43,45 @@ Results
    * - Selection time, 8,192 tokens and k = 2,048
      - 8,548 cycles
 
-The setup item of sign-off itself reads 0 ns in each mode. That path ends at
-the lockup latch ``scan_lockup_chain15_0`` after the falling-edge TDO flops,
-which borrows its slack. The figures above are the worst flop endpoints in
-the reports.
+Setup margin by mode
+--------------------
 
-.. list-table:: Own checks in the same ``make signoff``
+Sign-off's own setup item reads 0 ns in every mode. That path ends at the
+lockup latch ``scan_lockup_chain15_0`` after the falling-edge TDO flops,
+which borrows the time it needs from the next phase of ``tck``. The project's
+``scripts/setup_margin.tcl`` loads each mode as sign-off does, one mode a
+session at SS, and separates edge-triggered endpoints from latches.
+
+.. list-table:: Worst setup slack at SS, release run
    :header-rows: 1
 
-   * - Script
-     - Result
-   * - ``scripts/tdo_delay.tcl``
-     - ``tap_tdo`` 0.251 ns at SS and 0.132 ns at FF from the fall of ``tck``
-   * - ``scripts/scan_report.tcl``
-     - 24 chains of 307 to 308 flops, spread 0.32%, 4 lockup latches
-   * - ``scripts/scan_shift_sim.sh``
-     - 24 passed, 0 failed
-   * - ``scripts/shift_power.sh``
-     - shift 10.82 mW against the workload's 61.42 mW (0.176)
-   * - ``scripts/vt_share.tcl``
-     - SLVT 636 of 62,401 cells (1.0%)
-   * - ``scripts/utilization.tcl``
-     - 51.95% against 52%
-   * - ``scripts/reset_xcheck.sh``
-     - 1 passed, 0 failed
+   * - Mode
+     - Flops and macro pins
+     - Worst endpoint
+     - Borrowed at ``scan_lockup_chain15_0``
+   * - func
+     - +32.3 ps
+     - ``u_lane[1]`` block sum partial row register
+     - 673.6 ps
+   * - bist
+     - +32.3 ps
+     - the same register
+     - 673.6 ps
+   * - scan_capture
+     - +32.3 ps
+     - the same register
+     - 673.6 ps
+   * - scan_shift
+     - +151.8 ps
+     - scan enable of ``u_tap/tap_tdo_en``
+     - 373.6 ps
 
-The SDC sets no slew limit on clock paths, so the project's own clock-slew
-measurement is not required, and none was run. Sign-off's clocks check reads
-the clock-pin slew at TT.
+The other three lockup latches borrow nothing. The latch is open while
+``tck`` is low and its data comes from a flop on the falling edge, so a
+borrow of up to half a ``tck`` period is its normal operation.
 
-Hand-off views
---------------
-
-``make views`` then wrote the views of the same layout from sign-off's
-parasitics, one corner a session, and its checks passed: the abstract has 510
-pins on the database's layers and positions with the supplies on M9, and each
-Liberty model reads back with the block's ports and clocks.
-
-.. list-table:: Clock-to-output in the timing models, smallest load
-   :header-rows: 1
-
-   * - Port
-     - SS
-     - TT
-     - FF
-   * - ``s_axis_tready``
-     - 567.2 ps
-     - 420.1 ps
-     - 337.8 ps
-   * - ``apb_pready``
-     - 292.5 ps
-     - 212.9 ps
-     - 167.1 ps
-   * - ``tap_tdo``
-     - 211.5 ps
-     - 150.2 ps
-     - 116.0 ps
-
-Path to the pass
-----------------
+Earlier layouts
+---------------
 
 The first routed layout (commit ``b71dbb5``) failed on unbuffered BIST select
 nets, scan-shift hold into the TAP and APB synchronizers, M6.W.2 in the grid's
@@ -132,6 +111,11 @@ two falling-edge TDO flops' scan enable from a buffer beside them. The hold
 pass times ``scan_en``, global-route repair aims 15% below the slew limit and
 the scan ports take 250 ps outside shift. The RTL keeps each partial row as a
 register of its own (commit ``74cacbb``).
+
+The third layout passed at commit ``e84eaed`` but was built in two steps.
+The clean rebuild found that it did not repeat, and why (``rebuild.rst``). The
+rebuild read FF hold at +1.1 ps, which the ECO stage raised to +5.4 ps in the
+release run.
 
 Not checked
 -----------

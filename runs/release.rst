@@ -1,0 +1,171 @@
+Release 1.0
+===========
+
+The release run is ``make release`` in a fresh clone of commit ``bead341``
+with an empty build folder and eight threads. It rebuilt the block from
+synthesis to GDS with the ECO stage, ran ``signoff run
+signoff/bonobo_idx.toml --release``, every project check, and the hand-off
+views with their checks and fault scripts. It started at 05:06:40 and ended
+at 07:22:37, 2 h 15 min 56 s of wall time, and ``make`` returned 0.
+
+Sign-off
+--------
+
+The tool closed with::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bonobo_idx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars were applied (``"release": true`` in the report) and
+``signoff/pending`` was empty. The goals are the selection time (8,548
+cycles, at most 12,000) and the outline (38,583 um2, at most 38,600).
+
+Project checks
+--------------
+
+::
+
+  tap_tdo clock-to-pin SS 0.260 ns
+  tap_tdo_en clock-to-pin SS 0.263 ns
+  tap_tdo clock-to-pin FF 0.138 ns
+  tap_tdo_en clock-to-pin FF 0.139 ns
+  scan report: 24 chains of 307 to 308 flops, spread 0.32%, 7390 scan flops
+  scan report: PASS
+  scan shift: 24 passed, 0 failed
+  shift power: scan shift 10.82 mW, cells 4.96, macros 5.85 by Liberty
+  shift power: scan shift at 0.176 of the workload, cells alone at 0.206
+  shift power: pass
+  vt share: .../final.odb, 62791 cells, LVT 21100, RVT 41172, SLVT 519 (0.8%, limit 28%)
+  vt share: PASS
+  utilization: cells 6981.6 um2, macros 12172.2 um2, core 36869.2 um2, 51.95% (target 52%)
+  utilization: PASS
+  1 passed, 0 failed
+  setup margin func SS: flops +32.3 ps at u_lane[1].u_score_lane/u_block_low/g_partial[1].row[4]$_DFF_P_/D, all endpoints +0.0 ps at scan_lockup_chain15_0/D, borrowed ps scan_lockup_chain15_0 673.6, ...
+  setup margin bist SS: flops +32.3 ps at the same flop, borrowed ps scan_lockup_chain15_0 673.6, ...
+  setup margin scan_capture SS: flops +32.3 ps at the same flop, borrowed ps scan_lockup_chain15_0 673.6, ...
+  setup margin scan_shift SS: flops +151.8 ps at u_tap/tap_tdo_en$_DFF_N_/SE, all endpoints +0.0 ps at scan_lockup_chain15_0/D, borrowed ps scan_lockup_chain15_0 373.6, ...
+  make signoff: every step passed
+
+The line ``1 passed, 0 failed`` is the four-state reset check. The other three
+lockup latches borrow nothing in any mode.
+
+Views
+-----
+
+::
+
+  views abstract: .../bonobo_idx.lef, 240.570 by 160.380 um, 510 pins on the database's layers and positions, VDD and VSS on M9, obstructions on M1 to M7
+  views gds: .../bonobo_idx.gds, top cell bonobo_idx, 240.570 by 160.380 um as the die, 595 pin shapes and 510 labels at the database's positions, M1 to M7 under the abstract's obstructions
+  views parasitics: .../bonobo_idx_SS.spef at SS on .../bonobo_idx.v, 63814 nets, every driver with a load annotated, 630 drivers without a load
+  views constraints: .../bonobo_idx_scan_shift.sdc in scan_shift, apb_clk on pclk 10000 ps, core_clk on clk 10000 ps, tap_clk on tck 10000 ps, scan_mode 1, scan_en X
+  views models: .../bonobo_idx_scan_shift_SS.lib, scan_shift at SS, 510 ports of the database, clocks clk pclk tck with their arcs, the setup and hold of every scan_in and scan_en, the clock-to-output of every scan_out on clk
+  views faults: 6 caught, 0 passed a faulty view
+  pin order view: PASS, every port on its planned edge and in its planned order, no overlaps
+  scan chain view: 24 chains of 307 to 308 flops, 4 lockup latches, 7390 of 7390 scan flops on chains
+  scan chain view: PASS, every chain traced, as listed, with a lockup latch at each change of clock or edge
+  handoff faults: PASS, every bad input fails its check
+
+The 630 drivers without a load are the clock tree's dummy loads. The three
+SPEF files hold one extraction and are equal.
+
+.. list-table:: Clock-to-output in the timing models, smallest load
+   :header-rows: 1
+
+   * - Model
+     - Port
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``s_axis_tready``
+     - 549.2 ps
+     - 408.6 ps
+     - 330.4 ps
+   * - func
+     - ``apb_pready``
+     - 229.8 ps
+     - 167.8 ps
+     - 132.3 ps
+   * - func
+     - ``tap_tdo``
+     - 221.2 ps
+     - 157.5 ps
+     - 122.0 ps
+   * - scan_shift
+     - ``scan_out[0]``
+     - 529.9 ps
+     -
+     - 327.1 ps
+   * - scan_shift
+     - ``scan_out[23]``
+     - 776.6 ps
+     -
+     - 463.7 ps
+
+Stages
+------
+
+.. list-table:: Wall time of the release run
+   :header-rows: 1
+
+   * - Stages
+     - Ended
+     - Time
+   * - synthesis, floorplan, placement
+     - 05:21:50
+     - 15 min
+   * - scan stitching, clock tree
+     - 05:28:01
+     - 6 min
+   * - global route
+     - 05:39:51
+     - 12 min
+   * - detailed route with fill
+     - 06:16:20
+     - 36 min
+   * - ECO, three sessions
+     - 06:51:42
+     - 35 min
+   * - final report and GDS
+     - 06:56:19
+     - 5 min
+   * - ``signoff run --release``
+     - 07:05:23
+     - 9 min
+   * - project checks, views and view checks
+     - 07:22:37
+     - 17 min
+
+Up to the routed database the run repeats the clean rebuild at ``86b55f7``
+(runs/rebuild.rst): the same netlist but for source paths, the same kept
+placement iteration, scan chains and hold buffer counts, and 397,884 um of
+wire with 0 router violations. Its ECO printed the same lines as the stage's
+run on that rebuild (runs/eco.rst), raising FF hold from +0.6 to +8.1 ps in
+the flow's extraction with 35 hold buffers and one Vt swap. At sign-off FF hold
+rose from +1.1 ps in the rebuild to +5.4 ps.
+
+View checksums
+--------------
+
+SHA-256 of each file in ``build/bonobo_idx/views/`` after the run::
+
+  6e7208af422ad3e34eef1818c6e2a0ee8841d7934368d3009579a27aa27f0afb  bonobo_idx.gds
+  6021e6bbfd8e2040bd747f7ccc46f367f2357f57db2fca1fcbe99f2bf813057d  bonobo_idx.lef
+  123ad6633b47d792c5d18c893cff74e96d5ff59e13f2b7dcc2bbffc9d65f55dc  bonobo_idx.pins
+  a0d960d2143003bc39fc99e275f83151d4e4343a9c6e3c4743c931efe5e20cb2  bonobo_idx.scan
+  e3b81d5fdb9693fae5ea87ee5851ee1226504e604ea480621343292e55838dc7  bonobo_idx.v
+  acdcfd4db186c3e3cfcb0c5abc7acab5b83edd700144650c77701baffa6bd3c7  bonobo_idx_FF.spef
+  acdcfd4db186c3e3cfcb0c5abc7acab5b83edd700144650c77701baffa6bd3c7  bonobo_idx_SS.spef
+  acdcfd4db186c3e3cfcb0c5abc7acab5b83edd700144650c77701baffa6bd3c7  bonobo_idx_TT.spef
+  3c2740874ef07631d51cc06911e783f1c77db5037c429d66e258aa5a9d2775ba  bonobo_idx_bist.sdc
+  9863746bb53a06b7702618324111955a24716f38a4acff28539638dfcde29fe7  bonobo_idx_func.sdc
+  c463e110d5be8510b846db9f1510af32e464a2de87d981115e0ecb5c3e87d3a6  bonobo_idx_func_FF.lib
+  d45f2739e549e3c5bfab57b4bb1eab2f2f2894f8dbaea82f2378383db5bc0dd9  bonobo_idx_func_SS.lib
+  9128658eb4332bab671c659b5d0a8248e8ae9561cd95765efa258f5451b6b984  bonobo_idx_func_TT.lib
+  f9488e78d657616df2fe139e29eb48b1b159a6998324bfef366032b528c903c5  bonobo_idx_lockup.txt
+  3d433e79b6438c13fcea84352437f98664474d6fddc2f72e81845ea6fbd156a7  bonobo_idx_scan_capture.sdc
+  b8bb6ff06a1bb95143079efd840f08215a31a92a5823fe90fdc06d6a65512ec8  bonobo_idx_scan_shift.sdc
+  b9e9d2969f8965153bf4fd95b42d14369f23f29ba361b2a8e2fd7fd8564927c4  bonobo_idx_scan_shift_FF.lib
+  6bbc99671dc9985f719cedf40b6ba74413bf50d50abad8ae519c4f605c4d049f  bonobo_idx_scan_shift_SS.lib

@@ -10,56 +10,72 @@ APB, and memory BIST on all twelve macros is started through an IEEE 1149.1 TAP.
 The block is `bonobo_idx`, built flat in ASAP7 for 1.0 GHz at SS (0.63 V,
 100 C).
 
-The routed layout of commit `a63e9e3` passes sign-off: `make signoff` at
-commit `e84eaed` ended in SIGNOFF PASS (30 checks passed, 4 not applicable)
-and every project check passed. That layout was built in two steps, not from
-a clean checkout. Synthesis and global placement ran at commit `74cacbb`, and
-the stages from resizing on at `a63e9e3`, whose only change before them is
-the scan ports' budget outside shift, which has no path before the chains are
-stitched. A rebuild from a clean checkout has not been run yet, so the block
-does not yet meet this project's own bar for sign-off stated under Building.
-The RTL is frozen at commit `74cacbb`.
-
 ![Routed bonobo_idx](runs/layout.png)
 
-The picture is the final database of that layout, drawn by `flow/picture.py`
-without filler. Grey blocks are the eight score SRAMs in mirrored pairs along
-the north edge and the four histogram banks at the north-east, with their pin
-channels in light blue. Cells are coloured by unit in this drawing: the two
-score lanes (yellow and cyan) with the stream input's key copies (brown) over
-the key pins on the south edge, the head sum (pink) and radix search (blue) in
-the east, the compactor (red) at the south-east over the index pins, the score
-buffer's logic (green) under the SRAMs, and APB (purple), TAP (dark red), BIST
-(teal) and the sequencer (olive) towards the west edge.
+The picture is the final database of the release run, drawn by
+`flow/picture.py` without filler. Grey blocks are the eight score SRAMs in
+mirrored pairs along the north edge and the four histogram banks at the
+north-east, with their pin channels in light blue. Cells are coloured by unit
+in this drawing: the two score lanes (yellow and purple) with the stream
+input's key copies (brown) over the key pins on the south edge, the head sum
+(pink) and radix search (cyan) in the east, the compactor (red) at the
+south-east over the index pins, the score buffer's logic (green) under the
+SRAMs, and APB (blue), TAP (dark red), BIST (teal) and the sequencer (olive)
+between the lanes and the SRAMs.
 
 ## Targets and measured results
 
-Every figure comes from the layout of commit `a63e9e3` and the `make signoff`
-of commit `e84eaed` (runs/signoff.rst), unless the run column says otherwise.
+Every figure comes from the release run, `make release` in a fresh clone of
+commit `bead341` (runs/release.rst and runs/signoff.rst), unless the run
+column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, bist and scan_capture | closed at SS and FF | +17.5 ps at SS | `make signoff`, runs/signoff.rst |
-| Setup, scan_shift at 100 MHz | closed at SS and FF | +141.5 ps at SS | same |
-| Hold, all four modes | closed at SS and FF | +30.7 ps at SS, +7.9 ps at FF | same |
-| Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | same, bench |
-| Standard cells | about 50,000 (size check 100,000) | 54,666 after synthesis, 62,401 placed with tree, repair and scan | same |
+| Setup, func, bist and scan_capture | closed at SS and FF | +32.3 ps at SS on flops and macro pins, 0 at the borrowing lockup latch | `scripts/setup_margin.tcl` and `signoff run` |
+| Setup, scan_shift at 100 MHz | closed at SS and FF | +151.8 ps at SS | same |
+| Hold, all four modes | closed at SS and FF | +33.7 ps at SS, +5.4 ps at FF | `signoff run` |
+| Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | bench in `signoff run` |
+| Standard cells | about 50,000 (size check 100,000) | 54,666 after synthesis, 62,791 placed with tree, repair, scan and ECO | `signoff run` |
 | `SCORE_LANES` | 4 planned, 2 or 3 allowed | 2 | runs/first_synthesis.rst |
-| Utilization at the floorplan | 52% | 51.95% | `scripts/utilization.tcl` in `make signoff` |
-| Outline | 1.5:1, long edge south | 236.25 x 156.06 um core | same |
-| SLVT share | at most 28% of cells | 636 of 62,401 cells (1.0%) | `scripts/vt_share.tcl` in `make signoff` |
-| Clock-pin slew at TT | at most 60 ps | 22.6 ps | `make signoff` |
-| Port register skew, `core_clk` | at most 50 ps | 27.3 ps at SS | same |
-| Static IR drop | 2.4% at the workload power | VSS 1.72%, VDD 0.87% | same, runs/power_grid.rst |
-| Scan-shift power against workload | shift below workload | 10.82 mW against 61.42 mW | `scripts/shift_power.sh` in `make signoff` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl` in `make signoff` |
-| Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh` in `make signoff` |
-| Control outputs after reset | none unknown | 1 passed, 0 failed | `scripts/reset_xcheck.sh` in `make signoff` |
-| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.251 ns at SS, 0.132 ns at FF | `scripts/tdo_delay.tcl` in `make signoff` |
-| Mutants | 85% of all, 70% in control | 100% and 100% | `make signoff` |
+| Utilization at the floorplan | 52% | 51.95% | `scripts/utilization.tcl` |
+| Outline | 1.5:1, long edge south, at most 38,600 um2 | 236.25 x 156.06 um core, 38,583 um2 die | `signoff run` goals |
+| SLVT share | at most 28% of cells | 519 of 62,791 cells (0.8%) | `scripts/vt_share.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 22.6 ps | `signoff run` |
+| Port register skew, `core_clk` | at most 50 ps | 31.7 ps at SS | same |
+| Static IR drop | 2.4% at the workload power | VSS 1.72%, VDD 0.87% at 61.46 mW | same, runs/power_grid.rst |
+| Scan-shift power against workload | shift below workload | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | `scripts/scan_report.tcl`, `scripts/scan_chain_view.tcl` |
+| Scan shift simulation | every chain | 24 passed, 0 failed | `scripts/scan_shift_sim.sh` |
+| Control outputs after reset | none unknown | 1 passed, 0 failed | `scripts/reset_xcheck.sh` |
+| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.260 ns at SS, 0.138 ns at FF | `scripts/tdo_delay.tcl` |
+| Mutants | 85% of all, 70% in control | 100% and 100% | `signoff run` |
 | Coverage | 90% of lines and branches | 99.56% of lines, 96.74% of branches | same |
 | DRC, LVS, routing, equivalence, rtl match, gate simulation | pass | pass | same |
 | Signal layers | M1 to M7, M8 and M9 power only | routing check passes | same |
+| Hand-off views | built and read back in the sign-off run | 18 files, every view check and fault script passes | `make signoff` view steps |
+
+## Exit criteria
+
+| Exit criterion of the requirements | Evidence from the release run |
+|---|---|
+| Setup and hold closed in all four modes under the IR limit | `signoff run --release` slack check, 78 of 78 items at SS, TT and FF in func, bist, scan_capture and scan_shift; flop setup +32.3 ps (+151.8 ps in shift), hold +5.4 ps at FF; IR 1.72% against 2.4% |
+| Scan shift simulation through every chain, BIST and TAP simulation on the final netlist | `scripts/scan_shift_sim.sh` on the final database, 24 of 24 chains; sign-off's gatesim ran 12 bench runs on the final netlist from three random starts and from all ones, among them `bist` through the TAP, `bist_fault_ram` (macro 5, address 77) and `bist_fault_every`, whose results name the failing macro and address, and all passed (24 of 24 items with the synthesized netlist) |
+| Chain spread and lockup-latch placement from the final netlist | `scripts/scan_report.tcl` and `scripts/scan_chain_view.tcl`, 307 to 308 flops (0.32%), 4 lockup latches each 1.1 to 1.4 um from its launching flop (runs/scan_lockup.rst) |
+| Hand-off views passing in the same run | GDS, abstract LEF, netlist, SPEF at SS, TT and FF, SDC for the four modes, Liberty for func at SS, TT and FF and for scan_shift at SS and FF, pin order and scan chain files, each read back and checked, with both fault scripts catching every planted fault (runs/release.rst) |
+
+## Release 1.0
+
+Release 1.0 is commit `bead341`. Its release run, `make release` in a fresh
+clone with an empty build folder, took 2 h 16 min and ended in SIGNOFF PASS
+under the release bars, with every project check and view check passing
+(runs/release.rst, with a checksum of each view). Later commits change only
+records and documents.
+
+Closed with this release are the clean rebuild at one commit, which repeats
+from a second clone, the ECO stage on the routed database, the outline goal,
+rebuilds by content, the complete hand-off views with their checks, and the
+integration notes (doc/integration.rst). The open items are below under
+Status. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -130,10 +146,24 @@ placed database.
 
 ## Status
 
-`signoff/pending` is empty. The open item is the rebuild of the signed-off
-layout from a clean checkout with one `make signoff`. Sign-off's DRC draws 85 of the die's 425 windows,
-and its rtl check rests 8 of 24,332 compare points on random simulation, as
-runs/signoff.rst says. The macros' timing and power come from typical views
-and the specification's stated macro power. The SDC sets no slew limit on
-clock paths, so the project measures no clock slew of its own. The hand-off
-views and their limits are described in the integration notes.
+`signoff/pending` is empty, and the block is signed off by the release run.
+What was not checked or stays weak:
+
+- Sign-off's DRC draws 85 of the die's 425 windows, and its rtl check rests 8
+  of 24,332 compare points on random simulation (runs/signoff.rst).
+- The macros' timing and power come from typical views and the
+  specification's stated macro power, so macro arcs in the timing models are
+  estimates.
+- Hold at FF is +5.4 ps, under the 10 ps that the ECO stage aims for. The
+  stage's full reroute moved its repaired endpoints by about 2 ps
+  (runs/eco.rst), and flat timing at the top can read hold a few ps worse
+  than the block alone.
+- The ECO stage's router-violation and worse-after checks have not been seen
+  failing on a real database.
+- The layout of commit `a63e9e3`, signed off before, did not repeat from a
+  clean checkout, because its placement ran with other scan port budgets
+  (runs/rebuild.rst). The release layout replaces it.
+- No ATPG pattern set exists. The scan procedure and the shift simulation
+  cover shifting, not fault coverage.
+- The SDC sets no slew limit on clock paths, so the project measures no clock
+  slew of its own.
