@@ -42,8 +42,11 @@ inputs. The earlier record called that change inert before the chains are
 stitched, which was wrong. The rebuild, not the third layout, is the
 reference from here on, and every stage of a build now runs at one commit.
 
-The release run repeats the rebuild from a second fresh clone. Its figures
-and the comparison are in the release record.
+The release run repeated the rebuild from a second fresh clone of commit
+``bead341``, whose flow before the ECO stage equals that of ``86b55f7``: the
+same netlist but for source paths, the same kept placement iteration, scan
+chains and hold buffer counts, and 397,884 um of wire with 0 router
+violations (release.rst).
 
 Content stamps
 --------------
@@ -71,6 +74,10 @@ every stage after it, and nothing before it::
   make --no-print-directory -C /opt/orfs/flow ... do-2_4_floorplan_pdn
   make --no-print-directory -C /opt/orfs/flow ... do-2_floorplan do-2_floorplan.sdc
   make --no-print-directory -C /opt/orfs/flow ... do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+A third clone of the release commit ``bead341``, laid over the release run's
+kept build folder, planned nothing for ``make -n final`` either (no line
+besides the stamp commands).
 
 A change that is later undone rewrites the stamp twice, so its stage reruns
 once more. A build folder from before the stamps has none, and its first
