@@ -197,24 +197,31 @@ $(ECO1)/synth.v: $(ECO1_SOURCES)/patched $(STAMPS)/eco1_synth.md5
 	  clean_synth synth
 	cp $(ECO1)/synth/results/asap7/bonobo_idx/base/1_2_yosys.v $@
 
-# The layout change runs on the 1.0 final database in three sessions. A route that ends with status 3
+# The layout change runs on the 1.0 final database in sessions. A route that ends with status 3
 # found a held wire on the pins of a new cell, and the change is placed and routed again without
-# those sites.
+# those sites. The check after the route runs the router's rule check around the new routes, and
+# ends with status 4 when a new route's corner faces a held wire's, which the patch session mends.
 ECO1_SESSION = START_DB=$(BUILD)/final.odb WORK=$(ECO1) FLOW_SDC=$(abspath $(SDC)) \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)'
 
 $(ECO1)/7_final.odb: $(BUILD)/final.odb $(STAMPS)/eco1_layout.md5
 	mkdir -p $(ECO1_LOGS)
 	rm -f $(ECO1)/7_avoid_sites.txt
-	attempt=1; \
-	while :; do \
-	  ECO_PHASE=change $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_change_$$attempt.log flow/eco1.tcl || exit 1; \
-	  ECO_PHASE=route $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_route_$$attempt.log flow/eco1.tcl; \
+	phase=change; attempt=1; \
+	while [ $$attempt -le 6 ]; do \
+	  ECO_PHASE=$$phase $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_$${phase}_$$attempt.log flow/eco1.tcl; \
 	  status=$$?; \
-	  [ $$status -eq 3 ] && [ $$attempt -lt 4 ] || break; \
-	  attempt=$$((attempt + 1)); \
+	  case $$phase:$$status in \
+	    change:0) phase=route ;; \
+	    route:0) phase=check ;; \
+	    route:3) phase=change; attempt=$$((attempt + 1)) ;; \
+	    check:0) phase=report; break ;; \
+	    check:4) phase=patch ;; \
+	    patch:0) phase=check; attempt=$$((attempt + 1)) ;; \
+	    *) break ;; \
+	  esac; \
 	done; \
-	[ $$status -eq 0 ] || exit 1
+	[ $$phase = report ] || exit 1
 	ECO_PHASE=report $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_report.log flow/eco1.tcl
 
 $(ECO1)/final.odb: $(ECO1)/7_final.odb

@@ -38,10 +38,10 @@ foreach file [list $start_db $flow_sdc $rcx_rules] {
 }
 file mkdir $work
 
-# The change runs as three sessions, each from a database on disk: change, route and report.
+# The change runs as sessions, each from a database on disk: change, route, check, patch and report.
 set phase [setting ECO_PHASE]
-if {$phase ni {change route report}} {
-  fail "ECO_PHASE must be change, route or report, not '$phase'"
+if {$phase ni {change route check patch report}} {
+  fail "ECO_PHASE must be change, route, check, patch or report, not '$phase'"
 }
 set changed_db [file join $work 7_1_changed.odb]
 set routed_db [file join $work 7_2_routed.odb]
@@ -51,6 +51,8 @@ set before_file [file join $work 7_before.txt]
 set touched_file [file join $work 7_touched_nets.txt]
 set avoid_file [file join $work 7_avoid_sites.txt]
 set added_file [file join $work 7_added_cells.txt]
+set patch_file [file join $work 7_patches.txt]
+set patched_file [file join $work 7_patched.txt]
 
 # Hold is repaired to 12 ps at every corner, 10 ps that flat top-level timing needs and 2 ps for the
 # difference between the flow's extraction and sign-off's.
@@ -282,6 +284,97 @@ proc new_cell {master name x y} {
 proc pin_center {inst_name pin} {
   set box [[[find_inst $inst_name] findITerm $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The router's patches are rectangles in a wire's encoding, each after a path that gives its layer
+# and origin, and the path iterator passes over them. They are read from the encoding here.
+proc wire_rects {wire} {
+  set rects {}
+  set path 0
+  set point 4
+  set point_y 5
+  set rect 14
+  set operand 11
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != $rect} {
+      continue
+    }
+    set start [expr {$index - 3}]
+    set codes [lmap offset {0 1 2 4 5 6} {
+      expr {$start + $offset < $count ? [$wire getOpcode [expr {$start + $offset}]] & 0x1f : -1}
+    }]
+    if {$start < 0 || $codes ne [list $path $point $point_y $operand $operand $operand]} {
+      fail "a patch of [[$wire getNet] getName] at word $index is not encoded as the route writes it"
+    }
+    set layer_id [$wire getData $start]
+    if {![info exists ::layer_by_id($layer_id)]} {
+      fail "no layer $layer_id for a patch of [[$wire getNet] getName]"
+    }
+    set x [$wire getData [expr {$start + 1}]]
+    set y [$wire getData [expr {$start + 2}]]
+    lassign [lmap offset {3 4 5 6} {$wire getData [expr {$start + $offset}]}] dx0 dy0 dx1 dy1
+    lappend rects [list $::layer_by_id($layer_id) [expr {$x + min($dx0, $dx1)}] \
+      [expr {$y + min($dy0, $dy1)}] [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+  }
+  return $rects
+}
+
+proc index_layers {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set ::layer_by_id([$layer getId]) $layer
+  }
+}
+
+# the rectangles of a net on one layer, from its segments, vias and patches
+proc net_rects {net layer} {
+  set rects {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        if {[$shape getTechLayer] eq $layer} {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
+      }
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend rects [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  foreach rect [wire_rects [$net getWire]] {
+    if {[lindex $rect 0] eq $layer} {
+      lappend rects [lrange $rect 1 end]
+    }
+  }
+  return $rects
+}
+
+proc read_names {file} {
+  set names [dict create]
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] \n] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $channel
+  }
+  return $names
 }
 
 proc destroy_wires {nets} {
@@ -524,12 +617,9 @@ if {$phase eq "route"} {
     read_db $changed_db
   }
   set block [ord::get_db_block]
-  set touched [dict create]
-  set channel [open $touched_file]
-  foreach name [split [string trim [read $channel]] \n] {
-    dict set touched $name 1
-  }
-  close $channel
+  index_layers
+  file delete $patch_file $patched_file
+  set touched [read_names $touched_file]
   foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]]} {
       $net clearGuides
@@ -537,8 +627,8 @@ if {$phase eq "route"} {
   }
 
   # Every routed net that the change did not touch is held as a special net for the route, with its
-  # shapes copied into special wires, so that the router takes them as fixed shapes and neither
-  # checks nor rips them up. Read back as its own routing, the 1.0 wiring gave the router 1.7 million
+  # shapes and patches copied into special wires, so that the router takes them as fixed shapes and
+  # neither checks nor rips them up. Read back as its own routing, the 1.0 wiring gave the router 1.7 million
   # violations in its first pass and broke its connectivity check, and the router ignores the plain
   # wires of a special net (runs/eco1.rst). It also drops those plain wires when it writes its
   # result, so each held wire is copied first and attached to its net again afterwards.
@@ -572,6 +662,10 @@ if {$phase eq "route"} {
         }
         incr held_shapes
       }
+    }
+    foreach rect [wire_rects $wire] {
+      odb::dbSBox_create $special_wire {*}$rect NONE
+      incr held_shapes
     }
     lappend held [list $net $copy [$wire length] $special_wire]
     $net setSpecial
@@ -615,29 +709,36 @@ if {$phase eq "route"} {
   if {![file readable $drc_report]} {
     fail "the router wrote no violation report"
   }
-  set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  set channel [open $drc_report]
+  set report [read $channel]
+  close $channel
+  set violations [regexp -all -line {^\s*violation type:} $report]
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  set parsed [regexp -all -inline $pattern $report]
+  if {[llength $parsed] != 7 * $violations} {
+    fail "[expr {$violations - [llength $parsed] / 7}] of $violations router violations not parsed"
+  }
   puts "eco1: $violations router violations"
+
+  set boxes [lmap {all type sources x0 y0 x1 y1} $parsed {list $x0 $y0 $x1 $y1}]
 
   # A held wire over the pin of a new cell leaves a short that the router cannot mend, since it may
   # not move the held wire. The run of fill sites that the cell took is then avoided, and the session
   # ends with status 3, so that make places and routes the change again. Any other violation fails.
   if {$violations > 0} {
-    set channel [open $drc_report]
-    set report [read $channel]
-    close $channel
     set channel [open $added_file]
     set added [split [string trim [read $channel]] \n]
     close $channel
     set units [$block getDbUnitsPerMicron]
     set blocked [dict create]
-    foreach {all x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
       set x [expr {round(($x0 + $x1) / 2.0 * $units)}]
       set y [expr {round(($y0 + $y1) / 2.0 * $units)}]
       set found ""
       foreach name $added {
-        set box [[find_inst $name] getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set cell [[find_inst $name] getBBox]
+        if {$x >= [$cell xMin] && $x <= [$cell xMax] && $y >= [$cell yMin] && $y <= [$cell yMax]} {
           set found $name
           break
         }
@@ -674,6 +775,220 @@ if {$phase eq "route"} {
     check_placement
     global_connect
   }
+  step write_routed {
+    write_db $routed_db
+    write_def [file join $work 7_final.def]
+    write_verilog [file join $work 7_final.v]
+  }
+  exit 0
+}
+
+# The route sees the held wiring only as the special shapes made for it. The check reads the routed
+# wires back through DEF, as sign-off reads them, and runs the router's rule check around each net of
+# the change, so that a violation between a new route and a held wire stops the stage here.
+if {$phase eq "check"} {
+  step load {
+    read_db $routed_db
+  }
+  set block [ord::get_db_block]
+  index_layers
+  set units [$block getDbUnitsPerMicron]
+  set touched [read_names $touched_file]
+
+  # boxes around the nets of the change
+  set margin [expr {2 * $units}]
+  set boxes {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box {}
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box eq ""} {
+          set box $corners
+        } else {
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+            [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+        }
+      }
+    }
+    if {$box ne ""} {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+        [expr {$y1 + $margin}]]
+    }
+  }
+
+  # Read from the database, the 1.0 wiring is misread by the router (see the route phase). Written
+  # to DEF and read back as nets alone, it is read as sign-off reads it. This session writes no
+  # database.
+  step read_back {
+    set full [file join $work 7_3_check.def]
+    set nets_only [file join $work 7_3_check_nets.def]
+    write_def $full
+    set in [open $full]
+    set out [open $nets_only w]
+    set in_nets 0
+    while {[gets $in line] >= 0} {
+      if {[string match "NETS *" $line]} {
+        set in_nets 1
+      }
+      if {$in_nets || [regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $line]} {
+        puts $out $line
+      }
+      if {$in_nets && [string match "END NETS*" $line]} {
+        set in_nets 0
+      }
+    }
+    puts $out "END DESIGN"
+    close $in
+    close $out
+    destroy_wires [$block getNets]
+    read_def -floorplan_initialize $nets_only
+    file delete $full $nets_only
+  }
+
+  set report [file join $work 7_3_check.rpt]
+  set markers {}
+  set index 0
+  step check_drc {
+    foreach box $boxes {
+      set file [file join $work 7_3_check_$index.rpt]
+      file delete $file
+      drt::check_drc -box $box -output_file $file -marker_name eco1_check_$index
+      if {![file readable $file]} {
+        fail "the rule check wrote no report for box $index"
+      }
+      set channel [open $file]
+      append markers [read $channel]
+      close $channel
+      file delete $file
+      incr index
+    }
+  }
+  set channel [open $report w]
+  puts -nonewline $channel $markers
+  close $channel
+
+  # Markers within the 1.0 wiring, or on a net of the change alone, are counted and left to
+  # sign-off's routing check, which reads its own rules.
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  set count [regexp -all -line {^violation type:} $markers]
+  set parsed [regexp -all -inline $pattern $markers]
+  if {[llength $parsed] != 8 * $count} {
+    fail "[expr {$count - [llength $parsed] / 8}] of $count markers not parsed, see $report"
+  }
+  # A corner of a new route that faces a held wire's corner across a gap under the corner spacing is
+  # mended by a patch on the new route's own track, which carries it past the held corner into the
+  # held wire's span. The corners then face edges, as they do where the router passes a line end.
+  # The session ends with status 4, the patch session adds the patches, and the check runs again.
+  # A violation of another kind, or one at a place patched already, fails the stage.
+  set against_held [dict create]
+  set patches [dict create]
+  set patched [read_names $patched_file]
+  set other 0
+  foreach {all type sources x0 y0 x1 y1 layer_name} $parsed {
+    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    set new [lmap name $nets {if {[dict exists $touched $name]} {set name} else continue}]
+    set held [lmap name $nets {if {[dict exists $touched $name]} continue else {set name}}]
+    if {[llength $new] == 0 || [llength $held] == 0} {
+      incr other
+      continue
+    }
+    set text "$type on $layer_name at $x0 $y0 um: [join $nets { and }]"
+    dict set against_held $text 1
+    if {$type ne "Corner Spacing" || [llength $new] != 1 || [llength $held] != 1} {
+      fail "no patch mends $text"
+    }
+
+    # the gap and the two shapes beside it, in along-track and across-track coordinates
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set along [expr {[$layer getDirection] eq "HORIZONTAL" ? {0 1 2 3} : {1 0 3 2}}]
+    set gap [lmap index $along {expr {round([lindex [list $x0 $y0 $x1 $y1] $index] * $units)}}]
+    lassign $gap gap_low gap_bottom gap_high gap_top
+    set sides {}
+    foreach name [list [lindex $new 0] [lindex $held 0]] {
+      set found {}
+      foreach rect [net_rects [find_net $name] $layer] {
+        lassign [lmap index $along {lindex $rect $index}] low bottom high top
+        if {($bottom == $gap_top || $top == $gap_bottom) && ($low == $gap_high || $high == $gap_low)} {
+          lappend found [list $low $bottom $high $top]
+        }
+      }
+      if {[llength $found] != 1} {
+        fail "[llength $found] shapes of $name border the gap of $text"
+      }
+      lappend sides [lindex $found 0]
+    }
+    lassign $sides route wire
+    lassign $route route_low route_bottom route_high route_top
+    lassign $wire wire_low wire_bottom wire_high wire_top
+    set reach [expr {min([$layer getWidth], ($wire_high - $wire_low) / 2)}]
+    if {$route_low == $gap_high} {
+      set span [list [expr {$gap_low - $reach}] $route_bottom $route_low $route_top]
+    } else {
+      set span [list $route_high $route_bottom [expr {$gap_high + $reach}] $route_top]
+    }
+    set patch [lmap index $along {lindex $span $index}]
+    set key [join [list [lindex $new 0] $layer_name {*}$patch]]
+    if {[dict exists $patched $key]} {
+      fail "the patch for $text was made and the violation stays"
+    }
+    dict set patches $key $text
+  }
+  puts "eco1: [llength $boxes] boxes checked, $count markers, [dict size $against_held] between new\
+    routes and held wires, $other others, see $report"
+  if {[dict size $against_held] == 0} {
+    exit 0
+  }
+  set channel [open $patch_file w]
+  dict for {key text} $patches {
+    puts "eco1: patch [lrange $key 1 end] on [lindex $key 0] for $text"
+    puts $channel $key
+  }
+  close $channel
+  exit 4
+}
+
+if {$phase eq "patch"} {
+  step load {
+    read_db $routed_db
+  }
+  set block [ord::get_db_block]
+  set patches [read_names $patch_file]
+  if {[dict size $patches] == 0} {
+    fail "no patches in $patch_file"
+  }
+  foreach key [dict keys $patches] {
+    lassign $key name layer_name x0 y0 x1 y1
+    set net [find_net $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL" || [$net getWire] eq "NULL"} {
+      fail "cannot patch $name on $layer_name"
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    $encoder end
+    puts "eco1: $name patched on $layer_name from $x0 $y0 to $x1 $y1"
+  }
+  set channel [open $patched_file a]
+  puts $channel [join [dict keys $patches] \n]
+  close $channel
+  file delete $patch_file
   step write_routed {
     write_db $routed_db
     write_def [file join $work 7_final.def]

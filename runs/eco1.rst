@@ -119,8 +119,8 @@ passes.
 Routing
 -------
 
-The route changes only the nets that the edit touched. Nine tries were run,
-each read from its log:
+The route changes only the nets that the edit touched. Thirteen tries were
+run, each read from its log:
 
 1. The 1.0 ECO stage (runs/eco.rst) kept every wire and every guide. The
    router gave every net a track assignment and reported 628,715 violations
@@ -169,9 +169,9 @@ each read from its log:
    keeps corner spacing between its own routes but not to special shapes.
    Release 1.1 was started with this script (commit ``8c525fb``).
 
-The flow stays at 5. Four more tries ran outside it while the release run
-went on, each on the database that try 5 changed, and none closed the four
-corners:
+Release 1.1 was first run with try 5 (``8c525fb``), and four more tries ran
+outside the flow while that run went on, each on the database that try 5
+changed. None closed the four corners:
 
 6. Every wire was taken through a DEF round trip and read back, as sign-off's
    routing check reads them, and the held nets were left as plain routed nets
@@ -205,9 +205,55 @@ corners:
    1.0 wiring of those nets seems to carry as the router reads it, and the
    run was stopped.
 
-The router's blindness to corner spacing against special shapes is the cause
-that stays. A fix needs the held wires in a form that the router checks in
-full without reading them as its own routing, and none of 6 to 9 gave that.
+After that run, four more tries started from the database that the release
+run changed (``7_1_changed.odb``) and its route, each judged by the check
+session of 7, which found the same four corners on the routed database of
+the release run:
+
+10. Each gap that the check found became a routing obstruction for the next
+    route. The route was clean, but the next check found two of the routes
+    on the held wire's other side, with the same corner. With obstructions on
+    both sides, two routes had no way to their pins: the router ended with
+    shorts against the obstructions, once with the gaps as found and once
+    with them one track wider. An obstruction also bars a route that passes
+    the held corner, which is where 1.0 had these routes.
+
+11. The held wires' own shapes were read again. The router writes its patches
+    (short rectangles that extend a via's metal to the minimum area) into a
+    wire's encoding as rectangles, and the path iterator that made the special
+    shapes passes over them: 99,838 patches on 42,680 held nets were missing
+    from what the route saw. The corner of ``u_radix/_0901_`` faced such a
+    patch of ``u_radix/_2434_``. With the patches copied as special shapes too,
+    that corner was gone, but three stayed, each between a via of a new route
+    and a held via at neighbouring pins, and a new one came on M3
+    (``u_apb/_0330_`` and ``u_apb/net8286``).
+
+12. The held nets of those four markers were left as plain routed nets, read
+    back through DEF. The router then routed ``u_apb/net8286`` again, which
+    a layout revision may not do, and kept a violation between it and a held
+    net far from the change (eolKeepOut on M4) that sign-off does not report.
+
+13. The flow now mends each such corner on the new route itself. For a
+    corner-spacing marker between one new and one held net, the check finds
+    the new route's shape and the held shape on either side of the gap and
+    adds a patch on the new route's own track, across the gap and into the
+    held shape's span (by the layer's width, or half the held shape's length
+    if that is less). The corners then face edges, as they did where 1.0
+    passed the same pins. A patch session writes the patches, and the check
+    runs again. On the release run's database the four patches (on
+    ``net15548``, ``u_apb/_1087_``, ``u_apb/_0330_`` and
+    ``u_apb/eco1_not_status_read``, each 17 or 18 nm long) left no marker
+    between a new and a held net.
+
+The flow keeps 5 with the patches of 11 and the check and patch of 13. The
+check fails the stage on any other kind of violation between a new and a held
+net, and on a corner that it has patched once already. It also lists, without
+acting on them, 18 markers that involve no held net or no new net, in 1.0
+wiring inside its boxes (eolKeepOut and metal spacing on
+``u_radix/_1389_``, ``u_apb/_1034_`` and
+``u_lane[0].u_score_lane/u_block_high/_0969_``), which sign-off's routing
+check does not report. The router's rule check is not sign-off's, so the
+check stands in front of sign-off and does not replace it.
 
 Extraction also reorders every wire's encoding, which sign-off's ``frozen``
 check counted as 42,712 rerouted nets on an earlier database. The change
