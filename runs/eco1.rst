@@ -167,7 +167,6 @@ run, each read from its log:
    ``u_apb/_1087_`` and ``u_apb/_0296_``, ``u_apb/eco1_not_status_read`` and
    ``u_apb/net7816``, ``u_radix/_0901_`` and ``u_radix/_2434_``). The router
    keeps corner spacing between its own routes but not to special shapes.
-   Release 1.1 was started with this script (commit ``8c525fb``).
 
 Release 1.1 was first run with try 5 (``8c525fb``), and four more tries ran
 outside the flow while that run went on, each on the database that try 5
@@ -243,7 +242,10 @@ the release run:
     runs again. On the release run's database the four patches (on
     ``net15548``, ``u_apb/_1087_``, ``u_apb/_0330_`` and
     ``u_apb/eco1_not_status_read``, each 17 or 18 nm long) left no marker
-    between a new and a held net.
+    between a new and a held net. ``make eco1`` at ``fabdb51`` on the revision
+    1 database of the first release 1.1 run, followed by ``signoff run`` of
+    revision 2 (not under the release bars), ended in SIGNOFF PASS with 32
+    passed, routing among them.
 
 The flow keeps 5 with the patches of 11 and the check and patch of 13. The
 check fails the stage on any other kind of violation between a new and a held
@@ -377,10 +379,14 @@ the bench, and all ten were caught.
 What stays open
 ---------------
 
-- Four M2 corners between ECO routes and held wires are closer than the
-  LEF's corner spacing of 20 nm, so sign-off's ``routing`` check is open and
-  revision 2 is not signed off. They stand in ``signoff/pending``. Tries 6
-  to 9 above did not close them.
 - Seed 3 of the review draws of mutants catches 24 of 30.
+- The check session uses the router's rule check, not sign-off's. It acts
+  only on corner spacing between one new and one held shape that border a
+  gap, and fails on any other violation between a new and a held net. It has
+  run on the databases of tries 10 to 13, where it found the corners that
+  sign-off found. On the routed database of the first release 1.1 run, with
+  its four patches listed as made but not written, it failed as it should
+  ("the patch ... was made and the violation stays"). Its failure on a
+  violation of another kind has not been seen.
 - The loop of change and route has been seen with one round of three blocked
-  cells. A fourth attempt fails the stage.
+  cells, and the loop of check and patch with one round of four patches.

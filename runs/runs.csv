@@ -41,3 +41,8 @@ eco1_try8,work tree after 8c525fb,eco1 detailed route,,,,,,,non-default rule wit
 eco1_try9,work tree after 8c525fb,eco1 detailed route,,,,,,,after a check the 1037 held nets within 1 um of the routed guides left routed; 33 eolKeepOut EOL and metal spacing violations on them from the first pass on; stopped
 release11_rev1,8c525fb,gds,32.3,0.0,5.4,0,0,,make release: revision 1 SIGNOFF PASS under --release (30 passed); 133 of 134 figures and all 18 views equal release 1.0; 3 h 0 min from a fresh clone
 release11_rev2,8c525fb,eco1 gds,32.3,0.0,12.0,0,0,,make release: revision 2 SIGNOFF FAIL under --release (31 passed; routing: 4 M2 corner spacing in signoff/pending); frozen 27 cells 65 nets; every project and view check passes; abstract equal to revision 1
+eco1_try10,work tree after 461ceab,eco1 check,,,,,,,route again with the check's gaps as routing obstructions; two routes moved to the held corner's other side; with both sides obstructed two routes shorted the obstructions (as found and one track wider)
+eco1_try11,work tree after 461ceab,eco1 check,,,,,,,held patches (99838 rectangles on 42680 nets) copied as special shapes; route clean; check: the u_radix/_0901_ corner gone and three M2 corners stay plus one new on M3
+eco1_try12,work tree after 461ceab,eco1 detailed route,,,,,,,held nets of the four markers left routed through DEF; the router routed u_apb/net8286 again and kept an eolKeepOut on M4 far from the change; stopped
+eco1_try13,fabdb51,eco1 check,,,,,,,patch on each new route across the corner gap into the held span (four patches of 17 and 18 nm); check: no marker between new and held nets; revision 2 signoff run on the release 1.1 revision 1 database: SIGNOFF PASS (32 passed)
+eco1_check_fault,fabdb51,eco1 check,,,,,,,check on the routed database of the 8c525fb release with its four patches listed as made but not written: fails (the patch was made and the violation stays)
