@@ -16,11 +16,9 @@ release 1.0, and differs from revision 1 only in STATUS bit 5 (``flag_any``)
 and the IDCODE, as the "Bonobo-IDX interface specification" gives under
 Revisions. The ECO added three logic cells and 24 hold buffers with fill,
 moved no cell and left every port, pin, clock and macro where it was. Hold at
-FF is +12.0 ps in revision 2 against +5.4 ps in revision 1. The sign-off of
-revision 2 stays open on four M2 corners that are closer than the LEF's corner
-spacing, between routes of the ECO and wires of revision 1. The abstract
-of revision 2 is the same file as that of revision 1, so the floorplan of the
-top does not change. The netlist, SPEF, timing models and GDS change and must
+FF is +12.0 ps in revision 2 against +5.4 ps in revision 1. Both revisions
+are signed off. The abstract of revision 2 is the same file as that of
+revision 1, so the floorplan of the top does not change. The netlist, SPEF, timing models and GDS change and must
 be taken from revision 2.
 
 .. list-table:: Revisions

@@ -278,12 +278,25 @@ change session::
   eco1: 27 cells added, 50 fill cells removed
   eco1: 65 nets to route again
 
-and in its route and report sessions::
+in its route sessions::
 
-  eco1: 63776 routed nets held with 1092951 shapes, 65 nets to route
+  eco1: 63776 routed nets held with 1192703 shapes, 65 nets to route
   eco1: 3 router violations
   eco1: held wires on the pins of u_radix/hold15564 hold15569 hold15559, placed again elsewhere
+  eco1: 63776 routed nets held with 1192703 shapes, 65 nets to route
   eco1: 0 router violations
+
+in its check and patch sessions::
+
+  eco1: 65 boxes checked, 44 markers, 4 between new routes and held wires, 18 others, see .../7_3_check.rpt
+  eco1: net15548 patched on M2 from 230428 91566 to 230445 91584
+  eco1: u_apb/_1087_ patched on M2 from 86661 51444 to 86678 51462
+  eco1: u_apb/_0330_ patched on M3 from 86328 50059 to 86346 50076
+  eco1: u_apb/eco1_not_status_read patched on M2 from 60957 52452 to 60974 52470
+  eco1: 65 boxes checked, 18 markers, 0 between new routes and held wires, 18 others, see .../7_3_check.rpt
+
+and in its report session::
+
   eco1 after slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 31.1 ps, tns 0.0 ps
   eco1 after fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 12.0 ps, tns 0.0 ps
   eco1 after: 0 max slew and 0 max capacitance violations
@@ -293,9 +306,9 @@ Sign-off of revision 2 closed with::
   PASS  frozen       6 of 6 items passed
   PASS  equiv        6 of 6 items passed
   PASS  rtl          7 of 7 items passed
-  OPEN  routing      5 of 6 items passed
+  PASS  routing      6 of 6 items passed
   PASS  goals        6 of 6 items passed
-  SIGNOFF OPEN bonobo_idx-eco1 (not signed off): ...
+  SIGNOFF PASS bonobo_idx-eco1: 32 passed; not applicable: antenna, levels
 
 .. list-table:: Frozen figures against their bounds
    :header-rows: 1

@@ -1,14 +1,14 @@
 Release 1.1
 ===========
 
-The release run is ``make release`` in a fresh clone of commit ``8c525fb``
+The release run is ``make release`` in a fresh clone of commit ``fabdb51``
 with an empty build folder and eight threads. It rebuilt revision 1 from
 synthesis to GDS with the ECO stage, made revision 2 from its final database
 with ``flow/eco1.tcl``, synthesized the patched RTL again, ran ``signoff run
 --release`` on both configurations, the project's checks on both databases,
-and the hand-off views with their checks for both. It started at 13:07:46
-and ended at 16:08:16, and ``make`` returned 2, listing one failed step, ``signoff run
-bonobo_idx_eco1 --release``. Every other step passed.
+and the hand-off views with their checks for both. It started at 17:52:57
+and ended at 20:48:32, and ``make`` printed "every step passed" and returned
+0.
 
 Sign-off
 --------
@@ -22,23 +22,22 @@ Revision 1 closed with::
 
 Revision 2 closed with::
 
-  PASS  frozen       6 of 6 items passed, 185 s
-  PASS  equiv        6 of 6 items passed, 291 s
-  PASS  lvs          7 of 7 items passed, 291 s
-  PASS  rtl          7 of 7 items passed, 576 s
-  PASS  mutants      2 of 2 items passed, 596 s
-  PASS  drc          3 of 3 items passed, 606 s
-  FAIL  routing      5 of 6 items passed, 630 s
-          fail rules/Corner_Spacing/M2: 4 in .../signoff/bonobo_idx-eco1/routing/violations.txt: net15548 and u_radix/_2448_ at 230.430 91.593 um, u_apb/_0296_ and u_apb/_1087_ at 86.677 51.471 um, u_apb/eco1_not_status_read and u_a...
+  PASS  frozen       6 of 6 items passed, 194 s
+  PASS  equiv        6 of 6 items passed, 232 s
+  PASS  lvs          7 of 7 items passed, 309 s
+  PASS  routing      6 of 6 items passed, 587 s
+  PASS  rtl          7 of 7 items passed, 590 s
+  PASS  drc          3 of 3 items passed, 590 s
   PASS  goals        6 of 6 items passed, 0 s
-  PASS  faults       1 of 1 items passed, 162 s
+  PASS  faults       1 of 1 items passed, 121 s
   PASS  record       18 of 18 items passed, 0 s
-  SIGNOFF FAIL bonobo_idx-eco1 (not signed off): 31 passed; failed: routing; not applicable: antenna, levels
+  SIGNOFF PASS bonobo_idx-eco1: 32 passed; not applicable: antenna, levels
 
-Under the release bars a pending item fails, so the routing item, which
-``signoff/pending`` lists, fails the run for revision 2. Every other check of
-revision 2 passed. The goals are the selection time, the outline and the four
-``[frozen]`` bounds (runs/eco1.rst).
+``signoff/pending`` was empty. The goals of revision 2 are the selection time,
+the outline and the four ``[frozen]`` bounds (runs/eco1.rst). Its router
+violations figure is 0, against 4 in the first release 1.1 run, and its wire
+length is 398,063.2 um, 0.6 um less, since the patches replace a little of the
+first run's routing. Its slack figures equal those of the first run.
 
 Project checks
 --------------
@@ -57,22 +56,20 @@ passed, 0 failed). They differ in::
   revision 1: setup margin scan_shift SS: flops +151.8 ps at u_tap/tap_tdo_en$_DFF_N_/SE, ...
   revision 2: setup margin scan_shift SS: flops +152.2 ps at u_tap/tap_tdo_en$_DFF_N_/SE, ...
 
-The flop setup margin of func, bist and scan_capture is +32.3 ps in both, with
-673.6 ps borrowed at the lockup latch. The utilization of revision 2 is that
-of the patched RTL synthesized again, on the floorplan of revision 1, and
-every project check passed for both revisions.
-
-CI at the release commit, ``.ci/run`` in a fresh clone with an empty HOME,
-returned 0 after 702 s.
+The flop setup margin of func, bist and scan_capture is +32.3 ps in both.
+The utilization of revision 2 is that of the patched RTL synthesized again,
+on the floorplan of revision 1, and every project check passed for both
+revisions.
 
 Revision 1 repeats release 1.0
 ------------------------------
 
-Up to its final database the run repeats release 1.0. Its sign-off report of revision 1 gives the
-same value as that of release 1.0 for 133 of its 134 figures; the other is the
-rtl check's simulation time. The ECO stage of revision 1 and the change of
-revision 2 printed the same counts as their earlier runs (35 hold buffers and
-one Vt swap; 24 hold buffers, 27 cells and 65 nets).
+Up to its final database the run repeats release 1.0. Its sign-off report of
+revision 1 gives the same value as that of the first release 1.1 run for 133
+of its 134 figures; the other is the rtl check's simulation time. The ECO
+stage of revision 1 printed the same counts as before (35 hold buffers and
+one Vt swap), and the change of revision 2 the same as the first run (24 hold
+buffers, 27 cells and 65 nets, three buffers placed again).
 
 Stages
 ------
@@ -84,35 +81,36 @@ Stages
      - Ended
      - Time
    * - synthesis, floorplan, placement
-     - 13:19:26
+     - 18:04:47
      - 12 min
    * - scan stitching, clock tree
-     - 13:24:52
+     - 18:10:01
      - 5 min
    * - global route
-     - 13:34:28
+     - 18:20:05
      - 10 min
    * - detailed route with fill
-     - 14:09:57
-     - 35 min
+     - 18:54:18
+     - 34 min
    * - ECO of revision 1, three sessions
-     - 14:50:41
-     - 41 min
+     - 19:29:53
+     - 36 min
    * - final report and GDS of revision 1
-     - 14:54:11
+     - 19:34:13
      - 4 min
-   * - revision 2: change, route, change again, route, report, GDS
-     - 15:06:58
-     - 13 min
+   * - revision 2: change, route, change again, route, check, patch, check,
+       report, GDS
+     - 19:51:52
+     - 18 min
    * - synthesis of the patched RTL
-     - 15:08:41
+     - 19:53:45
      - 2 min
    * - ``signoff run --release`` on both configurations
-     - 15:31:20
-     - 23 min
+     - 20:16:05
+     - 22 min
    * - project checks, views and view checks of both revisions
-     - 16:08:16
-     - 37 min
+     - 20:48:32
+     - 32 min
 
 View checksums
 --------------
@@ -147,28 +145,46 @@ extraction and are equal.
 
 SHA-256 of each view of revision 2 (``build/eco1/views/``)::
 
-  8d07cb1d7822f4d3b0ca98ebecbd886068ed2cbec0d1925010c2437f9ca519ec  bonobo_idx.gds
+  b24bce29fa9c6a858f7932df4f7f0ce980a5ecd377c0041e7420ab635e5a2a37  bonobo_idx.gds
   6021e6bbfd8e2040bd747f7ccc46f367f2357f57db2fca1fcbe99f2bf813057d  bonobo_idx.lef
   123ad6633b47d792c5d18c893cff74e96d5ff59e13f2b7dcc2bbffc9d65f55dc  bonobo_idx.pins
   a0d960d2143003bc39fc99e275f83151d4e4343a9c6e3c4743c931efe5e20cb2  bonobo_idx.scan
   d9bc4b12c46060bbebce7e118270bda0ec090c1e554cfa028e04c86196753f58  bonobo_idx.v
-  7758a8ba38b3d580616c4881dd5da9af26f958e6eb989557231327a2a7939639  bonobo_idx_FF.spef
-  7758a8ba38b3d580616c4881dd5da9af26f958e6eb989557231327a2a7939639  bonobo_idx_SS.spef
-  7758a8ba38b3d580616c4881dd5da9af26f958e6eb989557231327a2a7939639  bonobo_idx_TT.spef
+  0f28ca8214a13236ef02634970c38bcf802ba963e9cdb177579c6d37e256bf84  bonobo_idx_FF.spef
+  0f28ca8214a13236ef02634970c38bcf802ba963e9cdb177579c6d37e256bf84  bonobo_idx_SS.spef
+  0f28ca8214a13236ef02634970c38bcf802ba963e9cdb177579c6d37e256bf84  bonobo_idx_TT.spef
   34b31e20eb3e83ae27a517bbb8d7506a7e107edc2dc98a2515c90d97138d8408  bonobo_idx_bist.sdc
   a2ab675f9522e84894625ce93254b77298c938abee0be6e0cb8ae46861c06a8e  bonobo_idx_func.sdc
-  838946432aae3b64608df41394e35308741c3ef857b89c713005e50a35177881  bonobo_idx_func_FF.lib
-  c4648a998a9a4f979540eb135f74215fd1730b1cd6053f72069fa2176237d940  bonobo_idx_func_SS.lib
-  6bd965f207e291f7f1bf41d37eaba65f82257e59b7125cb0b563ee3b6f15c47b  bonobo_idx_func_TT.lib
+  af64bbc5af7fc60226a61131997080fb16ddb51cedf8d82473071a06a5d62e42  bonobo_idx_func_FF.lib
+  800669a7bb0d9af83210271b938f3df98c9dd1f5698c76953f52191b8ef1e798  bonobo_idx_func_SS.lib
+  6935f7319ebb7c2265acdbacc581e8749a4f9d0fea63da0de32b27cbca837711  bonobo_idx_func_TT.lib
   f9488e78d657616df2fe139e29eb48b1b159a6998324bfef366032b528c903c5  bonobo_idx_lockup.txt
   d995170c53d73c74b40f9bc4509f2a1996e1651b0d81489959fca119428f035b  bonobo_idx_scan_capture.sdc
   132ea10f7343299860ac28866da13a7b19abc26457ffda423ee8a87ce6b77201  bonobo_idx_scan_shift.sdc
-  06424f580520cf045167b8ac7ff5c61de26a90f60b0b8a0c6e5aac0489751999  bonobo_idx_scan_shift_FF.lib
-  390e81e13d2a884b2b3d7c58f5392252081d59eb98079a3ae130a20e7ba41264  bonobo_idx_scan_shift_SS.lib
+  84e5a104ae1fbcb61b0e38e1a0fe1b4af7d7b0be5c90e65aa06e63182106f8a4  bonobo_idx_scan_shift_FF.lib
+  b960ea850ed9831bc7d92d88f8e3e04b57ce4b14b889d515199df731056885b8  bonobo_idx_scan_shift_SS.lib
 
 The abstract, pin order, scan chain and lockup files of revision 2 equal those
 of revision 1, and ``diff`` of the two abstracts in the run found no
-difference.
+difference. The netlist and the four SDC files of revision 2 equal those of
+the first release 1.1 run, and the GDS, SPEF and Liberty files differ from
+them by the four patches.
+
+First release 1.1 run
+---------------------
+
+The first release 1.1 run, at commit ``8c525fb``, started at 13:07:46 and
+ended at 16:08:16. Revision 1 ended in SIGNOFF PASS under the release bars,
+with the same figures and views as above. Revision 2 passed 31 checks and
+failed routing on four M2 corners closer than the LEF's corner spacing, each
+between an ECO route and a held wire, which ``signoff/pending`` listed::
+
+  FAIL  routing      5 of 6 items passed, 630 s
+          fail rules/Corner_Spacing/M2: 4 in .../signoff/bonobo_idx-eco1/routing/violations.txt: net15548 and u_radix/_2448_ at 230.430 91.593 um, u_apb/_0296_ and u_apb/_1087_ at 86.677 51.471 um, u_apb/eco1_not_status_read and u_a...
+  SIGNOFF FAIL bonobo_idx-eco1 (not signed off): 31 passed; failed: routing; not applicable: antenna, levels
+
+Every other step of that run passed. runs/eco1.rst gives the cause and the
+change to the route that the second run carries.
 
 Release 1.0
 ===========

@@ -46,3 +46,5 @@ eco1_try11,work tree after 461ceab,eco1 check,,,,,,,held patches (99838 rectangl
 eco1_try12,work tree after 461ceab,eco1 detailed route,,,,,,,held nets of the four markers left routed through DEF; the router routed u_apb/net8286 again and kept an eolKeepOut on M4 far from the change; stopped
 eco1_try13,fabdb51,eco1 check,,,,,,,patch on each new route across the corner gap into the held span (four patches of 17 and 18 nm); check: no marker between new and held nets; revision 2 signoff run on the release 1.1 revision 1 database: SIGNOFF PASS (32 passed)
 eco1_check_fault,fabdb51,eco1 check,,,,,,,check on the routed database of the 8c525fb release with its four patches listed as made but not written: fails (the patch was made and the violation stays)
+release11b_rev1,fabdb51,gds,32.3,0.0,5.4,0,0,,make release: revision 1 SIGNOFF PASS under --release (30 passed); 133 of 134 figures equal the first 1.1 run and all 18 views equal release 1.0; 2 h 56 min from a fresh clone
+release11b_rev2,fabdb51,eco1 gds,32.3,0.0,12.0,0,0,,make release: revision 2 SIGNOFF PASS under --release (32 passed); four corner patches by the check; frozen 27 cells 65 nets; every project and view check passes; abstract equal to revision 1

@@ -33,7 +33,7 @@ between the lanes and the SRAMs.
 ## Targets and measured results
 
 Every figure comes from the release 1.1 run, `make release` in a fresh clone
-of commit `8c525fb` (runs/release.rst), which rebuilt revision 1 from
+of commit `fabdb51` (runs/release.rst), which rebuilt revision 1 from
 synthesis and made revision 2 from it, unless the run column says otherwise.
 
 | Target | Specification | Revision 2 (handed off) | Revision 1 | Run |
@@ -58,10 +58,10 @@ synthesis and made revision 2 from it, unless the run column says otherwise.
 | Mutants | 85% of all, 70% in control | 100% and 100% | 100% and 100% | `signoff run` |
 | Coverage | 90% of lines and branches | 99.83% of lines, 98.80% of branches | 99.56% of lines, 96.74% of branches | same |
 | DRC, LVS, equivalence, rtl match, gate simulation | pass | pass | pass | same |
-| Routing rules | pass | open: 4 M2 corners under the corner spacing, between ECO routes and held wires | pass | same, runs/eco1.rst |
+| Routing rules | pass | pass, after four patches on ECO routes at corners facing held wires | pass | same, runs/eco1.rst |
 | Layout change of revision 2 | no cell moved or removed, at most 27 cells added and 65 nets routed again | 0 moved, 0 removed, 27 added, 65 nets | | `signoff run` frozen and goals |
 | Hand-off views | built and read back in the sign-off run | 18 files, every view check and fault script passes, abstract equal to revision 1 | 18 files, every view check and fault script passes | `make signoff` view steps |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL under `--release` (31 passed, routing failed); the routing item is in `signoff/pending` | SIGNOFF PASS under `--release` (30 passed) | `make release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `--release` (32 passed) | SIGNOFF PASS under `--release` (30 passed) | `make release` |
 
 ## Exit criteria
 
@@ -75,20 +75,22 @@ synthesis and made revision 2 from it, unless the run column says otherwise.
 
 ## Release 1.1
 
-Release 1.1 is commit `8c525fb`. Its release run, `make release` in a fresh
+Release 1.1 is commit `fabdb51`. Its release run, `make release` in a fresh
 clone with an empty build folder, rebuilt revision 1 from synthesis, made
 revision 2 from its final database, and ran sign-off, the project's checks
-and the views for both (runs/release.rst). Revision 1 ended in SIGNOFF PASS
-under the release bars, with the sign-off figures and the 18 views of
-release 1.0. Revision 2 passed 31 checks and failed routing, so its verdict
-under the release bars is SIGNOFF FAIL. Every project check and view check
-passed for both revisions, and the run took 3 h 0 min.
+and the views for both (runs/release.rst). Both revisions ended in SIGNOFF
+PASS under the release bars, every project check and view check passed, and
+the run took 2 h 56 min. Revision 1 repeats release 1.0, with its sign-off
+figures and its 18 views.
 
-Revision 2 is not signed off. Its route holds the 1.0 wires as fixed
-shapes, and the router keeps no corner spacing to them, so four M2 corners
-between ECO routes and held wires are closer than the LEF's corner spacing of
-20 nm (runs/eco1.rst, with the tries that did not close them). The item
-stands in `signoff/pending`.
+A first release 1.1 run, at commit `8c525fb`, left revision 2 at SIGNOFF FAIL
+on four M2 corners between ECO routes and held wires that were closer than
+the LEF's corner spacing. The route had left the router's patch rectangles
+out of the held shapes that it showed the router, and the router keeps no
+corner spacing to held shapes. The route now shows those patches, and a check
+session after it runs the router's rule check around the new routes and
+patches each new route across a corner that faces a held one
+(runs/eco1.rst).
 
 ## Release 1.0
 
@@ -177,9 +179,9 @@ its checks, and `signoff run --early` on the placed database.
 
 ## Status
 
-Revision 1 is signed off by the release 1.1 run, as by release 1.0.
-Revision 2 is not: `signoff/pending` holds its four M2 corner-spacing misses.
-What else was not checked or stays weak:
+Both revisions are signed off by the release 1.1 run, and revision 2 is the
+one handed off. `signoff/pending` is empty. What was not checked or stays
+weak:
 
 - Sign-off's DRC draws 85 of the die's 425 windows, and its rtl check rests 8
   of 24,332 compare points on random simulation (runs/signoff.rst).
@@ -190,8 +192,10 @@ What else was not checked or stays weak:
   aims for, and flat timing at the top can read hold a few ps worse than the
   block alone. Revision 2 holds +12.0 ps.
 - The ECO stage's router-violation and worse-after checks have not been seen
-  failing on a real database. The revision 2 route's loop of placement and
-  route has run once with three blocked cells.
+  failing on a real database. In revision 2 the loop of placement and route
+  has run once with three blocked cells, and the loop of check and patch once
+  with four patches. The check uses the router's rules, and sign-off's routing
+  check remains the judge.
 - Mutant draws with other seeds, run by hand on revision 2, catch 24 of 30
   in seed 3, under the 85% bar; the survivors lie in logic that release 1.0
   had (runs/eco1.rst).
