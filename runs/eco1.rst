@@ -218,7 +218,7 @@ the release run:
     the held corner, which is where 1.0 had these routes.
 
 11. The held wires' own shapes were read again. The router writes its patches
-    (short rectangles that extend a via's metal to the minimum area) into a
+    (short rectangles that extend the metal of a via or a wire end) into a
     wire's encoding as rectangles, and the path iterator that made the special
     shapes passes over them: 99,838 patches on 42,680 held nets were missing
     from what the route saw. The corner of ``u_radix/_0901_`` faced such a
