@@ -61,6 +61,9 @@ The utilization of revision 2 is that of the patched RTL synthesized again,
 on the floorplan of revision 1, and every project check passed for both
 revisions.
 
+CI, ``.ci/run`` in a fresh clone of the records commit ``e8d6799`` (whose CI
+steps are those of ``fabdb51``) with an empty HOME, returned 0 after 626 s.
+
 Revision 1 repeats release 1.0
 ------------------------------
 

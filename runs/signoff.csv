@@ -30,4 +30,4 @@ bonobo_idx-eco1,power_mw,61.4594
 bonobo_idx-eco1,setup_slack_ns,0
 bonobo_idx-eco1,synth_cells,54718
 bonobo_idx-eco1,timed_endpoints,65957
-bonobo_idx-eco1,wire_length_um,398064
+bonobo_idx-eco1,wire_length_um,398063
