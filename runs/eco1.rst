@@ -256,6 +256,23 @@ wiring inside its boxes (eolKeepOut and metal spacing on
 ``u_lane[0].u_score_lane/u_block_high/_0969_``), which sign-off's routing
 check does not report. The router's rule check is not sign-off's, so the
 check stands in front of sign-off and does not replace it.
+``scripts/eco1_check_short.sh``, which runs outside ``make signoff``, shows
+the check failing on a short. It copies the routed database
+(``7_2_routed.odb``) and the net and patch lists that the check reads into a
+scratch folder and runs the check session there, on four threads and with
+the settings that ``make eco1`` gives it. A second copy then gets a wrong-way
+M3 segment of a new net across the held wire on the next track, and the check
+runs again. On the routed database of the release 1.1 run (runs/release.rst)
+the unchanged copy ended with status 0 in 210 s. The segment went from the
+new net ``net15543`` across ``u_radix/_3344_``, and the check of that copy
+ended with status 1 in 212 s with::
+
+  eco1: FAIL, no patch mends Short on M3 at 208.2600 84.7630 um: u_radix/_3344_ and net15543
+
+The segment also drew Rect Only markers on ``net15543`` alone, which involve
+no held net. On the routed database of the first release 1.1 run, whose four
+corners were not patched, the script stopped after the unchanged copy, whose
+check ended with status 4.
 
 Extraction also reorders every wire's encoding, which sign-off's ``frozen``
 check counted as 42,712 rerouted nets on an earlier database. The change
@@ -400,6 +417,9 @@ What stays open
   sign-off found. On the routed database of the first release 1.1 run, with
   its four patches listed as made but not written, it failed as it should
   ("the patch ... was made and the violation stays"). Its failure on a
-  violation of another kind has not been seen.
+  violation of another kind has been seen once, on a short that
+  ``scripts/eco1_check_short.sh`` drew into a copy of the routed database of
+  the release 1.1 run ("no patch mends Short on M3"). No other kind, such as
+  metal spacing or end of line between a new and a held wire, has been drawn.
 - The loop of change and route has been seen with one round of three blocked
   cells, and the loop of check and patch with one round of four patches.
