@@ -418,6 +418,19 @@ enables are held off (X-bounding), so no unknown from a macro reaches a scan
 flop. The synchronized resets are held inactive, and the BIST select register
 is on a chain like any other control flop.
 
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+The scan patterns aim at a stuck-at test coverage of at least 95% over the
+whole block, counted on every input and output pin of every cell of the final
+netlist. A production scan pattern set is usually accepted from 95% up, and the
+chip's test program relies on this block's patterns and its memory BIST alone.
+Test coverage counts detected faults against all faults less those proven
+undetectable. The figure is measured on the final netlist of the handed-off
+layout with the capture procedure of the integration notes, so the macros are
+black boxes behind the scan-mode X-bounding and their pins count as untested by
+scan.
+
 Test points
 ~~~~~~~~~~~
 
