@@ -51,7 +51,7 @@ endef
 FORCE:
 
 .PHONY: synth floorplan global_place place stitch cts global_route route eco final signoff release signoff_steps check \
-  check_global_place utilization vt_share picture views clean eco1_sources eco1
+  check_global_place utilization vt_share picture views atpg clean eco1_sources eco1
 
 # stage inputs
 FLOW_COMMON := flow/config.mk flow/setup.tcl $(CONSTRAINTS)
@@ -315,6 +315,19 @@ define view_steps
 	  THREADS=$(NUM_CORES) sh scripts/handoff_faults.sh $(call step,$(4) handoff_faults)
 endef
 
+# stuck-at ATPG of revision 2 on its netlist view, the STIL view, and the patterns replayed on the
+# netlist with and without sampled faults
+ATPG_THREADS := 4
+ATPG := $(ECO1)/atpg
+
+define atpg_steps
+	NETLIST=$(ECO1_VIEWS)/bonobo_idx.v SCAN=$(ECO1_VIEWS)/bonobo_idx.scan WORK=$(ATPG) \
+	  STIL=$(ECO1_VIEWS)/bonobo_idx.stil THREADS=$(ATPG_THREADS) sh scripts/atpg.sh $(call step,atpg revision 2)
+	NETLIST=$(ECO1_VIEWS)/bonobo_idx.v SCAN=$(ECO1_VIEWS)/bonobo_idx.scan PATTERNS=$(ATPG)/patterns.txt \
+	  FAULTS=$(ATPG)/fault_sample.txt STIL=$(ECO1_VIEWS)/bonobo_idx.stil WORK=$(ECO1)/pattern_sim \
+	  THREADS=$(NUM_CORES) sh scripts/pattern_sim.sh $(call step,pattern simulation revision 2)
+endef
+
 ECO1_SIGNOFF_OUT := $(CURDIR)/build/signoff/bonobo_idx-eco1
 ECO1_PARASITICS := $(ECO1_SIGNOFF_OUT)/parasitics
 ECO1_VIEWS := $(ECO1)/views
@@ -337,6 +350,7 @@ signoff_steps:
 	$(call own_checks,$(ECO1)/final.odb,$(ECO1_SIGNOFF_OUT),$(ECO1),$(ECO1)/synth.v,eco/design.json)
 	$(call view_steps,$(BUILD)/final.odb,$(BUILD)/final.gds,$(PARASITICS),$(VIEWS),$(BUILD))
 	$(call view_steps,$(ECO1)/final.odb,$(ECO1)/final.gds,$(ECO1_PARASITICS),$(ECO1_VIEWS),$(ECO1))
+	$(atpg_steps)
 	diff $(VIEWS)/bonobo_idx.lef $(ECO1_VIEWS)/bonobo_idx.lef $(call step,abstract of revision 2 equal to 1.0)
 	cd $(BUILD) && sha256sum views/* > views.sha256 $(call step,view checksums 1.0)
 	cd $(ECO1) && sha256sum views/* > views.sha256 $(call step,view checksums revision 2)
@@ -348,6 +362,11 @@ views:
 	$(call view_steps,$(BUILD)/final.odb,$(BUILD)/final.gds,$(PARASITICS),$(VIEWS),$(BUILD))
 	$(call view_steps,$(ECO1)/final.odb,$(ECO1)/final.gds,$(ECO1_PARASITICS),$(ECO1_VIEWS),$(ECO1))
 	@if [ -s $(FAILED) ]; then echo "make views: failed steps"; cat $(FAILED); exit 1; fi
+
+atpg:
+	rm -f $(FAILED)
+	$(atpg_steps)
+	@if [ -s $(FAILED) ]; then echo "make atpg: failed steps"; cat $(FAILED); exit 1; fi
 
 # project checks
 # Each script fails on a miss. The global placement database is checked in CI,

@@ -546,8 +546,59 @@ chain delivers its first bit one cycle early.
    * - 4
      - Set ``scan_en`` high and shift out while the next pattern shifts in.
 
-No ATPG pattern set is part of the hand-off. The chip's ATPG reads the netlist
-and ``bonobo_idx.scan``.
+Scan patterns
+~~~~~~~~~~~~~
+
+``bonobo_idx.stil`` (IEEE 1450) holds the stuck-at pattern set of revision 2,
+made by the project's ATPG from the netlist view and the scan chain view. Its
+ScanStructures give the 24 chains with their lengths and the ScanCells of
+each in shift order, whose values are those of the scan flops' QN pins. The
+procedures follow the scan procedure above.
+
+.. list-table:: STIL procedures
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Procedure
+     - Action
+   * - ``test_setup``
+     - ``scan_mode`` 1, ``trst_n`` 0, ``rst_n`` and ``presetn`` 1, clocks
+       low, functional inputs 0
+   * - ``load_unload``
+     - ``scan_en`` 1, then 308 shift cycles of 10 ns with ``clk``, ``pclk``
+       and ``tck`` pulsed together (rising at 2 ns, falling at 7 ns),
+       ``scan_in`` applied at 4 ns and ``scan_out`` strobed at 1 ns
+   * - ``capture_clk``, ``capture_pclk``, ``capture_tck``
+     - one 40 ns cycle with ``scan_en`` 0, the functional inputs applied at
+       0 ns, the outputs strobed at 15 ns and the one named clock pulsed
+       from 20 to 30 ns
+
+Pattern 0 is a chain test that shifts 0011 through every chain with no
+capture. Each later pattern loads the chains, applies one capture and
+unloads while the next pattern loads. The TAP stays in reset, and the flops
+of the clocks that are not pulsed keep their loaded values, which the unload
+compares.
+
+.. list-table:: Pattern set of release 1.2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Patterns
+     - 2,715 (the chain test and 2,714 captures: 2,436 on ``clk``, 267 on
+       ``pclk``, 11 on ``tck``)
+   * - Tester cycles
+     - 841,959
+   * - Tester time at 100 MHz shift
+     - 8.50 ms
+   * - Stuck-at test coverage
+     - 91.42% (fault coverage 87.97%)
+
+The release run replayed every pattern of the file on the final netlist in
+simulation without a mismatch, and the coverage, its losses and the fault
+injection are in the ATPG record of the release. The macros are not tested
+by these patterns, which memory BIST covers.
 
 Memory BIST
 -----------
@@ -644,10 +695,10 @@ should continue until BIST_START reads 0 before ``tck`` is stopped, or
 ``trst_n`` should be pulsed afterwards. A request still held by a stopped TAP
 would otherwise start another run after the next core reset.
 
-The project's behavioral macro models can hold one cell stuck at 0 or 1. The
+The project's behavioral macro models can hold cells stuck at 0 or 1. The
 two runs below name the faulty macro and its address. A stuck-at-1 cell fails
 at the first read of 0 and a stuck-at-0 cell at the first read of 1, in both
-cases at the stuck word.
+cases at the stuck word, and a macro reports its first failing address only.
 
 .. list-table:: Stuck-cell runs
    :header-rows: 1
@@ -662,8 +713,9 @@ cases at the stuck word.
      - macro 5 fails at address 77 and the other 11 pass, BIST_ADDR_5 reads
        0x14D and BIST_SUMMARY 0x0102_0FFF
    * - ``test=bist_fault_every +stuck_every``
-     - one cell in every macro m, at word (37m + 19) modulo its depth, bit
-       (23m + 7) modulo its width, stuck at m modulo 2
+     - one cell in every macro m, at word a = (37m + 19) modulo its depth,
+       bit (23m + 7) modulo its width, stuck at m modulo 2, and in each odd m a
+       second cell of that bit at word (a + depth) / 2, stuck at 1
      - every macro fails at its stuck word, which is 19, 56, 93, 130, 167,
        204, 241, 22, 59, 32, 5 and 42 for m = 0 to 11
 

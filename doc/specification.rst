@@ -235,8 +235,9 @@ Every macro sits behind a wrapper (``sram_256x128``, ``regfile_64x64``) that
 holds its clock gate, the BIST multiplexers and the BIST compare. The project
 keeps its own behavioral model of each macro, since the kit's model of the
 register file has different ports and its 256x128 model ORs its writes. Each
-model can hold one cell stuck at 0 or 1, chosen by plusargs, which is how the
-testbench injects BIST faults on every netlist. Both macros have only a typical
+model can hold stuck cells chosen by plusargs, one at 0 or 1 in a named
+macro, or one in every macro with a second stuck at 1 in each odd-numbered
+one, which is how the testbench injects BIST faults on every netlist. Both macros have only a typical
 Liberty view, so their paths carry a 10% derate, and every figure that rests on
 them is an estimate.
 

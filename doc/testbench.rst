@@ -171,7 +171,8 @@ cells of the fault runs are placed by the macro models from the same plusargs.
        and one asked for during a request runs after it. A request offered
        while the request before it selects, or right behind its last key,
        with a BIST run pending, waits for the run and the bank clear. Results from TAP and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
-       alone after a run.
+       alone after a run. BIST_RESULT captured across a core reset that
+       follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros.
      - 2, 4, 5, 12
    * - ``+test=bist_fault_ram``
      - A stuck cell in score macro 5: macro, fail flag and first failing
@@ -179,18 +180,34 @@ cells of the fault runs are placed by the macro models from the same plusargs.
        macro.
      - BIST
    * - ``+test=bist_fault_every``
-     - A stuck cell in every macro. Every fail flag and first failing
-       address from TAP and APB.
+     - A stuck cell in every macro, and a second cell stuck at 1 in each
+       odd-numbered macro. Every fail flag and first failing address from TAP
+       and APB.
      - BIST
 
 With ``+stuck_every`` the models put one cell into each macro m, at word
-(37m + 19) mod depth and bit (23m + 7) mod width, stuck at m mod 2. The cells
-sit at distinct addresses, and half of them are stuck at each value.
+a = (37m + 19) mod depth and bit (23m + 7) mod width, stuck at m mod 2. The
+cells sit at distinct addresses, and half of them are stuck at each value.
+Each odd-numbered macro, whose first cell is stuck at 1, gets a second cell
+stuck at 1 in the same bit at word (a + depth) / 2, which lies above a.
 
 The expected first failing address is derived by running March C- over the
-stuck cell in the bench. A cell stuck at 1 first fails at the read of 0 in
-the second element, and one stuck at 0 at the read of 1 in the third, so in
-both cases the first failing address is the address of the stuck cell.
+stuck cells in the bench. A cell stuck at 1 first fails at the read of 0 in
+the second element, and one stuck at 0 at the read of 1 in the third, so with
+one cell the first failing address is the address of the stuck cell. With two
+cells stuck at 1, the lower one fails first, in the second element, and the
+upper one fails last, in the sixth. A result that kept the last failing
+address instead of the first would name the upper cell. Two cells stuck at 0
+would not show this, because they fail last in the fifth element, which runs
+downwards and so ends on the lower cell.
+
+The TAP takes the held results while it sees the run's acknowledge, or the
+results flag with no request pending, through synchronizers on ``tck``. For up
+to two ``tck`` cycles after a core reset it can still take them, although the
+reset has cleared them. ``+test=bist`` therefore ends with four runs, each
+followed by a core reset with ``rst_n`` falling 2, 8, 14 and 26 ns after a
+rising edge of ``tck``, and BIST_RESULT captured two rising edges later, about
+37, 31, 25 and 13 ns after the fall. Every capture must read zeros.
 
 Revision 2
 ----------
@@ -247,6 +264,15 @@ The idle clock check in the macro models is switched on by any ``+test=``
 plusarg. The scan shift simulation gives none, because in shift every macro
 clock runs with the enables held off. Another simulation that shifts scan
 must not give ``+test=`` either.
+
+Some changes inside the BIST and the compactor cannot be seen at the ports.
+A macro wrapper's BIST compare that flags a mismatch in the first cycle after
+a core reset is ignored, because the engine's read pipeline leaves reset
+empty. The histogram banks always hold zeros when a run starts, after the bank
+clear of the request or reset before it, so the run's first element, which
+writes zeros, changes nothing that a later read shows. The compactor's index
+queue is empty whenever it flushes held indices as a last beat, since the
+next request's compaction starts only after that beat is taken.
 
 The bench does not check latency beyond the throughput bound, so a change
 that only moves the end of a pass by a few cycles is not seen. The field mask

@@ -152,7 +152,7 @@
      tap_shift(1'b0, 33, pattern, captured);
      if (captured[32:0] != {pattern[31:0], 1'b0})
        fail($sformatf("BYPASS %s: shifted out %09h for %08h, expected one bit of delay after a captured 0", when, captured[32:0], pattern[31:0]));
-@@ -1425,7 +1469,7 @@
+@@ -1424,7 +1468,7 @@
          fail($sformatf("BIST_RESULT macro %0d: failing address %0d without a failure", m, field[9:2]));
      end
  
@@ -161,7 +161,7 @@
      for (int m = 0; m < 12; m++)
        apb_expect(ADDR_BIST_ADDR + 12'(4 * m), 32'hFFFF_FFFF,
                   fail_flags[m] ? {23'h0, 1'b1, 8'(fail_address[m])} : 32'h0, $sformatf("BIST_ADDR_%0d", m));
-@@ -1620,6 +1664,13 @@
+@@ -1619,6 +1663,13 @@
      queue_request(above + ties, count, count, count);
      wait_requests(12000);
  
@@ -175,7 +175,7 @@
      // negative weights
      build_query(PROFILE_NEGATIVE);
      build_keys(PROFILE_RELU, 300);
-@@ -1724,7 +1775,7 @@
+@@ -1723,7 +1774,7 @@
      build_keys(PROFILE_SPREAD, MAX_TOKENS);
      queue_request(2048, 8192, 8192, 8192);
      wait_requests(40000);
@@ -184,7 +184,7 @@
  
      // surplus keys, then a normal request
      build_query(PROFILE_SPREAD);
-@@ -1746,6 +1797,7 @@
+@@ -1745,6 +1796,7 @@
      build_keys(PROFILE_SPREAD, 100);
      queue_request(40, 100, 100, 100);
      wait_requests(8000);
@@ -192,7 +192,7 @@
  
      // frame errors
      configure(30, 200);
-@@ -1758,7 +1810,24 @@
+@@ -1757,7 +1809,24 @@
      key_query_flag[117] = 1'b1;
      queue_request(30, 200, 200, 200);
      wait_requests(8000);
@@ -218,7 +218,7 @@
  
      // query flag on a surplus beat
      configure(10, 50);
-@@ -1772,15 +1841,24 @@
+@@ -1771,15 +1840,24 @@
      wait_requests(8000);
      check_counters();
  
@@ -251,7 +251,7 @@
  
      // counts after a flag clear
      build_query(PROFILE_SPREAD);
-@@ -1880,6 +1958,9 @@
+@@ -1879,6 +1957,9 @@
      core_reset_end(CORE_RESET_CYCLES);
      wait_requests(4000);
      adopt_counters();
@@ -261,7 +261,7 @@
  
      // presetn alone during keys
      configure(37, 600);
-@@ -1893,6 +1974,7 @@
+@@ -1892,6 +1973,7 @@
      apb_k = 5;
      apb_expect(ADDR_K, 32'hFFFF_FFFF, 5, "K written in the first cycle after presetn");
      apb_expect(ADDR_LENGTH, 32'hFFFF_FFFF, 8192, "LENGTH after presetn");

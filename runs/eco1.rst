@@ -396,20 +396,74 @@ Review draws of mutants
 The default mutant draw of revision 2 catches 30 of 30 and 20 of 20. Draws
 with ``--seed`` 1 to 6, run by hand on the patched copy, missed the 85% bar
 over all modules in seeds 1, 3 and 5 before the bench of revision 2 gained
-the checks described in the testbench document. Seeds 1 and 5 then pass (26
-of 30). Seed 3 still catches 24 of 30. Its six survivors lie in logic that
-release 1.0 already had, and each needs a case that a short bench does not
-reach: a BIST result read before any run, the histogram banks' early march
-end, two failing addresses in one bank, a compactor push during a flush, and
-one error pulse that the engine ignores after reset. None of the draws put a
-mutant in the new logic, so ten hand-made mutants of ``|flags`` (each flag
-dropped, stuck at 0 and 1, AND, XOR and inverted OR in its place) were run on
-the bench, and all ten were caught.
+the checks described in the testbench document. Seeds 1 and 5 then passed (26
+of 30), and seed 3 caught 24 of 30. None of the draws put a mutant in the new
+logic, so ten hand-made mutants of ``|flags`` (each flag dropped, stuck at 0
+and 1, AND, XOR and inverted OR in its place) were run on the bench, and all
+ten were caught.
+
+The six survivors of seed 3 lie in logic that release 1.0 already had::
+
+  signoff run signoff/bonobo_idx_eco1.toml --only mutants --seed 3 -j 4 --out /var/cache/bonobo_idx/mutants_h/eco1_seed3
+  FAIL  mutants      1 of 2 items passed, 317 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Two checks were added to the bench of both revisions, so the revision 2 patch
+changed only in the line numbers of its bench hunks. ``+test=bist`` ends with
+four runs, each followed by a core reset, and BIST_RESULT captured about 37,
+31, 25 and 13 ns after ``rst_n`` falls must read zeros. This catches mutants 3
+and 22, which set done flags in the engine after a reset. Under
+``+stuck_every`` each odd-numbered macro gets a second cell stuck at 1 above
+the first, and the first failing address must still be the lower one, which
+catches mutant 21. Mutants 7, 16 and 24 change nothing that a port shows, and
+stay listed survivors. The mutants record gives each survivor's change and
+the reading behind it.
+
+Each draw below ran with its own ``--out`` folder, after ``make
+eco1_sources``::
+
+  signoff run signoff/bonobo_idx_eco1.toml --only mutants [--seed N] -j 4 --out /var/cache/bonobo_idx/mutants_h/eco1_default (eco1_seedN_after)
+
+.. list-table:: Review draws of revision 2 with the grown bench
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 26)
+     - Control logic (bar 14)
+   * - default
+     - 30 of 30
+     - 20 of 20
+   * - seed 1
+     - 26 of 30
+     - 17 of 20
+   * - seed 2
+     - 28 of 30
+     - 15 of 20
+   * - seed 3
+     - 27 of 30, 24 before
+     - 15 of 20, 14 before
+   * - seed 4
+     - 28 of 30
+     - 16 of 20
+   * - seed 5
+     - 27 of 30
+     - 19 of 20
+   * - seed 6
+     - 27 of 30
+     - 17 of 20
+
+Every draw passes both bars. The same draws on revision 1, with
+``signoff/bonobo_idx.toml``, pass except seed 1, which catches 25 of 30. Its
+survivor 29, a Pause-IR branch of the TAP, is caught on revision 2 by a check
+that only the revision 2 patch adds. The mutants record gives the draws of both
+revisions by module.
 
 What stays open
 ---------------
 
-- Seed 3 of the review draws of mutants catches 24 of 30.
+- Three survivors of seed 3 (mutants 7, 16 and 24) change nothing that a
+  port shows and stay listed. Seed 1 of revision 1 catches 25 of 30, under
+  the bar of 26, because its bench lacks the Pause-IR check of revision 2.
 - The check session uses the router's rule check, not sign-off's. It acts
   only on corner spacing between one new and one held shape that border a
   gap, and fails on any other violation between a new and a held net. It has

@@ -1367,20 +1367,19 @@ module bonobo_idx_tb;
   integer stuck_bit = 0;
   integer stuck_value = 0;
 
-  // march c- over one stuck cell
-  function automatic integer march_first_failure(input integer words, input integer address, input integer value);
-    bit stuck_cell;
+  // march c- over one stuck cell and an optional second cell stuck at 1
+  function automatic integer march_first_failure(input integer words, input integer address, input integer value,
+                                                 input integer second = -1);
+    bit expected;
     integer position;
-    stuck_cell = value[0];
-    for (int march_step = 0; march_step < 6; march_step++) begin
+    for (int march_step = 1; march_step < 6; march_step++) begin
+      expected = (march_step == 2 || march_step == 4);
       for (int step = 0; step < words; step++) begin
         position = (march_step == 3 || march_step == 4) ? words - 1 - step : step;
-        case (march_step)
-          1, 3: if (position == address && stuck_cell != 1'b0) return position;
-          2, 4: if (position == address && stuck_cell != 1'b1) return position;
-          5: if (position == address && stuck_cell != 1'b0) return position;
-          default: ;
-        endcase
+        if (position == address && value[0] != expected)
+          return position;
+        if (position == second && !expected)
+          return position;
       end
     end
     return -1;
@@ -2351,7 +2350,8 @@ module bonobo_idx_tb;
     integer request;
     logic [31:0] data;
     logic [127:0] captured;
-    watchdog_ns = 100000.0;
+    real reset_delays [4] = '{2.0, 8.0, 14.0, 26.0};
+    watchdog_ns = 160000.0;
 
     // slice without tck
     power_up(1'b0, 1'b0);
@@ -2491,6 +2491,31 @@ module bonobo_idx_tb;
     check_bist_cleared("after rst_n");
     tap_load_ir(IR_IDCODE);
     tap_check_idcode("after rst_n");
+
+    // results captured across a core reset
+    // The TAP follows the results flag through a tck synchronizer, so for up to
+    // two tck cycles after a core reset it can still take the held results, which
+    // the reset has cleared. rst_n falls 2 to 26 ns after a tck edge and
+    // Capture-DR comes two edges later, so the capture lands about 13 to 37 ns
+    // after the fall.
+    foreach (reset_delays[i]) begin
+      bist_start();
+      bist_wait(400);
+      tap_load_ir(IR_BIST_RESULT);
+      fork
+        tap_shift(1'b0, 120, 128'h0, captured);
+        begin
+          @(posedge tck);
+          #(reset_delays[i]);
+          pulse_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      if (captured[119:0] != 120'h0)
+        fail($sformatf("BIST_RESULT captured about %0.0f ns after rst_n fell: %030h, expected zeros",
+                       39.0 - reset_delays[i], captured[119:0]));
+      wait_status(STATUS_CONFIG_PENDING | STATUS_CORE_READY, STATUS_CORE_READY, "core ready after rst_n", 200);
+    end
+    check_bist_cleared("after rst_n across a capture");
   endtask
 
   task automatic run_bist_fault(input integer expected_macro);
@@ -2527,12 +2552,14 @@ module bonobo_idx_tb;
   task automatic run_bist_fault_every();
     integer addresses [12];
     integer words;
+    integer first;
     watchdog_ns = 100000.0;
     if (!$test$plusargs("stuck_every"))
       stop_run("this run needs +stuck_every");
     for (int m = 0; m < 12; m++) begin
       words = (m < 8) ? 256 : 64;
-      addresses[m] = march_first_failure(words, (37 * m + 19) % words, m % 2);
+      first = (37 * m + 19) % words;
+      addresses[m] = march_first_failure(words, first, m % 2, (m % 2 == 1) ? (first + words) / 2 : -1);
       if (addresses[m] < 0)
         stop_run($sformatf("bench: the stuck cell of macro %0d gives no March C- failure", m));
     end

@@ -27,6 +27,8 @@ module fakeram_256x128 (
     integer stuck_bit;
     integer stuck_value;
     reg stuck_enable;
+    integer second_addr;
+    reg second_enable;
     integer i;
     integer j;
     integer digit;
@@ -71,11 +73,13 @@ module fakeram_256x128 (
         clock_seen = 1'b0;
 
         stuck_enable = 1'b0;
+        second_enable = 1'b0;
+        second_addr = 0;
         stuck_macro = -1;
         stuck_addr = 0;
         stuck_bit = 0;
         stuck_value = 0;
-        // +stuck_every derives one cell per macro from the macro number
+        // +stuck_every derives the cells of each macro from the macro number
         if ($test$plusargs("stuck_every")) begin
             if (macro_index < 0)
                 $display("error: %m: no macro index found in the instance path");
@@ -86,6 +90,15 @@ module fakeram_256x128 (
             stuck_enable = macro_index >= 0;
             $display("note: %m: macro %0d address %0d bit %0d stuck at %0d",
                      macro_index, stuck_addr, stuck_bit, stuck_value);
+
+            // a cell stuck at 1 fails again in the last march element, so a second one
+            // above it makes the first failing address differ from the last
+            if (macro_index % 2 == 1) begin
+                second_addr = (stuck_addr + WORD_DEPTH) / 2;
+                second_enable = 1'b1;
+                $display("note: %m: macro %0d address %0d bit %0d stuck at 1",
+                         macro_index, second_addr, stuck_bit);
+            end
         end else if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
             if (!$value$plusargs("stuck_addr=%d", stuck_addr))
                 $display("error: %m: +stuck_macro given without +stuck_addr");
@@ -110,6 +123,8 @@ module fakeram_256x128 (
             with_stuck = word;
             if (stuck_enable && location == stuck_addr[ADDR_WIDTH-1:0])
                 with_stuck[stuck_bit] = stuck_value[0];
+            if (second_enable && location == second_addr[ADDR_WIDTH-1:0])
+                with_stuck[stuck_bit] = 1'b1;
         end
     endfunction
 
