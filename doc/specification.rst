@@ -416,7 +416,10 @@ Liberty views charge to real accesses.
 
 In ``scan_mode`` the macros' read data is forced to a known value and their
 enables are held off (X-bounding), so no unknown from a macro reaches a scan
-flop. The synchronized resets are held inactive, and the BIST select register
+flop. The ATPG of release 1.2 found one exception. The BIST compare of each
+score bank takes the raw read data, so the bank's ``bist_error`` flop can
+capture an unknown when the loaded state enables the compare, and the
+patterns leave those eight flops unobserved. The synchronized resets are held inactive, and the BIST select register
 is on a chain like any other control flop.
 
 Stuck-at coverage
@@ -448,6 +451,15 @@ Strategy for LBIST" (abstract): first the points with the best coverage for
 their area, then dropping those whose detected faults coincide with another
 point's. Test points stay off the two one-cycle loops, and each one is timed in
 ``scan_capture``.
+
+The ATPG of release 1.2 confirmed the decision. It reached 91.42% stuck-at
+test coverage over the block, short of the 95% aim, but every unit without a
+macro reached 99.5% to 100%, the head sum with its ReLU zero-detect at 100%,
+and no random-resistant cone was left. The loss lies in the macro shadow,
+29,960 faults seen only at macro inputs or between a macro and its
+X-bounding, which control points do not reach. Observing the macro inputs and
+giving the read data a scan-loaded source in ``scan_mode`` would recover them,
+for a test coverage of up to 98.5%, and is work for a later revision.
 
 Memory BIST
 ~~~~~~~~~~~

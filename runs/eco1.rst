@@ -415,8 +415,9 @@ four runs, each followed by a core reset, and BIST_RESULT captured about 37,
 and 22, which set done flags in the engine after a reset. Under
 ``+stuck_every`` each odd-numbered macro gets a second cell stuck at 1 above
 the first, and the first failing address must still be the lower one, which
-catches mutant 21. Mutants 7, 16 and 24 change nothing that a port shows, and
-stay listed survivors. The mutants record gives each survivor's change and
+catches mutant 21. By a reading of the RTL that no proof has checked, mutants
+7, 16 and 24 change nothing that a port shows, and they stay listed
+survivors. The mutants record gives each survivor's change and
 the reading behind it.
 
 Each draw below ran with its own ``--out`` folder, after ``make
@@ -461,8 +462,8 @@ revisions by module.
 What stays open
 ---------------
 
-- Three survivors of seed 3 (mutants 7, 16 and 24) change nothing that a
-  port shows and stay listed. Seed 1 of revision 1 catches 25 of 30, under
+- Three survivors of seed 3 (mutants 7, 16 and 24) stay listed. A reading
+  of the RTL, not a proof, finds that they change nothing that a port shows. Seed 1 of revision 1 catches 25 of 30, under
   the bar of 26, because its bench lacks the Pause-IR check of revision 2.
 - The check session uses the router's rule check, not sign-off's. It acts
   only on corner spacing between one new and one held shape that border a
