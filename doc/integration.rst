@@ -563,11 +563,14 @@ procedures follow the scan procedure above.
      - Action
    * - ``test_setup``
      - ``scan_mode`` 1, ``trst_n`` 0, ``rst_n`` and ``presetn`` 1, clocks
-       low, functional inputs 0
+       low, ``tap_tms`` 1 and the other functional inputs 0
    * - ``load_unload``
-     - ``scan_en`` 1, then 308 shift cycles of 10 ns with ``clk``, ``pclk``
-       and ``tck`` pulsed together (rising at 2 ns, falling at 7 ns),
-       ``scan_in`` applied at 4 ns and ``scan_out`` strobed at 1 ns
+     - one 10 ns cycle with ``scan_en`` 1 and the clocks low, which places
+       the first ``scan_in`` bit, then 308 shift cycles of 10 ns with
+       ``clk``, ``pclk`` and ``tck`` pulsed together (rising at 2 ns,
+       falling at 7 ns), ``scan_in`` applied at 4 ns and ``scan_out``
+       strobed at 1 ns, 309 tester cycles in all. The functional inputs keep
+       their last values.
    * - ``capture_clk``, ``capture_pclk``, ``capture_tck``
      - one 40 ns cycle with ``scan_en`` 0, the functional inputs applied at
        0 ns, the outputs strobed at 15 ns and the one named clock pulsed
@@ -575,7 +578,8 @@ procedures follow the scan procedure above.
 
 Pattern 0 is a chain test that shifts 0011 through every chain with no
 capture. Each later pattern loads the chains, applies one capture and
-unloads while the next pattern loads. The TAP stays in reset, and the flops
+unloads while the next pattern loads, so ATPG pattern k of the records is
+STIL pattern k + 1. The TAP stays in reset, and the flops
 of the clocks that are not pulsed keep their loaded values, which the unload
 compares.
 

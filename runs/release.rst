@@ -1,3 +1,74 @@
+Release 1.2
+===========
+
+The release commit is ``d8ccdc1``. It adds the stuck-at ATPG of revision 2,
+the STIL view and its replay on the final netlist to ``make signoff``, and
+grows the bench, and it changes no input of a layout stage.
+
+The release run took two steps in one clone. A fresh clone of commit
+``e4ac976``, the last records of release 1.1, with an empty build folder and
+eight threads, ran ``make final eco1`` from 21:36:21 to 23:33:45. It rebuilt
+revision 1 from synthesis to GDS with the ECO stage and made revision 2 from
+its final database, with one round of three blocked cells placed again and
+the same four corner patches as in release 1.1. The clone then moved to ``d8ccdc1``, and ``make release`` ran
+from 00:16:40 to 02:01:15 (1 h 45 min). By the content stamps it patched and
+synthesized the revision 2 sources again, since the bench had changed,
+rebuilt no layout, and ran sign-off with the release bars, the project's
+checks, the views with their checks for both revisions, and the ATPG steps.
+``make`` printed "every step passed" and returned 0. A run of
+``make release`` in one piece from a fresh clone of ``d8ccdc1`` started at
+00:16:38 beside it and was still running when this record was written.
+
+Sign-off
+--------
+
+Revision 1 closed with ``SIGNOFF PASS bonobo_idx: 30 passed; not
+applicable: frozen, antenna, levels, faults``, and revision 2 with::
+
+  PASS  routing      6 of 6 items passed, 788 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 137 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bonobo_idx-eco1: 32 passed; not applicable: antenna, levels
+
+``signoff/pending`` was empty. Every figure of both ``report.json`` files,
+1,946 of revision 1 and 1,997 of revision 2, equals that of the release 1.1
+run, apart from run times, folder names and the checksums of inputs that
+changed (the bench, the macro models, the databases and netlists, which
+carry dates). The project's checks printed the lines of release 1.1, among
+them flop setup +32.3 ps in func, bist and scan_capture, scan_shift +151.8 ps
+in revision 1 and +152.2 ps in revision 2, 24 of 24 chains in the shift
+simulation and scan-shift power of 10.82 mW.
+
+Views
+-----
+
+All 18 views of each revision have the SHA-256 listed for release 1.1 below,
+and the two abstracts are equal. Revision 2 has one view more, the pattern set::
+
+  fb300a5eae08290c5d4129af908fd1835994999ed337d1f00eb921db2da99c73  views/bonobo_idx.stil
+
+ATPG
+----
+
+The ATPG steps on revision 2 printed::
+
+  atpg model: 62830 cells, 440680 pin faults, 413812 in the capture model
+  atpg: 40 gate functions agree between the engine and the fault simulator
+  atpg: 330531 detected, 56257 unsatisfiable, 27024 unobservable, 0 open, 2714 patterns, 166 s
+  atpg: 440680 faults, 295900 collapsed, DT 330531, DC 57126, UT 6828, UB 8491, UR 1329, AU 36371, ND 4
+  atpg: test coverage 91.42%, fault coverage 87.97%, 2714 patterns
+  stil write: tester time 8501.04 us at 100 MHz shift
+  atpg: 194 s from the netlist to the STIL view
+  pattern sim: 2715 patterns applied, 20345594 compares, 0 mismatches
+  pattern sim: 2715 patterns applied, 20345594 compares, 0 mismatches, from a random start
+  pattern sim: STIL pattern 1 mismatch, scan_out[0] expected 0, got 1, cycle 308 of load_unload segment 4
+  pattern sim: 160 of 160 faults run in 1190 s, 120 failed a compare
+  pattern sim: PASS, 2715 patterns applied, 20345594 compares, 0 mismatches, 160 faults
+
+The ATPG and the replay added about 35 minutes to the run. The figures, the
+classes and the fault injection are in runs/atpg.rst.
+
 Release 1.1
 ===========
 

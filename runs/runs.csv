@@ -48,3 +48,6 @@ eco1_try13,fabdb51,eco1 check,,,,,,,patch on each new route across the corner ga
 eco1_check_fault,fabdb51,eco1 check,,,,,,,check on the routed database of the 8c525fb release with its four patches listed as made but not written: fails (the patch was made and the violation stays)
 release11b_rev1,fabdb51,gds,32.3,0.0,5.4,0,0,,make release: revision 1 SIGNOFF PASS under --release (30 passed); 133 of 134 figures equal the first 1.1 run and all 18 views equal release 1.0; 2 h 56 min from a fresh clone
 release11b_rev2,fabdb51,eco1 gds,32.3,0.0,12.0,0,0,,make release: revision 2 SIGNOFF PASS under --release (32 passed); four corner patches by the check; frozen 27 cells 65 nets; every project and view check passes; abstract equal to revision 1
+atpg_dev,f823af1,atpg,,,,,,,bonobo-atpg on the release 1.1 netlist of revision 2: 2714 patterns; test coverage 91.42%; two runs byte-identical
+release12_rev1,d8ccdc1,gds,32.3,0.0,5.4,0,0,,make release in a clone whose layout was built at e4ac976: revision 1 SIGNOFF PASS under --release (30 passed); 18 views equal release 1.1; 1 h 45 min after the layout
+release12_rev2,d8ccdc1,eco1 gds,32.3,0.0,12.0,0,0,,same run: revision 2 SIGNOFF PASS under --release (32 passed); 18 views equal release 1.1 plus the STIL view; stuck-at test coverage 91.42%; 2715 patterns replayed without a mismatch; 120 of 120 sampled detected faults caught

@@ -15,7 +15,9 @@ release 1.1, adds STATUS bit 5 (`flag_any`, high while any FLAGS bit is set)
 and raises the IDCODE version to 2 (32'h2B1D_0A5B). It was made as an ECO on
 the release 1.0 layout, with three logic cells and 24 hold buffers added,
 65 nets routed again and no cell moved. Revision 2 is the one handed off. Its
-abstract is the same file as that of revision 1.
+abstract is the same file as that of revision 1. Release 1.2 adds the stuck-at
+pattern set of revision 2 as a STIL view, with its coverage measured on the
+final netlist, and changes no layout.
 
 ![Routed bonobo_idx, revision 2](runs/layout.png)
 
@@ -32,9 +34,10 @@ between the lanes and the SRAMs.
 
 ## Targets and measured results
 
-Every figure comes from the release 1.1 run, `make release` in a fresh clone
-of commit `fabdb51` (runs/release.rst), which rebuilt revision 1 from
-synthesis and made revision 2 from it, unless the run column says otherwise.
+Every figure comes from the release 1.2 run at commit `d8ccdc1`
+(runs/release.rst), whose layout, sign-off figures and 18 views per revision
+equal those of the release 1.1 run at `fabdb51`, unless the run column says
+otherwise.
 
 | Target | Specification | Revision 2 (handed off) | Revision 1 | Run |
 |---|---|---|---|---|
@@ -60,18 +63,45 @@ synthesis and made revision 2 from it, unless the run column says otherwise.
 | DRC, LVS, equivalence, rtl match, gate simulation | pass | pass | pass | same |
 | Routing rules | pass | pass, after four patches on ECO routes at corners facing held wires | pass | same, runs/eco1.rst |
 | Layout change of revision 2 | no cell moved or removed, at most 27 cells added and 65 nets routed again | 0 moved, 0 removed, 27 added, 65 nets | | `signoff run` frozen and goals |
-| Hand-off views | built and read back in the sign-off run | 18 files, every view check and fault script passes, abstract equal to revision 1 | 18 files, every view check and fault script passes | `make signoff` view steps |
+| Hand-off views | built and read back in the sign-off run | 18 files equal to release 1.1 and the STIL pattern set, every view check and fault script passes, abstract equal to revision 1 | 18 files, every view check and fault script passes | `make signoff` view steps |
+| Stuck-at test coverage | at least 95% | 91.42%, missed, the loss lies behind the macros (runs/atpg.rst) | not run | `scripts/atpg.sh` |
+| Stuck-at fault coverage | reported | 87.97% of 440,680 pin faults (295,900 collapsed) | not run | same |
+| Scan patterns | reported with tester time | 2,715 (a chain test and 2,714 captures), 8.50 ms at 100 MHz shift | not run | same, `scripts/stil_write.py` |
+| Pattern replay and fault injection | every pattern passes, every sampled detected fault fails a compare | 2,715 of 2,715 pass on the final netlist; 120 of 120 sampled detected faults fail a compare, 0 of 40 undetectable ones | not run | `scripts/pattern_sim.sh` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `--release` (32 passed) | SIGNOFF PASS under `--release` (30 passed) | `make release` |
 
 ## Exit criteria
 
-| Exit criterion of the requirements | Evidence from the release 1.1 run |
+| Exit criterion of the requirements | Evidence from the release 1.1 run, repeated by the release 1.2 run |
 |---|---|
 | Setup and hold closed in all four modes under the IR limit | `signoff run --release` slack check, 78 of 78 items at SS, TT and FF in func, bist, scan_capture and scan_shift for each revision; flop setup +32.3 ps (shift as in the table), hold at FF +12.0 ps in revision 2 and +5.4 ps in revision 1; IR 1.72% against 2.4% |
 | Scan shift simulation through every chain, BIST and TAP simulation on the final netlist | `scripts/scan_shift_sim.sh` on both final databases, 24 of 24 chains each; sign-off's gatesim ran the 12 bench runs of each revision on its final netlist from three random starts and from all ones, among them `bist` through the TAP and the two BIST fault runs, and all passed |
 | Chain spread and lockup-latch placement from the final netlist | `scripts/scan_report.tcl` and `scripts/scan_chain_view.tcl` on both revisions, 307 to 308 flops (0.32%), 4 lockup latches each 1.1 to 1.4 um from its launching flop (runs/scan_lockup.rst) |
 | Hand-off views passing in the same run | GDS, abstract LEF, netlist, SPEF at SS, TT and FF, SDC for the four modes, Liberty for func at SS, TT and FF and for scan_shift at SS and FF, pin order and scan chain files for each revision, each read back and checked, with both fault scripts catching every planted fault, and the two abstracts equal (runs/release.rst) |
 | Revision 2 made on the 1.0 layout | `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree; 27 cells added, 65 nets routed again; `equiv` proves the final netlist against the patched RTL synthesized again (runs/eco1.rst) |
+
+## Release 1.2
+
+Release 1.2 is commit `d8ccdc1`. It measures the stuck-at coverage of
+revision 2 on its final netlist, hands over the pattern set as the STIL view
+`bonobo_idx.stil`, and replays it on that netlist with and without sampled
+faults, all inside `make signoff` (runs/atpg.rst). The bench gained checks for
+three mutants that survived a review draw. No layout changed.
+
+Its release run used one clone: a fresh clone of `e4ac976` with an empty
+build folder built the layout of both revisions, then moved to `d8ccdc1`,
+whose changes touch no layout stage, and ran `make release` in 1 h 45 min
+(runs/release.rst). Both revisions ended in SIGNOFF PASS under the release
+bars (30 and 32 passed), every project check, view check and ATPG step
+passed, and all 18 views of each revision equal those of release 1.1.
+A second `make release` in one piece from a fresh clone of `d8ccdc1` was
+started beside it and was still running when this was written.
+
+The stuck-at test coverage is 91.42% and the fault coverage 87.97% over
+440,680 pin faults, short of the 95% aim. Every unit without a macro reaches
+99.5% to 100%, and the loss lies in the logic seen only at macro inputs or
+between a macro and its X-bounding. The fixes that would recover it change
+the netlist and are left to a later revision.
 
 ## Release 1.1
 
@@ -121,7 +151,10 @@ command, which is the project's sign-off and is run on
 `signoff/bonobo_idx.toml` for revision 1 and `signoff/bonobo_idx_eco1.toml`
 for revision 2. A revision counts as signed off only when one `make signoff`
 from a clean checkout ends in SIGNOFF PASS for it and every project check and
-view check passes. The patch of revision 2 needs `patch`. Results go to `build/`, and the flow runs with
+view check passes. The patch of revision 2 needs `patch`. The ATPG needs
+Rust's `cargo`, which fetches quaigh 0.0.6 and rustsat-kissat 0.1.6 and 0.7.5
+from crates.io and builds the engine into `build/tools`
+(`scripts/atpg_install.sh`). Results go to `build/`, and the flow runs with
 eight threads (`NUM_CORES`), at which its results repeat.
 
 | Command | Result |
@@ -139,6 +172,7 @@ eight threads (`NUM_CORES`), at which its results repeat.
 | `make release` | the same with `signoff run --release` |
 | `make signoff_steps` | the steps of `make signoff` on the layout as it stands |
 | `make views` | the hand-off views in `build/bonobo_idx/views/` and `build/eco1/views/` and their checks, after a sign-off run |
+| `make atpg` | the stuck-at ATPG of revision 2 on its views, the STIL view `build/eco1/views/bonobo_idx.stil`, and the replay of the patterns on the final netlist with and without sampled faults (runs/atpg.rst) |
 | `make picture` | the layout picture |
 
 Each stage depends on a content stamp of its committed inputs in
@@ -179,8 +213,8 @@ its checks, and `signoff run --early` on the placed database.
 
 ## Status
 
-Both revisions are signed off by the release 1.1 run, and revision 2 is the
-one handed off. `signoff/pending` is empty. What was not checked or stays
+Both revisions are signed off by the release 1.2 run, as they were by the
+release 1.1 run, and revision 2 is the one handed off. `signoff/pending` is empty. What was not checked or stays
 weak:
 
 - Sign-off's DRC draws 85 of the die's 425 windows, and its rtl check rests 8
@@ -196,10 +230,24 @@ weak:
   has run once with three blocked cells, and the loop of check and patch once
   with four patches. The check uses the router's rules, and sign-off's routing
   check remains the judge.
-- Mutant draws with other seeds, run by hand on revision 2, catch 24 of 30
-  in seed 3, under the 85% bar; the survivors lie in logic that release 1.0
-  had (runs/eco1.rst).
-- No ATPG pattern set exists. The scan procedure and the shift simulation
-  cover shifting, not fault coverage.
+- Stuck-at test coverage is 91.42%, under the 95% aim. The loss is 29,960
+  faults seen only at macro inputs or between a macro and its X-bounding, and
+  6,204 on macro pins, which scan does not reach. Observing the macro inputs
+  and a scan-loaded read data source would recover the first, and are work for
+  a later revision (runs/atpg.rst).
+- The BIST compare of each score bank takes the raw read data, so in
+  `scan_mode` its `bist_error` flop can capture an unknown. The patterns leave
+  those eight flops unobserved.
+- The ATPG engine is quaigh 0.0.6 behind the project's own driver, which does
+  the fault simulation, since quaigh's `atpg` command does not scale to the
+  block. Its Kissat comes from the sources of rustsat-kissat 0.7.5 in place of
+  the GitHub clone that rustsat-kissat 0.1.6 makes. Transition-delay,
+  bridging and IDDQ tests were not run, and the four open-clock faults of the
+  lockup latches are not modelled.
+- Mutant draws with other seeds, run by hand: every draw of revision 2 passes
+  both bars, and seed 3 catches 27 of 30. Three of its survivors stay, found
+  unobservable at the ports by reading, not by proof. Seed 1 of revision 1
+  catches 25 of 30, under the bar, because its bench lacks a check that only
+  the revision 2 patch adds (runs/eco1.rst, runs/mutants.rst).
 - The SDC sets no slew limit on clock paths, so the project measures no clock
   slew of its own.
