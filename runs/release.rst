@@ -69,6 +69,14 @@ The ATPG steps on revision 2 printed::
 The ATPG and the replay added about 35 minutes to the run. The figures, the
 classes and the fault injection are in runs/atpg.rst.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of the records commit ``385a0df``, with an empty
+HOME, returned 0 after 686 s, while the one-piece release run shared the
+machine. The grown bench passed 17 of 17 runs on both revisions, and coverage
+and the default mutant draw passed.
+
 Release 1.1
 ===========
 
