@@ -410,6 +410,19 @@ view, 166 s of it in the engine at four threads. The replay took about
 replays of under 3 minutes each and 20 minutes of fault injection, most of
 it in the 40 undetectable faults that run the whole set.
 
+Checks seen failing
+-------------------
+
+The report step fails on inputs that do not fit together. On copies of the
+release run's ATPG folder it stopped with ``atpg report: FAIL, fault 6911 is
+in the model but has no engine result`` when one line of the engine's fault
+status was deleted, and with ``atpg report: FAIL, engine patterns and
+responses differ in count`` when the engine's pattern file was cut short.
+With ``ATPG_SELFTEST=200`` the driver runs the solver on 201 faults spread
+over the list and compares its verdicts with the random patterns' fault
+simulation. On the release 1.1 netlist no fault that simulation detected was
+called untestable by the solver. That mode is not a step of ``make``.
+
 What was not run
 ----------------
 
