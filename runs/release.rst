@@ -16,8 +16,14 @@ synthesized the revision 2 sources again, since the bench had changed,
 rebuilt no layout, and ran sign-off with the release bars, the project's
 checks, the views with their checks for both revisions, and the ATPG steps.
 ``make`` printed "every step passed" and returned 0. A run of
-``make release`` in one piece from a fresh clone of ``d8ccdc1`` started at
-00:16:38 beside it and was still running when this record was written.
+``make release`` in one piece from a fresh clone of ``d8ccdc1`` with an empty
+build folder and eight threads ran beside it from 00:16:38 to 04:07:30
+(3 h 51 min, sharing the machine with the first run and CI). It rebuilt both
+revisions from synthesis, ended in SIGNOFF PASS under the release bars for
+both (30 and 32 passed), printed "every step passed" and returned 0. Its 18
+views of each revision and its STIL view have the same checksums as those
+below, and its ATPG and replay printed the same figures, the fault injection
+taking 1142 s.
 
 Sign-off
 --------

@@ -51,3 +51,4 @@ release11b_rev2,fabdb51,eco1 gds,32.3,0.0,12.0,0,0,,make release: revision 2 SIG
 atpg_dev,f823af1,atpg,,,,,,,bonobo-atpg on the release 1.1 netlist of revision 2: 2714 patterns; test coverage 91.42%; two runs byte-identical
 release12_rev1,d8ccdc1,gds,32.3,0.0,5.4,0,0,,make release in a clone whose layout was built at e4ac976: revision 1 SIGNOFF PASS under --release (30 passed); 18 views equal release 1.1; 1 h 45 min after the layout
 release12_rev2,d8ccdc1,eco1 gds,32.3,0.0,12.0,0,0,,same run: revision 2 SIGNOFF PASS under --release (32 passed); 18 views equal release 1.1 plus the STIL view; stuck-at test coverage 91.42%; 2715 patterns replayed without a mismatch; 120 of 120 sampled detected faults caught
+release12_fresh,d8ccdc1,eco1 gds,32.3,0.0,12.0,0,0,,make release in one piece from a fresh clone: both revisions SIGNOFF PASS under --release (30 and 32 passed); every step passed; views and STIL view equal to the two-step run; 3 h 51 min on a shared machine

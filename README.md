@@ -94,8 +94,9 @@ whose changes touch no layout stage, and ran `make release` in 1 h 45 min
 (runs/release.rst). Both revisions ended in SIGNOFF PASS under the release
 bars (30 and 32 passed), every project check, view check and ATPG step
 passed, and all 18 views of each revision equal those of release 1.1.
-A second `make release` in one piece from a fresh clone of `d8ccdc1` was
-started beside it and was still running when this was written.
+A second `make release`, in one piece from a fresh clone of `d8ccdc1` with an
+empty build folder, took 3 h 51 min beside it and ended the same way, with the
+same view checksums, STIL view and ATPG figures.
 
 The stuck-at test coverage is 91.42% and the fault coverage 87.97% over
 440,680 pin faults, short of the 95% aim. Every unit without a macro reaches
