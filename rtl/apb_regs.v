@@ -142,7 +142,8 @@ module apb_regs (
                         (apb_pwrite & (hit_k | hit_length) & ~value_legal);
 
     // read data
-    wire [31:0] status_word = {27'd0,
+    wire [31:0] status_word = {26'd0,
+                               |flags,
                                cfg_valid_sync,
                                score_valid,
                                bist_active_sync,

@@ -134,10 +134,11 @@ module bonobo_idx #(
     wire                       bist_rf_wen;
     wire [5:0]                 bist_rf_waddr;
     wire                       bist_rf_wbit;
+    wire [3:0]                 bist_rf_fields;
     wire                       bist_rf_ren;
     wire [5:0]                 bist_rf_raddr;
     wire                       bist_rf_check;
-    wire                       bist_rf_expect;
+    wire [3:0]                 bist_rf_expect;
     wire [3:0]                 bist_rf_error;
 
     // the scan step wires the chains, and scan_in stays unconnected until then
@@ -325,6 +326,7 @@ module bonobo_idx #(
         .bist_rf_wen    (bist_rf_wen),
         .bist_rf_waddr  (bist_rf_waddr),
         .bist_rf_wbit   (bist_rf_wbit),
+        .bist_rf_fields (bist_rf_fields),
         .bist_rf_ren    (bist_rf_ren),
         .bist_rf_raddr  (bist_rf_raddr),
         .bist_rf_check  (bist_rf_check),
@@ -409,6 +411,7 @@ module bonobo_idx #(
         .bist_rf_wen        (bist_rf_wen),
         .bist_rf_waddr      (bist_rf_waddr),
         .bist_rf_wbit       (bist_rf_wbit),
+        .bist_rf_fields     (bist_rf_fields),
         .bist_rf_ren        (bist_rf_ren),
         .bist_rf_raddr      (bist_rf_raddr),
         .bist_rf_check      (bist_rf_check),

@@ -19,16 +19,18 @@ module mbist_ctrl (
     output reg         bist_rf_wen,
     output reg  [5:0]  bist_rf_waddr,
     output reg         bist_rf_wbit,
+    output reg  [3:0]  bist_rf_fields,
     output reg         bist_rf_ren,
     output reg  [5:0]  bist_rf_raddr,
     output reg         bist_rf_check,
-    output reg         bist_rf_expect,
+    output reg  [3:0]  bist_rf_expect,
     input  wire [3:0]  bist_rf_error
 );
 
     localparam [7:0] SCORE_LAST = 8'd255;
     localparam [7:0] BANK_LAST  = 8'd63;
     localparam [2:0] FINAL_ELEMENT = 3'd5;
+    localparam [3:0] BANK_FINAL_ELEMENT = 4'd9;
 
     // march c- elements 0 to 5 are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0
     function element_reads;
@@ -95,6 +97,59 @@ module mbist_ctrl (
         end
     endfunction
 
+    // The banks follow march c- with four masked-write elements, 6 to 9, one for each field f.
+    // Each word gets ones written through field f's mask, a read against field f alone and zeros
+    // written through the same mask, so a mask pin stuck at 1 in another field fails the read.
+    // Bank state is {running, element, phase, address}.
+    function bank_masked;
+        input [3:0] element;
+        bank_masked = (element > 4'd5);
+    endfunction
+
+    function [1:0] bank_last_phase;
+        input [3:0] element;
+        if (bank_masked(element))
+            bank_last_phase = 2'd2;
+        else if (element_reads(element[2:0]) & element_writes(element[2:0]))
+            bank_last_phase = 2'd1;
+        else
+            bank_last_phase = 2'd0;
+    endfunction
+
+    function [12:0] bank_next;
+        input [12:0] state;
+        reg          running;
+        reg [3:0]    element;
+        reg [1:0]    phase;
+        reg [5:0]    address;
+        reg          descends;
+        begin
+            {running, element, phase, address} = state;
+            descends = ~bank_masked(element) & element_descends(element[2:0]);
+            if (running) begin
+                if (phase != bank_last_phase(element)) begin
+                    phase = phase + 2'd1;
+                end else begin
+                    phase = 2'd0;
+                    if (descends ? (address == 6'd0) : (address == BANK_LAST[5:0])) begin
+                        if (element == BANK_FINAL_ELEMENT) begin
+                            running = 1'b0;
+                        end else begin
+                            element = element + 4'd1;
+                            address = (~bank_masked(element) & element_descends(element[2:0])) ?
+                                      BANK_LAST[5:0] : 6'd0;
+                        end
+                    end else if (descends) begin
+                        address = address - 6'd1;
+                    end else begin
+                        address = address + 6'd1;
+                    end
+                end
+            end
+            bank_next = {running, element, phase, address};
+        end
+    endfunction
+
     reg [12:0] score_state;
     reg [12:0] bank_state;
 
@@ -103,9 +158,11 @@ module mbist_ctrl (
     wire       score_second = score_state[8];
     wire [7:0] score_address = score_state[7:0];
     wire       bank_running = bank_state[12];
-    wire [2:0] bank_element = bank_state[11:9];
-    wire       bank_second = bank_state[8];
-    wire [7:0] bank_address = bank_state[7:0];
+    wire [3:0] bank_element = bank_state[11:8];
+    wire [1:0] bank_phase = bank_state[7:6];
+    wire [5:0] bank_address = bank_state[5:0];
+    wire       bank_in_march = ~bank_masked(bank_element);
+    wire [3:0] masked_field = 4'b0001 << (bank_element[1:0] - 2'd2);
 
     // operation of this cycle
     wire score_read = score_running & element_reads(score_element) &
@@ -113,11 +170,16 @@ module mbist_ctrl (
     wire score_write = score_running & element_writes(score_element) &
                        (~element_reads(score_element) | score_second);
     wire score_last = score_running & (score_element == FINAL_ELEMENT) & (score_address == SCORE_LAST);
-    wire bank_read = bank_running & element_reads(bank_element) &
-                     (~element_writes(bank_element) | ~bank_second);
-    wire bank_write = bank_running & element_writes(bank_element) &
-                      (~element_reads(bank_element) | bank_second);
-    wire bank_last = bank_running & (bank_element == FINAL_ELEMENT) & (bank_address == BANK_LAST);
+    wire bank_read = bank_running &
+                     (bank_in_march ? element_reads(bank_element[2:0]) &
+                                      (~element_writes(bank_element[2:0]) | (bank_phase == 2'd0)) :
+                                      (bank_phase == 2'd1));
+    wire bank_write = bank_running &
+                      (bank_in_march ? element_writes(bank_element[2:0]) &
+                                       (~element_reads(bank_element[2:0]) | (bank_phase == 2'd1)) :
+                                       (bank_phase != 2'd1));
+    wire bank_last = bank_running & (bank_element == BANK_FINAL_ELEMENT) & (bank_phase == 2'd2) &
+                     (bank_address == BANK_LAST[5:0]);
 
     reg         ram_check_early;
     reg         ram_check_late;
@@ -170,10 +232,10 @@ module mbist_ctrl (
             bank_state <= 13'd0;
         end else if (run_start) begin
             score_state <= {1'b1, 3'd0, 1'b0, 8'd0};
-            bank_state <= {1'b1, 3'd0, 1'b0, 8'd0};
+            bank_state <= {1'b1, 4'd0, 2'd0, 6'd0};
         end else begin
             score_state <= march_next(score_state, SCORE_LAST);
-            bank_state <= march_next(bank_state, BANK_LAST);
+            bank_state <= bank_next(bank_state);
         end
     end
 
@@ -200,10 +262,11 @@ module mbist_ctrl (
         bist_ram_addr <= score_address;
         bist_ram_wbit <= write_value(score_element);
         bist_ram_expect <= read_value(score_element);
-        bist_rf_waddr <= bank_address[5:0];
-        bist_rf_wbit <= write_value(bank_element);
-        bist_rf_raddr <= bank_address[5:0];
-        bist_rf_expect <= read_value(bank_element);
+        bist_rf_waddr <= bank_address;
+        bist_rf_wbit <= bank_in_march ? write_value(bank_element[2:0]) : (bank_phase == 2'd0);
+        bist_rf_fields <= bank_in_march ? 4'b1111 : masked_field;
+        bist_rf_raddr <= bank_address;
+        bist_rf_expect <= bank_in_march ? {4{read_value(bank_element[2:0])}} : masked_field;
     end
 
     // the wrappers flag a mismatch two edges after the read cycle, so the address follows in step

@@ -27,10 +27,11 @@ module radix_select (
     input  wire         bist_rf_wen,
     input  wire [5:0]   bist_rf_waddr,
     input  wire         bist_rf_wbit,
+    input  wire [3:0]   bist_rf_fields,
     input  wire         bist_rf_ren,
     input  wire [5:0]   bist_rf_raddr,
     input  wire         bist_rf_check,
-    input  wire         bist_rf_expect,
+    input  wire [3:0]   bist_rf_expect,
     output wire [3:0]   bist_rf_error
 );
 
@@ -208,6 +209,7 @@ module radix_select (
                 .bist_wen      (bist_rf_wen),
                 .bist_waddr    (bist_rf_waddr),
                 .bist_wbit     (bist_rf_wbit),
+                .bist_fields   (bist_rf_fields),
                 .bist_ren      (bist_rf_ren),
                 .bist_raddr    (bist_rf_raddr),
                 .bist_check    (bist_rf_check),

@@ -16,33 +16,47 @@ module regfile_64x64 (
     input  wire        bist_wen,
     input  wire [5:0]  bist_waddr,
     input  wire        bist_wbit,
+    input  wire [3:0]  bist_fields,
     input  wire        bist_ren,
     input  wire [5:0]  bist_raddr,
     input  wire        bist_check,
-    input  wire        bist_expect,
+    input  wire [3:0]  bist_expect,
     output reg         bist_error
 );
 
+    wire        read_request;
+    wire        write_request;
     wire        macro_read;
     wire        macro_write;
     wire [5:0]  macro_read_address;
     wire [5:0]  macro_write_address;
     wire [63:0] macro_write_data;
+    wire [3:0]  mask_fields;
     wire [63:0] macro_write_mask;
     wire [63:0] macro_read_data;
     wire        macro_clk;
+    wire [63:0] scan_read_data;
+    wire [3:0]  field_any;
+    wire [3:0]  field_all;
+    wire [3:0]  field_error;
+    reg  [15:0] observe_next;
+    reg  [15:0] observation;
+    wire        observe_clk;
     reg         check_pending;
-    reg         expect_value;
+    reg  [3:0]  expect_value;
+    integer     i;
 
     // input select
-    assign macro_read = ~scan_mode & (bist_select ? bist_ren : read_enable);
-    assign macro_write = ~scan_mode & (bist_select ? bist_wen : write_enable);
+    assign read_request = bist_select ? bist_ren : read_enable;
+    assign write_request = bist_select ? bist_wen : write_enable;
+    assign macro_read = ~scan_mode & read_request;
+    assign macro_write = ~scan_mode & write_request;
     assign macro_read_address = bist_select ? bist_raddr : read_address;
     assign macro_write_address = bist_select ? bist_waddr : write_address;
     assign macro_write_data = bist_select ? {64{bist_wbit}} : write_data;
-    assign macro_write_mask = bist_select ? {64{1'b1}} :
-                              {{16{write_fields[3]}}, {16{write_fields[2]}},
-                               {16{write_fields[1]}}, {16{write_fields[0]}}};
+    assign mask_fields = bist_select ? bist_fields : write_fields;
+    assign macro_write_mask = {{16{mask_fields[3]}}, {16{mask_fields[2]}},
+                               {16{mask_fields[1]}}, {16{mask_fields[0]}}};
 
     // one gated clock serves both ports
     clock_gate u_clock_gate (
@@ -64,8 +78,63 @@ module regfile_64x64 (
         .wmask_in  (macro_write_mask)
     );
 
+    // scan-mode read data
+    // Bit j of field k comes from register bit j + 4k, so neighbouring bits and the four
+    // count fields of a word have different sources.
+    genvar b;
+    generate
+        for (b = 0; b < 64; b = b + 1) begin : g_scan_read
+            assign scan_read_data[b] = observation[(b % 16 + 4 * (b / 16)) % 16];
+        end
+    endgenerate
+
     // x-bounding in scan
-    assign read_data = scan_mode ? 64'd0 : macro_read_data;
+    assign read_data = scan_mode ? scan_read_data : macro_read_data;
+
+    // compare reductions by field
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_field
+            assign field_any[b] = |read_data[16*b +: 16];
+            assign field_all[b] = &read_data[16*b +: 16];
+            assign field_error[b] = expect_value[b] ? ~field_all[b] : field_any[b];
+        end
+    endgenerate
+
+    // observation groups
+    // Bit j of field k goes to group j + k, so the four copies of a count bit land in four groups,
+    // and mask bit j of field k to group j + 4k + 2, one pin of each field a group. Each group
+    // still holds four copies of the BIST write bit, which is tapped at its stem in group 14.
+    always @(*) begin
+        observe_next = 16'd0;
+        for (i = 0; i < 64; i = i + 1) begin
+            observe_next[(i % 16 + i / 16) % 16] = observe_next[(i % 16 + i / 16) % 16] ^ macro_write_data[i];
+            observe_next[(i % 16 + 4 * (i / 16) + 2) % 16] = observe_next[(i % 16 + 4 * (i / 16) + 2) % 16] ^
+                                                             macro_write_mask[i];
+        end
+        for (i = 0; i < 6; i = i + 1) begin
+            observe_next[i] = observe_next[i] ^ macro_read_address[i];
+            observe_next[6 + i] = observe_next[6 + i] ^ macro_write_address[i];
+        end
+        for (i = 0; i < 4; i = i + 1) begin
+            observe_next[i] = observe_next[i] ^ field_all[i];
+            observe_next[8 + i] = observe_next[8 + i] ^ field_any[i];
+        end
+        observe_next[12] = observe_next[12] ^ read_request;
+        observe_next[13] = observe_next[13] ^ write_request;
+        observe_next[14] = observe_next[14] ^ bist_wbit;
+    end
+
+    // The register clocks only in scan_mode or during shift, so it is idle in function.
+    clock_gate u_observe_gate (
+        .clk_in      (clk),
+        .enable      (scan_mode),
+        .test_enable (scan_en),
+        .clk_out     (observe_clk)
+    );
+
+    always @(posedge observe_clk) begin
+        observation <= observe_next;
+    end
 
     // bist compare
     always @(posedge clk) begin
@@ -74,7 +143,7 @@ module regfile_64x64 (
             bist_error <= 1'b0;
         end else begin
             check_pending <= bist_select & bist_check;
-            bist_error <= check_pending & (expect_value ? ~&read_data : |read_data);
+            bist_error <= check_pending & |field_error;
         end
     end
 

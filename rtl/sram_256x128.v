@@ -20,18 +20,29 @@ module sram_256x128 (
     output reg          bist_error
 );
 
+    wire         enable_request;
+    wire         write_request;
     wire         macro_enable;
     wire         macro_write;
     wire [7:0]   macro_address;
     wire [127:0] macro_write_data;
     wire [127:0] macro_read_data;
     wire         macro_clk;
+    wire [127:0] scan_read_data;
+    wire [7:0]   slice_any;
+    wire [7:0]   slice_all;
+    reg  [15:0]  observe_next;
+    reg  [15:0]  observation;
+    wire         observe_clk;
     reg          check_pending;
     reg          expect_value;
+    integer      i;
 
     // input select
-    assign macro_enable = ~scan_mode & (bist_select ? bist_ce : (read_enable | write_enable));
-    assign macro_write = ~scan_mode & (bist_select ? bist_we : write_enable);
+    assign enable_request = bist_select ? bist_ce : (read_enable | write_enable);
+    assign write_request = bist_select ? bist_we : write_enable;
+    assign macro_enable = ~scan_mode & enable_request;
+    assign macro_write = ~scan_mode & write_request;
     assign macro_address = bist_select ? bist_addr : address;
     assign macro_write_data = bist_select ? {128{bist_wbit}} : write_data;
 
@@ -51,8 +62,52 @@ module sram_256x128 (
         .ce_in   (macro_enable)
     );
 
+    // scan-mode read data, neighbouring bits from different register bits
+    genvar b;
+    generate
+        for (b = 0; b < 128; b = b + 1) begin : g_scan_read
+            assign scan_read_data[b] = observation[b % 16];
+        end
+    endgenerate
+
     // x-bounding in scan
-    assign read_data = scan_mode ? 128'd0 : macro_read_data;
+    assign read_data = scan_mode ? scan_read_data : macro_read_data;
+
+    // compare reductions over slices whose bits have distinct scan-mode sources
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_slice
+            assign slice_any[b] = |read_data[16*b +: 16];
+            assign slice_all[b] = &read_data[16*b +: 16];
+        end
+    endgenerate
+
+    // observation groups
+    // Write data bit i goes to group i mod 16, so each group holds eight copies of the BIST write
+    // bit, which cancel. That bit is therefore tapped once at its stem, in group 10.
+    always @(*) begin
+        observe_next = 16'd0;
+        for (i = 0; i < 128; i = i + 1)
+            observe_next[i % 16] = observe_next[i % 16] ^ macro_write_data[i];
+        for (i = 0; i < 8; i = i + 1) begin
+            observe_next[i] = observe_next[i] ^ macro_address[i] ^ slice_any[i];
+            observe_next[8 + i] = observe_next[8 + i] ^ slice_all[i];
+        end
+        observe_next[8] = observe_next[8] ^ enable_request;
+        observe_next[9] = observe_next[9] ^ write_request;
+        observe_next[10] = observe_next[10] ^ bist_wbit;
+    end
+
+    // The register clocks only in scan_mode or during shift, so it is idle in function.
+    clock_gate u_observe_gate (
+        .clk_in      (clk),
+        .enable      (scan_mode),
+        .test_enable (scan_en),
+        .clk_out     (observe_clk)
+    );
+
+    always @(posedge observe_clk) begin
+        observation <= observe_next;
+    end
 
     // bist compare
     always @(posedge clk) begin
@@ -61,7 +116,7 @@ module sram_256x128 (
             bist_error <= 1'b0;
         end else begin
             check_pending <= bist_select & bist_check;
-            bist_error <= check_pending & (expect_value ? ~&read_data : |read_data);
+            bist_error <= check_pending & (expect_value ? ~&slice_all : |slice_any);
         end
     end
 

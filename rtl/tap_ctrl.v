@@ -36,7 +36,7 @@ module tap_ctrl (
     localparam [3:0] BIST_START  = 4'b1000;
     localparam [3:0] BIST_RESULT = 4'b1001;
 
-    localparam [31:0] IDCODE_VALUE = 32'h1B1D_0A5B;
+    localparam [31:0] IDCODE_VALUE = 32'h3B1D_0A5B;
 
     // keep the encoding so that synthesis leaves four asynchronously cleared state flops
     (* fsm_encoding = "none" *)
