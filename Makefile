@@ -51,7 +51,7 @@ endef
 FORCE:
 
 .PHONY: synth floorplan global_place place stitch cts global_route route eco final signoff release signoff_steps check \
-  check_global_place utilization vt_share picture views atpg clean eco1_sources eco1
+  check_global_place utilization vt_share picture views atpg clean
 
 # stage inputs
 FLOW_COMMON := flow/config.mk flow/setup.tcl $(CONSTRAINTS)
@@ -167,73 +167,6 @@ $(BUILD)/final.odb: $(SCAN_RESULTS)/6_final.odb
 $(BUILD)/final.gds: $(SCAN_RESULTS)/6_final.gds
 	cp $< $@
 
-# revision 2
-# The frozen sources stay as they are. Revision 2 is a patch in eco/, applied to a copy under build/,
-# and its synthesis, bench and sign-off read that copy.
-ECO1 := $(CURDIR)/build/eco1
-ECO1_SOURCES := $(ECO1)/src
-$(eval $(call stamp,eco1_sources,$(RTL) tb/bonobo_idx_tb.sv eco/revision2.patch))
-
-$(eval $(call stamp,eco1_synth,$(SDC) flow/config.mk))
-$(eval $(call stamp,eco1_layout,$(FLOW_COMMON) flow/eco1.tcl))
-ECO1_RESULTS := $(BUILD)/results/asap7/bonobo_idx/eco1
-ECO1_LOGS := $(ECO1)/logs
-
-eco1_sources: $(ECO1_SOURCES)/patched
-eco1: $(ECO1)/final.odb $(ECO1)/final.gds $(ECO1)/synth.v
-
-$(ECO1_SOURCES)/patched: $(STAMPS)/eco1_sources.md5
-	rm -rf $(ECO1_SOURCES)
-	mkdir -p $(ECO1_SOURCES)
-	cp -r rtl tb $(ECO1_SOURCES)/
-	patch -d $(ECO1_SOURCES) -p1 --no-backup-if-mismatch < eco/revision2.patch
-	touch $@
-
-# The patched RTL is synthesized again as 1.0 was, for the equivalence check of the changed layout.
-$(ECO1)/synth.v: $(ECO1_SOURCES)/patched $(STAMPS)/eco1_synth.md5
-	+$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(ECO1)/synth SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(NUM_CORES) \
-	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' VERILOG_FILES="$$(ls $(ECO1_SOURCES)/rtl/*.v | sort | tr '\n' ' ')" \
-	  clean_synth synth
-	cp $(ECO1)/synth/results/asap7/bonobo_idx/base/1_2_yosys.v $@
-
-# The layout change runs on the 1.0 final database in sessions. A route that ends with status 3
-# found a held wire on the pins of a new cell, and the change is placed and routed again without
-# those sites. The check after the route runs the router's rule check around the new routes, and
-# ends with status 4 when a new route's corner faces a held wire's, which the patch session mends.
-ECO1_SESSION = START_DB=$(BUILD)/final.odb WORK=$(ECO1) FLOW_SDC=$(abspath $(SDC)) \
-  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)'
-
-$(ECO1)/7_final.odb: $(BUILD)/final.odb $(STAMPS)/eco1_layout.md5
-	mkdir -p $(ECO1_LOGS)
-	rm -f $(ECO1)/7_avoid_sites.txt
-	phase=change; attempt=1; \
-	while [ $$attempt -le 6 ]; do \
-	  ECO_PHASE=$$phase $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_$${phase}_$$attempt.log flow/eco1.tcl; \
-	  status=$$?; \
-	  case $$phase:$$status in \
-	    change:0) phase=route ;; \
-	    route:0) phase=check ;; \
-	    route:3) phase=change; attempt=$$((attempt + 1)) ;; \
-	    check:0) phase=report; break ;; \
-	    check:4) phase=patch ;; \
-	    patch:0) phase=check; attempt=$$((attempt + 1)) ;; \
-	    *) break ;; \
-	  esac; \
-	done; \
-	[ $$phase = report ] || exit 1
-	ECO_PHASE=report $(ECO1_SESSION) $(OPENROAD) -log $(ECO1_LOGS)/7_report.log flow/eco1.tcl
-
-$(ECO1)/final.odb: $(ECO1)/7_final.odb
-	cp $< $@
-
-# GDS of revision 2, streamed as the flow streams 1.0
-$(ECO1)/final.gds: $(ECO1)/7_final.odb
-	mkdir -p $(ECO1_RESULTS) $(BUILD)/logs/asap7/bonobo_idx/eco1
-	cp $(ECO1)/7_final.def $(ECO1_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco1 do-gds
-	cp $(ECO1_RESULTS)/6_final.gds $@
-
 # sign-off and the project's own checks of the final layout
 # Every step runs even after an earlier one fails, so that one run shows every miss, and the target
 # fails at the end if any step failed. The views and their checks follow sign-off, whose parasitics
@@ -245,122 +178,112 @@ FAILED := $(BUILD)/failed_steps
 SIGNOFF_FLAGS ?=
 step = || echo "$(1)" >> $(FAILED)
 
-# $(1) database, $(2) sign-off folder, $(3) work folder, $(4) synthesized netlist, $(5) design file
 define own_checks
-	CORNER=SS DATABASE=$(1) SPEF=$(2)/parasitics/SS.spef $(OPENROAD) scripts/tdo_delay.tcl \
-	  $(call step,$(3) tdo_delay SS)
-	CORNER=FF DATABASE=$(1) SPEF=$(2)/parasitics/FF.spef $(OPENROAD) scripts/tdo_delay.tcl \
-	  $(call step,$(3) tdo_delay FF)
-	DATABASE=$(1) SDC=$(abspath constraints/scan_shift.sdc) \
-	  REPORT=$(3)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl $(call step,$(3) scan_report)
-	DATABASE=$(1) CHAINS=$(BUILD)/scan_chains.txt WORK=$(3)/scan_sim \
-	  sh scripts/scan_shift_sim.sh $(call step,$(3) scan_shift_sim)
-	DATABASE=$(1) CHAINS=$(BUILD)/scan_chains.txt SIGNOFF=$(2) WORK=$(3)/shift_power \
-	  sh scripts/shift_power.sh $(call step,$(3) shift_power)
-	DATABASE=$(1) $(OPENROAD) scripts/vt_share.tcl $(call step,$(3) vt_share)
-	NETLIST=$(4) FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl \
-	  $(call step,$(3) utilization)
-	DESIGN=$(5) WORK=$(3)/xcheck sh scripts/reset_xcheck.sh $(call step,$(3) reset_xcheck)
+	CORNER=SS DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef $(OPENROAD) scripts/tdo_delay.tcl \
+	  $(call step,tdo_delay SS)
+	CORNER=FF DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/FF.spef $(OPENROAD) scripts/tdo_delay.tcl \
+	  $(call step,tdo_delay FF)
+	DATABASE=$(BUILD)/final.odb SDC=$(abspath constraints/scan_shift.sdc) \
+	  REPORT=$(BUILD)/scan_chains_final.txt $(OPENROAD) scripts/scan_report.tcl $(call step,scan_report)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/scan_sim \
+	  sh scripts/scan_shift_sim.sh $(call step,scan_shift_sim)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SIGNOFF=$(SIGNOFF_OUT) WORK=$(BUILD)/shift_power \
+	  sh scripts/shift_power.sh $(call step,shift_power)
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_share.tcl $(call step,vt_share)
+	NETLIST=$(BUILD)/synth.v FLOORPLAN=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl \
+	  $(call step,utilization)
+	DESIGN=design.json WORK=$(BUILD)/xcheck sh scripts/reset_xcheck.sh $(call step,reset_xcheck)
 	for mode in func bist scan_capture scan_shift; do \
-	  DATABASE=$(1) SPEF=$(2)/parasitics/SS.spef SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    WORK=$(3)/setup_margin $(OPENROAD) scripts/setup_margin.tcl $(call step,$(3) setup_margin $$mode); \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    WORK=$(BUILD)/setup_margin $(OPENROAD) scripts/setup_margin.tcl $(call step,setup_margin $$mode); \
 	done
 endef
 
 # hand-off views
-# $(1) database, $(2) GDS, $(3) parasitics, $(4) views folder, $(5) work folder
 # The SS session comes first, since TT and FF compare their models against it. The GDS and SPEF views
-# are written with fixed dates, so that a rebuild gives the same bytes.
+# are written with fixed dates, so that a rebuild gives the same bytes. The abstract must keep the
+# outline and pins of release 1.1, because the cluster's row of slices is laid out with them.
+ABSTRACT_REFERENCE := signoff/bonobo_idx_abstract.txt
+
 define view_steps
-	mkdir -p $(4)
-	VIEW=layout DATABASE=$(1) VIEWS=$(4) $(OPENROAD) flow/views.tcl $(call step,$(4) layout)
-	cp $(2) $(4)/bonobo_idx.gds $(call step,$(4) gds copy)
+	mkdir -p $(VIEWS)
+	VIEW=layout DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl $(call step,layout)
+	cp $(BUILD)/final.gds $(VIEWS)/bonobo_idx.gds $(call step,gds copy)
 	for corner in SS TT FF; do \
-	  cp $(3)/$$corner.spef $(4)/bonobo_idx_$$corner.spef $(call step,$(4) spef $$corner); \
+	  cp $(PARASITICS)/$$corner.spef $(VIEWS)/bonobo_idx_$$corner.spef $(call step,spef $$corner); \
 	done
-	python3 scripts/view_dates.py $(4)/bonobo_idx.gds $(4)/bonobo_idx_SS.spef $(4)/bonobo_idx_TT.spef \
-	  $(4)/bonobo_idx_FF.spef $(call step,$(4) view_dates)
-	DATABASE=$(1) LEF=$(4)/bonobo_idx.lef $(OPENROAD) scripts/views_abstract.tcl \
-	  $(call step,$(4) views_abstract)
-	DATABASE=$(1) GDS=$(4)/bonobo_idx.gds LEF=$(4)/bonobo_idx.lef WORK=$(5) \
-	  $(OPENROAD) scripts/views_gds.tcl $(call step,$(4) views_gds)
+	python3 scripts/view_dates.py $(VIEWS)/bonobo_idx.gds $(VIEWS)/bonobo_idx_SS.spef $(VIEWS)/bonobo_idx_TT.spef \
+	  $(VIEWS)/bonobo_idx_FF.spef $(call step,view_dates)
+	DATABASE=$(BUILD)/final.odb LEF=$(VIEWS)/bonobo_idx.lef $(OPENROAD) scripts/views_abstract.tcl \
+	  $(call step,views_abstract)
+	LEF=$(VIEWS)/bonobo_idx.lef REFERENCE=$(ABSTRACT_REFERENCE) tclsh scripts/abstract_compare.tcl \
+	  $(call step,abstract_compare)
+	DATABASE=$(BUILD)/final.odb GDS=$(VIEWS)/bonobo_idx.gds LEF=$(VIEWS)/bonobo_idx.lef WORK=$(BUILD) \
+	  $(OPENROAD) scripts/views_gds.tcl $(call step,views_gds)
 	for corner in SS TT FF; do \
-	  CORNER=$$corner NETLIST=$(4)/bonobo_idx.v SPEF=$(4)/bonobo_idx_$$corner.spef \
-	    $(STA) scripts/views_parasitics.tcl $(call step,$(4) views_parasitics $$corner); \
+	  CORNER=$$corner NETLIST=$(VIEWS)/bonobo_idx.v SPEF=$(VIEWS)/bonobo_idx_$$corner.spef \
+	    $(STA) scripts/views_parasitics.tcl $(call step,views_parasitics $$corner); \
 	done
 	for mode in func bist scan_capture scan_shift; do \
-	  VIEW=sdc MODE=$$mode DATABASE=$(1) SPEF=$(3)/SS.spef VIEWS=$(4) \
-	    $(OPENROAD) flow/views.tcl $(call step,$(4) sdc $$mode); \
-	  MODE=$$mode NETLIST=$(4)/bonobo_idx.v SDC=$(4)/bonobo_idx_$$mode.sdc \
-	    $(STA) scripts/views_constraints.tcl $(call step,$(4) views_constraints $$mode); \
+	  VIEW=sdc MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef VIEWS=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl $(call step,sdc $$mode); \
+	  MODE=$$mode NETLIST=$(VIEWS)/bonobo_idx.v SDC=$(VIEWS)/bonobo_idx_$$mode.sdc \
+	    $(STA) scripts/views_constraints.tcl $(call step,views_constraints $$mode); \
 	done
 	for model in func/SS func/TT func/FF scan_shift/SS scan_shift/FF; do \
 	  mode=$${model%/*}; corner=$${model#*/}; \
-	  VIEW=model MODE=$$mode CORNER=$$corner DATABASE=$(1) SPEF=$(3)/$$corner.spef \
-	    VIEWS=$(4) $(OPENROAD) flow/views.tcl $(call step,$(4) model $$mode $$corner); \
+	  VIEW=model MODE=$$mode CORNER=$$corner DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/$$corner.spef \
+	    VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl $(call step,model $$mode $$corner); \
 	done
 	for model in func/SS func/TT func/FF scan_shift/SS scan_shift/FF; do \
 	  mode=$${model%/*}; corner=$${model#*/}; \
-	  MODE=$$mode CORNER=$$corner DATABASE=$(1) VIEWS=$(4) \
-	    $(OPENROAD) scripts/views_models.tcl $(call step,$(4) views_models $$mode $$corner); \
+	  MODE=$$mode CORNER=$$corner DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) scripts/views_models.tcl $(call step,views_models $$mode $$corner); \
 	done
-	DATABASE=$(1) VIEWS=$(4) WORK=$(5)/views_faults NUM_CORES=$(NUM_CORES) \
-	  sh scripts/views_faults.sh $(call step,$(4) views_faults)
-	DATABASE=$(1) PINS=$(4)/bonobo_idx.pins $(OPENROAD) scripts/pin_order_view.tcl \
-	  $(call step,$(4) pin_order_view)
-	DATABASE=$(1) CHAINS=$(BUILD)/scan_chains.txt SDC=$(abspath constraints/scan_shift.sdc) \
-	  SCAN=$(4)/bonobo_idx.scan LOCKUP=$(4)/bonobo_idx_lockup.txt $(OPENROAD) scripts/scan_chain_view.tcl \
-	  $(call step,$(4) scan_chain_view)
-	DATABASE=$(1) CHAINS=$(BUILD)/scan_chains.txt WORK=$(5)/handoff_faults \
-	  THREADS=$(NUM_CORES) sh scripts/handoff_faults.sh $(call step,$(4) handoff_faults)
+	DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS) WORK=$(BUILD)/views_faults NUM_CORES=$(NUM_CORES) \
+	  sh scripts/views_faults.sh $(call step,views_faults)
+	DATABASE=$(BUILD)/final.odb PINS=$(VIEWS)/bonobo_idx.pins $(OPENROAD) scripts/pin_order_view.tcl \
+	  $(call step,pin_order_view)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SDC=$(abspath constraints/scan_shift.sdc) \
+	  SCAN=$(VIEWS)/bonobo_idx.scan LOCKUP=$(VIEWS)/bonobo_idx_lockup.txt $(OPENROAD) scripts/scan_chain_view.tcl \
+	  $(call step,scan_chain_view)
+	DATABASE=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt WORK=$(BUILD)/handoff_faults \
+	  THREADS=$(NUM_CORES) sh scripts/handoff_faults.sh $(call step,handoff_faults)
 endef
 
-# stuck-at ATPG of revision 2 on its netlist view, the STIL view, and the patterns replayed on the
-# netlist with and without sampled faults
+# stuck-at ATPG on the netlist view, the STIL view, and the patterns replayed on the netlist with and
+# without sampled faults
 ATPG_THREADS := 4
-ATPG := $(ECO1)/atpg
+ATPG := $(BUILD)/atpg
 
 define atpg_steps
-	NETLIST=$(ECO1_VIEWS)/bonobo_idx.v SCAN=$(ECO1_VIEWS)/bonobo_idx.scan WORK=$(ATPG) \
-	  STIL=$(ECO1_VIEWS)/bonobo_idx.stil THREADS=$(ATPG_THREADS) sh scripts/atpg.sh $(call step,atpg revision 2)
-	NETLIST=$(ECO1_VIEWS)/bonobo_idx.v SCAN=$(ECO1_VIEWS)/bonobo_idx.scan PATTERNS=$(ATPG)/patterns.txt \
-	  FAULTS=$(ATPG)/fault_sample.txt STIL=$(ECO1_VIEWS)/bonobo_idx.stil WORK=$(ECO1)/pattern_sim \
-	  THREADS=$(NUM_CORES) sh scripts/pattern_sim.sh $(call step,pattern simulation revision 2)
+	NETLIST=$(VIEWS)/bonobo_idx.v SCAN=$(VIEWS)/bonobo_idx.scan WORK=$(ATPG) \
+	  STIL=$(VIEWS)/bonobo_idx.stil THREADS=$(ATPG_THREADS) sh scripts/atpg.sh $(call step,atpg)
+	NETLIST=$(VIEWS)/bonobo_idx.v SCAN=$(VIEWS)/bonobo_idx.scan PATTERNS=$(ATPG)/patterns.txt \
+	  FAULTS=$(ATPG)/fault_sample.txt STIL=$(VIEWS)/bonobo_idx.stil WORK=$(BUILD)/pattern_sim \
+	  THREADS=$(NUM_CORES) sh scripts/pattern_sim.sh $(call step,pattern_sim)
 endef
 
-ECO1_SIGNOFF_OUT := $(CURDIR)/build/signoff/bonobo_idx-eco1
-ECO1_PARASITICS := $(ECO1_SIGNOFF_OUT)/parasitics
-ECO1_VIEWS := $(ECO1)/views
-
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources.toml \
-  $(ECO1)/final.odb $(ECO1)/final.gds $(ECO1)/synth.v
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v $(BUILD)/sources.toml
 	$(MAKE) --no-print-directory signoff_steps
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-# the sign-off steps on the layouts as they stand, without rebuilding them
-# Revision 2 must keep the abstract of 1.0, so that integration needs no new floorplan.
+# the sign-off steps on the layout as it stands, without rebuilding it
 signoff_steps:
 	rm -f $(FAILED)
 	signoff run signoff/bonobo_idx.toml $(SIGNOFF_FLAGS) $(call step,signoff run bonobo_idx $(SIGNOFF_FLAGS))
-	signoff run signoff/bonobo_idx_eco1.toml $(SIGNOFF_FLAGS) \
-	  $(call step,signoff run bonobo_idx_eco1 $(SIGNOFF_FLAGS))
-	$(call own_checks,$(BUILD)/final.odb,$(SIGNOFF_OUT),$(BUILD),$(BUILD)/synth.v,design.json)
-	$(call own_checks,$(ECO1)/final.odb,$(ECO1_SIGNOFF_OUT),$(ECO1),$(ECO1)/synth.v,eco/design.json)
-	$(call view_steps,$(BUILD)/final.odb,$(BUILD)/final.gds,$(PARASITICS),$(VIEWS),$(BUILD))
-	$(call view_steps,$(ECO1)/final.odb,$(ECO1)/final.gds,$(ECO1_PARASITICS),$(ECO1_VIEWS),$(ECO1))
+	$(own_checks)
+	$(view_steps)
 	$(atpg_steps)
-	diff $(VIEWS)/bonobo_idx.lef $(ECO1_VIEWS)/bonobo_idx.lef $(call step,abstract of revision 2 equal to 1.0)
-	cd $(BUILD) && sha256sum views/* > views.sha256 $(call step,view checksums 1.0)
-	cd $(ECO1) && sha256sum views/* > views.sha256 $(call step,view checksums revision 2)
+	cd $(BUILD) && sha256sum views/* > views.sha256 $(call step,view checksums)
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed steps"; cat $(FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
 
 views:
 	rm -f $(FAILED)
-	$(call view_steps,$(BUILD)/final.odb,$(BUILD)/final.gds,$(PARASITICS),$(VIEWS),$(BUILD))
-	$(call view_steps,$(ECO1)/final.odb,$(ECO1)/final.gds,$(ECO1_PARASITICS),$(ECO1_VIEWS),$(ECO1))
+	$(view_steps)
 	@if [ -s $(FAILED) ]; then echo "make views: failed steps"; cat $(FAILED); exit 1; fi
 
 atpg:

@@ -4,11 +4,72 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 source [file join [file dirname [info script]] free_bist_select.tcl]
 
+# observation registers onto the register tree
+# The tree builder hangs every clock gate on the macro tree, whose delay chains
+# match the macros' insertion delay, so the wrappers' observation registers
+# were clocked about 300 ps after the flops that feed their shift and capture
+# inputs. Each observation gate is moved to the nearest leaf of the register
+# tree, and the macro tree buffers left without a load are removed.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no leaf of the core_clk register tree"
+}
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match *u_observe_gate/u_icg [$gate getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  incr moved
+}
+set removed 1
+set removed_total 0
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  incr removed_total $removed
+}
+puts "cts repair: $moved observation clock gates on the register tree, $removed_total tree buffers removed"
+
+# The edits bypass the estimator, which must be filled again before the next buffer goes in.
+estimate_parasitics -placement
+
 # macro clock drivers
 # A macro clock pin that hangs alone behind its clock gate is skipped by the
 # tree builder, and an ICGx1 some 70 um away left 306 ps of slew at TT
 # against the 60 ps limit. A BUFx12 goes beside each such pin.
-set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffer_count 0
 foreach inst [$block getInsts] {
@@ -42,6 +103,14 @@ foreach inst [$block getInsts] {
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# scan capture
+# The functional constraints hold scan_mode low, which leaves the observation
+# registers and the scan side of the read multiplexers untimed. One more pass
+# repairs them with scan_mode high, as scan_capture times them.
+set_case_analysis 1 [get_ports scan_mode]
+repair_timing_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # scan shift hold
 # The functional constraints hold scan_en at 0, which leaves the shift paths

@@ -190,6 +190,17 @@ if {$phase eq "repair"} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   }
 
+  # scan capture
+  # The functional constraints hold scan_mode low, which leaves the observation registers and the
+  # scan side of the read multiplexers untimed. They are repaired once more with scan_mode high.
+  step repair_scan_capture {
+    set_case_analysis 1 [get_ports scan_mode]
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+
   # scan shift hold
   # The functional constraints hold scan_en at 0, which leaves the shift paths
   # without a hold check. It is freed for one more hold pass with the shift

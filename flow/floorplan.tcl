@@ -15,14 +15,10 @@ if {$row_height == 0.0} {
   error "site $::env(PLACE_SITE) not found"
 }
 
-# The die is 1.5 times as wide as it is tall, and the core lies inside it by the
-# margin on every side. Solving (1.5 h - 2 m) (h - 2 m) = A for the die height h
-# gives the core area A exactly, before the core height is rounded to whole rows.
-set core_target [expr {($cell_area + $macro_area) / $::utilization_target}]
+# The core is a fixed number of rows, and the die is 1.5 times as wide as it is
+# tall, with the core inside it by the margin on every side.
 set margin $::core_margin
-set die_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) / 3.0}]
-set core_rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
+set core_height [expr {$::core_rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$::die_aspect_ratio * $die_height}]
 set core_width [expr {$die_width - 2.0 * $margin}]

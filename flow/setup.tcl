@@ -1,9 +1,14 @@
 set ::flow_dir [file dirname [file normalize [info script]]]
 
-# utilization and outline
-set ::utilization_target 0.52
-set ::die_aspect_ratio   1.5
-set ::core_margin        2.16
+# outline and utilization
+# The core keeps the 578 rows that were sized at RTL freeze for 52% utilization, so that the abstract
+# stays the one that the cluster's row of slices is laid out with. Revision 3 adds its memory test
+# logic on that outline, and utilization is held to the 53.30% that its synthesis at commit af0fc09
+# measured there, rounded up.
+set ::core_rows         578
+set ::die_aspect_ratio  1.5
+set ::core_margin       2.16
+set ::utilization_limit 0.534
 
 # macros
 set ::score_macro   fakeram_256x128

@@ -30,6 +30,10 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $::die_aspect_ratio) > 0.001} {
   fail outline [format "die is %.4f:1, not %.1f:1 with the long edge south" $aspect $::die_aspect_ratio]
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+if {[$core dy] != $::core_rows * $row_height} {
+  fail outline "core is [um [$core dy]] um tall, not $::core_rows rows"
+}
 
 # macros
 set m4_pitch [[$tech findLayer M4] getPitch]

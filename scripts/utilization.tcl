@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # Utilization is the standard-cell area of the synthesized netlist plus the
 # macro area, over the core area of the floorplan.
-set tolerance 0.005
 
 # synthesized netlist
 foreach lef [platform_lefs] {
@@ -22,10 +21,11 @@ set units [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / ($units * $units)}]
 
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2, %.2f%% (target %.0f%%)" \
-  $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $::utilization_target}]]
-if {abs($utilization - $::utilization_target) > $tolerance} {
-  puts "utilization: FAIL, more than [expr {100 * $tolerance}] points from the target"
+puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2, %.2f%% (limit %.1f%%)" \
+  $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $::utilization_limit}]]
+if {$utilization > $::utilization_limit} {
+  puts [format "utilization: FAIL, %.3f%% is over the limit of %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $::utilization_limit}]]
   exit 1
 }
 puts "utilization: PASS"
