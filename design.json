@@ -49,7 +49,7 @@
       "+test=window",
       "+test=numerics",
       "+test=bist",
-      "+test=bist_fault_ram +stuck_macro=5 +stuck_addr=77 +stuck_bit=93 +stuck_value=1",
+      "+test=bist_fault +stuck_macro=5 +stuck_addr=77 +stuck_bit=93 +stuck_value=1 +stuck_mask_macro=9 +stuck_mask_bit=31",
       "+test=bist_fault_every +stuck_every"
     ]
   },

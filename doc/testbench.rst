@@ -2,7 +2,8 @@ Bonobo-IDX testbench
 ====================
 
 The testbench ``tb/bonobo_idx_tb.sv`` (top ``bonobo_idx_tb``) drives the slice
-at its ports only and checks it against the interface specification. It was
+at its ports and checks it there against the interface specification. Only the
+memory shadow run, described below, also reads inside the slice. The bench was
 written from the specification, not from the RTL. It holds its own reference
 model of the numerics and the selection, in integer arithmetic, and compares
 every index that the slice emits with that model, in order. Scores cannot be
@@ -82,11 +83,16 @@ on netlists that start from random or all-one states.
   edge with ``$error``. Each macro's clock is gated by its own access enable,
   so a free-running macro clock is a fault even when no data changes.
 
+``+test=scan_shadow`` judges no index beat while ``scan_mode`` is high, and
+its macro models make no idle clock check, since a shift clocks every macro
+with its enables held off.
+
 Runs
 ----
 
-Each run is one entry of the bench's plusargs in ``design.json``. The stuck
-cells of the fault runs are placed by the macro models from the same plusargs.
+Each run but ``+test=scan_shadow`` is one entry of the bench's plusargs in
+``design.json``, which holds at most twelve. The faults of the fault runs are
+placed by the macro models from the same plusargs.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -174,16 +180,21 @@ cells of the fault runs are placed by the macro models from the same plusargs.
        alone after a run. BIST_RESULT captured across a core reset that
        follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros.
      - 2, 4, 5, 12
-   * - ``+test=bist_fault_ram``
-     - A stuck cell in score macro 5: macro, fail flag and first failing
-       address from TAP and APB, then a request that stays clear of that
-       macro.
-     - BIST
+   * - ``+test=bist_fault``
+     - A stuck cell in score macro 5 and write mask pin 31 of bank 1
+       (macro 9) stuck at 1: both fail flags and first failing addresses
+       from TAP and APB, then a request that stays clear of macro 5.
+     - BIST, R3-3
    * - ``+test=bist_fault_every``
      - A stuck cell in every macro, and a second cell stuck at 1 in each
        odd-numbered macro. Every fail flag and first failing address from TAP
        and APB.
      - BIST
+   * - ``+test=scan_shadow``
+     - The observation register, read data source and macro enables of all
+       12 memory wrappers in ``scan_mode``, cycle by cycle, and their hold in
+       function. Built only with ``MEMORY_SHADOW_PROBE``.
+     - R3-1, R3-2
 
 With ``+stuck_every`` the models put one cell into each macro m, at word
 a = (37m + 19) mod depth and bit (23m + 7) mod width, stuck at m mod 2. The
@@ -201,6 +212,25 @@ address instead of the first would name the upper cell. Two cells stuck at 0
 would not show this, because they fail last in the fifth element, which runs
 downwards and so ends on the lower cell.
 
+The bank models take ``+stuck_mask_macro=m +stuck_mask_bit=b`` and then hold
+write mask pin b of macro m at 1, so every write to that bank also writes data
+bit b. March C- forces the mask to ones and cannot see this. The bench derives
+the expected result by running the whole bank sequence over a 64-word array
+with the pin held: March C-, then the four masked-write elements, which write
+ones through one field's mask, read the word against that field alone and
+write zeros through the same mask. Pin 31 (field 1, bit 15) first fails in the
+element of field 0, at address 0, because ones written through field 0's mask
+also set bit 31. Every count update writes the top two bits of each field as
+zero, so this pin leaves the request after the run unchanged. With a pin in
+the lower 14 bits of a field the counts would change, and the bench leaves that
+request out. On the bank BIST of revision 2, which ends with March C-, the
+design.json entry of ``+test=bist_fault`` fails with ``BIST_RESULT macro 9:
+fail is 0, expected 1``.
+
+The macro models also find the macro number in the instance names of a
+flattened netlist, so the sign-off gate-level simulation runs the fault runs
+with the same plusargs on the synthesized and the final netlist.
+
 The TAP takes the held results while it sees the run's acknowledge, or the
 results flag with no request pending, through synchronizers on ``tck``. For up
 to two ``tck`` cycles after a core reset it can still take them, although the
@@ -209,14 +239,118 @@ followed by a core reset with ``rst_n`` falling 2, 8, 14 and 26 ns after a
 rising edge of ``tck``, and BIST_RESULT captured two rising edges later, about
 37, 31, 25 and 13 ns after the fall. Every capture must read zeros.
 
+Memory shadow run
+-----------------
+
+The observation registers and read data multiplexers that revision 3 adds to
+the memory wrappers show at no port of the RTL. ``+test=scan_shadow``
+therefore reads each of the 12 wrappers (8 ``sram_256x128`` in the score
+buffer, 4 ``regfile_64x64`` in the radix search) by hierarchical names, but
+never writes into the design. The probe and the run are built only when
+``MEMORY_SHADOW_PROBE`` is defined, which the sign-off configuration does for an
+extra bench of the same files. The netlists keep none of these names, so the
+run cannot go to gate level, and the bench as ``design.json`` builds it fails
+``+test=scan_shadow`` at once. Held at zero, ``scan_mode`` and ``scan_en`` also
+let the simulator drop the scan logic, which keeps the other runs fast.
+
+The probe samples once a cycle, after the falling-edge drivers and before the
+rising edge of ``clk``. The groups are computed in the bench from the
+observation group table of the specification. Addresses, write data and write
+mask are read at the macro pins, the enables before their scan-mode gating are
+formed from the wrapper's functional and BIST enables and its BIST select, and
+the compare reductions are taken from the wrapper's read data.
+
+.. list-table:: Memory shadow checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Check in each of the 12 wrappers
+   * - ``scan_mode`` high
+     - Read data equals the observation register by the mapping of the
+       specification: score bit b from register bit b mod 16, bank bit j of
+       field k from register bit (j + 4k) mod 16.
+   * - ``scan_mode`` high
+     - ``ce_in`` and ``we_in`` of the score macro, ``ren_in`` and ``wen_in``
+       of the bank, are low.
+   * - ``scan_mode`` or ``scan_en`` high in the cycle before
+     - The register holds the XOR groups of the inputs of the cycle before.
+   * - both low in the cycle before
+     - The register is unchanged, and with ``scan_mode`` low the read data
+       equals the macro's output.
+   * - end of the run
+     - Every group and every read bit was seen at 0 and at 1 with
+       ``scan_mode`` high.
+
+The run first serves a request in function, with every register held. It then
+raises ``scan_mode`` and, with ``scan_en`` low, starts a BIST run through the
+TAP and waits for its end, sends 1,500 keys while ``m_axis_tready`` is high
+half the time, and writes SCORE_INDEX eight times. With ``scan_en`` high in
+30% of the cycles at random it starts another BIST run and sends another 1,500
+keys. Four shifts of 316 cycles, the length of a chain, each end in one
+capture cycle. No index beat, BIST result or key is judged while ``scan_mode``
+is high, since the specification leaves them open. The run then lowers
+``scan_mode``, resets the TAP and then the core and APB together, and checks
+the reset values, IDCODE, cleared BIST results and a request of 1,000 keys
+with its stored keys.
+
+The run below was built with ``MEMORY_SHADOW_PROBE`` defined and run with
+``+test=scan_shadow +verilator+seed+1 +period_ns=1``. It simulates 27 us in
+1.5 s.
+
+.. list-table:: Memory shadow run
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Value
+   * - cycles with ``scan_mode`` high
+     - 14,684
+   * - of these, with ``scan_en`` high
+     - 2,725
+   * - capture checks per wrapper
+     - 14,684
+   * - hold checks per wrapper
+     - 12,383
+   * - mismatches
+     - 0
+   * - groups seen at 0 and 1
+     - 192 of 192
+   * - read bits seen at 0 and 1
+     - 1,280 of 1,280
+   * - macro inputs seen at 0 and 1, enables before gating
+     - 1,672 of 1,672
+
+The checks were seen to fail on altered copies of the RTL, outside the
+repository, each built with the probe and run as above.
+
+.. list-table:: Memory shadow checks on altered RTL
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - First failing line
+   * - score read bit b from register bit (b + 1) mod 16
+     - ``memory shadow: score macro 0 read data 8931...8931 in scan_mode,
+       expected 1263...1263 from observation 1263``
+   * - bank write data bit j of field k to group (j + 2k) mod 16
+     - ``memory shadow: bank 0 observation d755, expected 39ff from the
+       inputs of the cycle before``
+   * - bank write enable not gated by ``scan_mode``
+     - ``memory shadow: bank 0 ren_in 0 wen_in 1 in scan_mode``
+
+Moving the bank's mask pins from group (j + 4k + 2) mod 16 to
+(j + 4k + 1) mod 16 passed. Each field's sixteen mask pins carry one field
+enable, so every group still holds one copy of each enable, and the change
+alters nothing that the wrapper's inputs can show.
+
 Revision 2
 ----------
 
-The bench of revision 2 is this bench with ``eco/revision2.patch`` applied,
-and it runs from the copy that ``make eco1_sources`` writes under
-``build/eco1/src``. Its runs are those of revision 1. It expects the IDCODE
-32'h2B1D_0A5B, and it checks STATUS.flag_any against the expected flags
-wherever it checks FLAGS and wherever it checks STATUS on the idle slice.
+Revision 3 carries the function of revision 2 in its RTL, and the bench
+carries the checks that revision 2 added, with the IDCODE of revision 3,
+32'h3B1D_0A5B. It checks STATUS.flag_any against the expected flags wherever
+it checks FLAGS and wherever it checks STATUS on the idle slice.
 
 ``+test=framing`` raises each of the five flags alone, in the order
 early_last, surplus, frame_error, scale_error and weight_error. With the flag
@@ -228,7 +362,7 @@ writes, with flag_any set until the last one. ``+test=resets`` checks that
 flag_any is set before the APB reset that comes during keys and reads 0 after
 it.
 
-The bench of revision 2 also adds checks on logic that revision 1 already
+Revision 2 also added checks on logic that revision 1 already
 had, each written against a mutant that survived a sign-off draw with another
 seed. ``+test=bist`` loads BYPASS through Pause-IR, shifts through BYPASS with
 a pause in Pause-DR, ends the BYPASS pattern on a 1 so that an Update-DR taken
@@ -238,10 +372,6 @@ must all be taken. ``+test=edges`` adds a request of 2,051 tokens with
 k = 2,050, whose last word is partly filled past token 2,048. Counters and
 BIST_SUMMARY are read once more after the polling read matches, and must read
 the same.
-
-The sign-off configuration of revision 2 plants STATUS.flag_any held at 0
-in the patched copy (``tests/faults/flag_any_stuck.patch``), which the bench
-must fail.
 
 Files read
 ----------
@@ -261,9 +391,9 @@ are avoided rather than checked both ways. STATUS is read only after its
 synchronizer has had time to follow.
 
 The idle clock check in the macro models is switched on by any ``+test=``
-plusarg. The scan shift simulation gives none, because in shift every macro
-clock runs with the enables held off. Another simulation that shifts scan
-must not give ``+test=`` either.
+plusarg but ``+test=scan_shadow``. The scan shift simulation gives none,
+because in shift every macro clock runs with the enables held off. Another
+simulation that shifts scan must not give ``+test=`` either.
 
 Some changes inside the BIST and the compactor cannot be seen at the ports.
 A macro wrapper's BIST compare that flags a mismatch in the first cycle after

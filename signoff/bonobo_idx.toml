@@ -48,6 +48,13 @@ model = ["tests/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tests/models/fakeregfile_64x64.v"]
 
+# the memory shadow run reads the wrappers by hierarchical names, which no netlist keeps
+[[extra_bench]]
+top = "bonobo_idx_tb"
+files = ["tb/bonobo_idx_tb.sv", "tests/models/fakeram_256x128.v", "tests/models/fakeregfile_64x64.v"]
+defines = ["MEMORY_SHADOW_PROBE"]
+plusargs = ["+test=scan_shadow"]
+
 # scan
 
 [[inserted]]

@@ -1429,6 +1429,50 @@ module bonobo_idx_tb;
     return -1;
   endfunction
 
+  // the bank sequence over a mask pin stuck at 1: march c-, then ones written through one field's
+  // mask at a time, a read against that field alone and zeros through the same mask
+  function automatic integer bank_mask_first_failure(input integer mask_bit);
+    logic [63:0] memory [64];
+    logic [63:0] stuck;
+    logic [63:0] mask;
+    logic [63:0] expected;
+    bit value;
+    integer position;
+    stuck = 64'h0;
+    stuck[mask_bit] = 1'b1;
+    for (int word = 0; word < 64; word++)
+      memory[word] = 64'h0;
+
+    // march c- with the mask at ones
+    for (int march_step = 0; march_step < 6; march_step++) begin
+      for (int step = 0; step < 64; step++) begin
+        position = (march_step == 3 || march_step == 4) ? 63 - step : step;
+        if (march_step > 0) begin
+          value = (march_step == 2 || march_step == 4);
+          if (memory[position] != {64{value}})
+            return position;
+        end
+        if (march_step < 5) begin
+          value = (march_step == 1 || march_step == 3);
+          memory[position] = {64{value}};
+        end
+      end
+    end
+
+    // masked-write elements
+    for (int field = 0; field < 4; field++) begin
+      mask = (64'hFFFF << (16 * field)) | stuck;
+      expected = 64'hFFFF << (16 * field);
+      for (int word = 0; word < 64; word++) begin
+        memory[word] = memory[word] | mask;
+        if (memory[word] != expected)
+          return word;
+        memory[word] = memory[word] & ~mask;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic bist_start();
     logic [127:0] captured;
     tap_load_ir(IR_BIST_START);
@@ -2635,28 +2679,59 @@ module bonobo_idx_tb;
     check_bist_cleared("after rst_n across a capture");
   endtask
 
-  task automatic run_bist_fault(input integer expected_macro);
-    integer expected_address;
+  // a stuck cell in a score macro and a write mask pin stuck at 1 in a bank, each optional
+  task automatic run_bist_fault();
+    logic [11:0] fail_flags;
+    integer addresses [12];
     integer words;
+    integer mask_macro;
+    integer mask_bit;
     watchdog_ns = 100000.0;
-    if (!$value$plusargs("stuck_macro=%d", stuck_macro) || !$value$plusargs("stuck_addr=%d", stuck_address)
-        || !$value$plusargs("stuck_bit=%d", stuck_bit) || !$value$plusargs("stuck_value=%d", stuck_value))
-      stop_run("this run needs +stuck_macro, +stuck_addr, +stuck_bit and +stuck_value");
-    if (stuck_macro != expected_macro)
-      stop_run($sformatf("+test=%s expects +stuck_macro=%0d", test_name, expected_macro));
-    words = (stuck_macro < 8) ? 256 : 64;
-    expected_address = march_first_failure(words, stuck_address, stuck_value);
-    if (expected_address < 0)
-      stop_run("bench: the stuck cell gives no March C- failure");
+    fail_flags = 12'h0;
+    for (int m = 0; m < 12; m++)
+      addresses[m] = 0;
+
+    // stuck cell
+    if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+      if (!$value$plusargs("stuck_addr=%d", stuck_address) || !$value$plusargs("stuck_bit=%d", stuck_bit)
+          || !$value$plusargs("stuck_value=%d", stuck_value))
+        stop_run("+stuck_macro needs +stuck_addr, +stuck_bit and +stuck_value");
+      if (stuck_macro < 0 || stuck_macro > 11)
+        stop_run($sformatf("+stuck_macro=%0d names no macro", stuck_macro));
+      words = (stuck_macro < 8) ? 256 : 64;
+      addresses[stuck_macro] = march_first_failure(words, stuck_address, stuck_value);
+      if (addresses[stuck_macro] < 0)
+        stop_run("bench: the stuck cell gives no March C- failure");
+      fail_flags[stuck_macro] = 1'b1;
+    end
+
+    // stuck mask pin
+    mask_macro = -1;
+    if ($value$plusargs("stuck_mask_macro=%d", mask_macro)) begin
+      if (!$value$plusargs("stuck_mask_bit=%d", mask_bit))
+        stop_run("+stuck_mask_macro needs +stuck_mask_bit");
+      if (mask_macro < 8 || mask_macro > 11 || mask_bit < 0 || mask_bit > 63)
+        stop_run($sformatf("+stuck_mask_macro=%0d +stuck_mask_bit=%0d names no bank mask pin", mask_macro, mask_bit));
+      if (mask_macro == stuck_macro)
+        stop_run("bench: the stuck cell and the stuck mask pin must be in different macros");
+      addresses[mask_macro] = bank_mask_first_failure(mask_bit);
+      if (addresses[mask_macro] < 0)
+        stop_run("bench: the stuck mask pin gives no BIST failure");
+      fail_flags[mask_macro] = 1'b1;
+    end
+    if (fail_flags == 12'h0)
+      stop_run("this run needs +stuck_macro or +stuck_mask_macro");
 
     power_up(1'b0, 1'b1);
     tap_move(1'b0);
     bist_start();
     bist_wait(400);
-    check_bist_results(stuck_macro, expected_address);
+    check_bist_failures(fail_flags, addresses);
 
-    // request clear of the faulty macro
-    if (stuck_macro < 8) begin
+    // request clear of the faulty score macro
+    // A bank mask pin stuck at 1 changes the counts unless it is one of the top two bits of a
+    // field, which every update writes as zero. The request is left out for any other pin.
+    if (stuck_macro >= 0 && stuck_macro < 8 && (mask_macro < 0 || mask_bit % 16 >= 14)) begin
       build_query(PROFILE_SPREAD);
       build_keys(PROFILE_SPREAD, 1000);
       configure(100, 1000);
@@ -2688,6 +2763,411 @@ module bonobo_idx_tb;
     check_bist_failures(12'hFFF, addresses);
   endtask
 
+`ifdef MEMORY_SHADOW_PROBE
+  // memory shadow in scan_mode
+  // This part drives scan_mode and scan_en, so it is built only with the probe below. Held at
+  // their initial zeros, they let the simulator drop the scan logic and keep the other runs fast.
+
+  integer scan_enable_percent = 0;
+
+  always @(negedge clk)
+    if (scan_enable_percent > 0)
+      scan_en = $urandom_range(99) < scan_enable_percent;
+
+  task automatic set_scan_mode(input bit value);
+    @(negedge clk);
+    scan_mode = value;
+  endtask
+
+  // beats that the slice may or may not take, with no index beat judged
+  task automatic scan_traffic(input integer keys, input integer limit);
+    integer waited;
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, keys);
+    queue_request(keys / 10, keys, keys, keys);
+    waited = 0;
+    while (source_beats.size() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    flush_traffic();
+  endtask
+
+  // memory shadow probe
+  // The wrappers' scan-mode logic shows at no port of the RTL, so the probe reads it by
+  // hierarchical names. The netlists that the same bench runs on keep none of these names.
+
+  wire [15:0] score_observation [8];
+  wire [127:0] score_read_data [8];
+  wire [127:0] score_macro_read [8];
+  wire [127:0] score_pin_data [8];
+  wire [7:0] score_pin_address [8];
+  wire [7:0] score_pin_enable;
+  wire [7:0] score_pin_write;
+  wire [7:0] score_access;
+  wire [7:0] score_write;
+  wire [7:0] score_write_bit;
+
+  wire [15:0] bank_observation [4];
+  wire [63:0] bank_read_data [4];
+  wire [63:0] bank_macro_read [4];
+  wire [63:0] bank_pin_data [4];
+  wire [63:0] bank_pin_mask [4];
+  wire [5:0] bank_pin_read_address [4];
+  wire [5:0] bank_pin_write_address [4];
+  wire [3:0] bank_pin_read;
+  wire [3:0] bank_pin_write;
+  wire [3:0] bank_read;
+  wire [3:0] bank_write;
+  wire [3:0] bank_write_bit;
+
+  for (genvar m = 0; m < 8; m++) begin : g_score_probe
+    assign score_observation[m] = dut.u_score_buffer.u_bank[m].u_ram.observation;
+    assign score_read_data[m] = dut.u_score_buffer.u_bank[m].u_ram.read_data;
+    assign score_macro_read[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.rd_out;
+    assign score_pin_data[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.wd_in;
+    assign score_pin_address[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.addr_in;
+    assign score_pin_enable[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.ce_in;
+    assign score_pin_write[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.we_in;
+    assign score_access[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_select ?
+                             dut.u_score_buffer.u_bank[m].u_ram.bist_ce :
+                             dut.u_score_buffer.u_bank[m].u_ram.read_enable | dut.u_score_buffer.u_bank[m].u_ram.write_enable;
+    assign score_write[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_select ?
+                            dut.u_score_buffer.u_bank[m].u_ram.bist_we :
+                            dut.u_score_buffer.u_bank[m].u_ram.write_enable;
+    assign score_write_bit[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_wbit;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank_probe
+    assign bank_observation[k] = dut.u_radix.u_hist[k].u_regfile.observation;
+    assign bank_read_data[k] = dut.u_radix.u_hist[k].u_regfile.read_data;
+    assign bank_macro_read[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.rdata_out;
+    assign bank_pin_data[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wdata_in;
+    assign bank_pin_mask[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wmask_in;
+    assign bank_pin_read_address[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.raddr_in;
+    assign bank_pin_write_address[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.waddr_in;
+    assign bank_pin_read[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.ren_in;
+    assign bank_pin_write[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wen_in;
+    assign bank_read[k] = dut.u_radix.u_hist[k].u_regfile.bist_select ?
+                          dut.u_radix.u_hist[k].u_regfile.bist_ren :
+                          dut.u_radix.u_hist[k].u_regfile.read_enable;
+    assign bank_write[k] = dut.u_radix.u_hist[k].u_regfile.bist_select ?
+                           dut.u_radix.u_hist[k].u_regfile.bist_wen :
+                           dut.u_radix.u_hist[k].u_regfile.write_enable;
+    assign bank_write_bit[k] = dut.u_radix.u_hist[k].u_regfile.bist_wbit;
+  end
+
+  // observation groups by the table of the specification
+  function automatic logic [15:0] score_groups(input logic [127:0] data, input logic [7:0] address, input bit access,
+                                               input bit write, input bit write_bit, input logic [127:0] read_data);
+    logic [15:0] groups;
+    groups = 16'h0;
+    for (int i = 0; i < 128; i++)
+      groups[i % 16] ^= data[i];
+    for (int i = 0; i < 8; i++) begin
+      groups[i] ^= address[i];
+      groups[i] ^= |read_data[16*i +: 16];
+      groups[8 + i] ^= &read_data[16*i +: 16];
+    end
+    groups[8] ^= access;
+    groups[9] ^= write;
+    groups[10] ^= write_bit;
+    return groups;
+  endfunction
+
+  function automatic logic [15:0] bank_groups(input logic [63:0] data, input logic [63:0] mask, input logic [5:0] read_address,
+                                              input logic [5:0] write_address, input bit read, input bit write,
+                                              input bit write_bit, input logic [63:0] read_data);
+    logic [15:0] groups;
+    groups = 16'h0;
+    for (int field = 0; field < 4; field++)
+      for (int j = 0; j < 16; j++) begin
+        groups[(j + field) % 16] ^= data[16*field + j];
+        groups[(j + 4*field + 2) % 16] ^= mask[16*field + j];
+      end
+    for (int i = 0; i < 6; i++) begin
+      groups[i] ^= read_address[i];
+      groups[6 + i] ^= write_address[i];
+    end
+    for (int field = 0; field < 4; field++) begin
+      groups[field] ^= &read_data[16*field +: 16];
+      groups[8 + field] ^= |read_data[16*field +: 16];
+    end
+    groups[12] ^= read;
+    groups[13] ^= write;
+    groups[14] ^= write_bit;
+    return groups;
+  endfunction
+
+  // scan-mode read data by the mapping of the specification
+  function automatic logic [127:0] score_scan_read(input logic [15:0] observation);
+    logic [127:0] data;
+    for (int b = 0; b < 128; b++)
+      data[b] = observation[b % 16];
+    return data;
+  endfunction
+
+  function automatic logic [63:0] bank_scan_read(input logic [15:0] observation);
+    logic [63:0] data;
+    for (int field = 0; field < 4; field++)
+      for (int j = 0; j < 16; j++)
+        data[16*field + j] = observation[(j + 4*field) % 16];
+    return data;
+  endfunction
+
+  logic [15:0] score_expected [8];
+  logic [15:0] score_held [8];
+  logic [15:0] bank_expected [4];
+  logic [15:0] bank_held [4];
+  logic [15:0] score_group_low [8];
+  logic [15:0] score_group_high [8];
+  logic [15:0] bank_group_low [4];
+  logic [15:0] bank_group_high [4];
+  logic [127:0] score_bit_low [8];
+  logic [127:0] score_bit_high [8];
+  logic [63:0] bank_bit_low [4];
+  logic [63:0] bank_bit_high [4];
+  logic [137:0] score_input_low [8];
+  logic [137:0] score_input_high [8];
+  logic [141:0] bank_input_low [4];
+  logic [141:0] bank_input_high [4];
+  bit probe_started = 1'b0;
+  bit probe_clocked = 1'b0;
+  integer probe_scan_cycles = 0;
+  integer probe_shift_cycles = 0;
+  integer probe_capture_checks = 0;
+  integer probe_hold_checks = 0;
+  integer probe_errors = 0;
+
+  function automatic void probe_fail(input string message);
+    probe_errors = probe_errors + 1;
+    fail({"memory shadow: ", message});
+  endfunction
+
+  // once a cycle, after the falling-edge drivers and before the rising edge
+  function automatic void probe_sample();
+    logic [15:0] observation;
+    logic [127:0] expected_score;
+    logic [63:0] expected_bank;
+    logic [137:0] inputs_score;
+    logic [141:0] inputs_bank;
+
+    for (int m = 0; m < 8; m++) begin
+      observation = score_observation[m];
+
+      // capture of the inputs of the cycle before, or hold
+      if (probe_started && probe_clocked && observation != score_expected[m])
+        probe_fail($sformatf("score macro %0d observation %04h, expected %04h from the inputs of the cycle before",
+                             m, observation, score_expected[m]));
+      if (probe_started && !probe_clocked && observation != score_held[m])
+        probe_fail($sformatf("score macro %0d observation changed from %04h to %04h with scan_mode and scan_en low",
+                             m, score_held[m], observation));
+
+      // read data source and macro enables
+      if (scan_mode) begin
+        expected_score = score_scan_read(observation);
+        if (score_read_data[m] != expected_score)
+          probe_fail($sformatf("score macro %0d read data %032h in scan_mode, expected %032h from observation %04h",
+                               m, score_read_data[m], expected_score, observation));
+        if (score_pin_enable[m] || score_pin_write[m])
+          probe_fail($sformatf("score macro %0d ce_in %0b we_in %0b in scan_mode", m, score_pin_enable[m], score_pin_write[m]));
+        score_group_low[m] |= ~observation;
+        score_group_high[m] |= observation;
+        score_bit_low[m] |= ~score_read_data[m];
+        score_bit_high[m] |= score_read_data[m];
+        inputs_score = {score_write[m], score_access[m], score_pin_address[m], score_pin_data[m]};
+        score_input_low[m] |= ~inputs_score;
+        score_input_high[m] |= inputs_score;
+      end else if (score_read_data[m] != score_macro_read[m]) begin
+        probe_fail($sformatf("score macro %0d read data %032h with scan_mode low, the macro gives %032h",
+                             m, score_read_data[m], score_macro_read[m]));
+      end
+
+      score_expected[m] = score_groups(score_pin_data[m], score_pin_address[m], score_access[m], score_write[m],
+                                       score_write_bit[m], score_read_data[m]);
+      score_held[m] = observation;
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      observation = bank_observation[k];
+
+      // capture of the inputs of the cycle before, or hold
+      if (probe_started && probe_clocked && observation != bank_expected[k])
+        probe_fail($sformatf("bank %0d observation %04h, expected %04h from the inputs of the cycle before",
+                             k, observation, bank_expected[k]));
+      if (probe_started && !probe_clocked && observation != bank_held[k])
+        probe_fail($sformatf("bank %0d observation changed from %04h to %04h with scan_mode and scan_en low",
+                             k, bank_held[k], observation));
+
+      // read data source and macro enables
+      if (scan_mode) begin
+        expected_bank = bank_scan_read(observation);
+        if (bank_read_data[k] != expected_bank)
+          probe_fail($sformatf("bank %0d read data %016h in scan_mode, expected %016h from observation %04h",
+                               k, bank_read_data[k], expected_bank, observation));
+        if (bank_pin_read[k] || bank_pin_write[k])
+          probe_fail($sformatf("bank %0d ren_in %0b wen_in %0b in scan_mode", k, bank_pin_read[k], bank_pin_write[k]));
+        bank_group_low[k] |= ~observation;
+        bank_group_high[k] |= observation;
+        bank_bit_low[k] |= ~bank_read_data[k];
+        bank_bit_high[k] |= bank_read_data[k];
+        inputs_bank = {bank_write[k], bank_read[k], bank_pin_write_address[k], bank_pin_read_address[k],
+                       bank_pin_mask[k], bank_pin_data[k]};
+        bank_input_low[k] |= ~inputs_bank;
+        bank_input_high[k] |= inputs_bank;
+      end else if (bank_read_data[k] != bank_macro_read[k]) begin
+        probe_fail($sformatf("bank %0d read data %016h with scan_mode low, the macro gives %016h",
+                             k, bank_read_data[k], bank_macro_read[k]));
+      end
+
+      bank_expected[k] = bank_groups(bank_pin_data[k], bank_pin_mask[k], bank_pin_read_address[k], bank_pin_write_address[k],
+                                     bank_read[k], bank_write[k], bank_write_bit[k], bank_read_data[k]);
+      bank_held[k] = observation;
+    end
+
+    if (probe_started && probe_clocked)
+      probe_capture_checks = probe_capture_checks + 1;
+    if (probe_started && !probe_clocked)
+      probe_hold_checks = probe_hold_checks + 1;
+    if (scan_mode)
+      probe_scan_cycles = probe_scan_cycles + 1;
+    if (scan_mode && scan_en)
+      probe_shift_cycles = probe_shift_cycles + 1;
+    probe_clocked = scan_mode | scan_en;
+    probe_started = 1'b1;
+  endfunction
+
+  initial begin : shadow_probe
+    for (int m = 0; m < 8; m++) begin
+      score_group_low[m] = 16'h0;
+      score_group_high[m] = 16'h0;
+      score_bit_low[m] = 128'h0;
+      score_bit_high[m] = 128'h0;
+      score_input_low[m] = '0;
+      score_input_high[m] = '0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      bank_group_low[k] = 16'h0;
+      bank_group_high[k] = 16'h0;
+      bank_bit_low[k] = 64'h0;
+      bank_bit_high[k] = 64'h0;
+      bank_input_low[k] = '0;
+      bank_input_high[k] = '0;
+    end
+    forever begin
+      @(negedge clk);
+      #(core_period * 0.4);
+      probe_sample();
+    end
+  end
+
+  // every group and every read bit must have been seen at 0 and at 1 in scan_mode
+  task automatic probe_report();
+    integer groups_seen;
+    integer bits_seen;
+    integer inputs_seen;
+    groups_seen = 0;
+    bits_seen = 0;
+    inputs_seen = 0;
+    for (int m = 0; m < 8; m++) begin
+      groups_seen += $countones(score_group_low[m] & score_group_high[m]);
+      bits_seen += $countones(score_bit_low[m] & score_bit_high[m]);
+      inputs_seen += $countones(score_input_low[m] & score_input_high[m]);
+      if ((score_group_low[m] & score_group_high[m]) != 16'hFFFF)
+        fail($sformatf("memory shadow: score macro %0d groups never seen at both values: %04h",
+                       m, ~(score_group_low[m] & score_group_high[m])));
+    end
+    for (int k = 0; k < 4; k++) begin
+      groups_seen += $countones(bank_group_low[k] & bank_group_high[k]);
+      bits_seen += $countones(bank_bit_low[k] & bank_bit_high[k]);
+      inputs_seen += $countones(bank_input_low[k] & bank_input_high[k]);
+      if ((bank_group_low[k] & bank_group_high[k]) != 16'hFFFF)
+        fail($sformatf("memory shadow: bank %0d groups never seen at both values: %04h",
+                       k, ~(bank_group_low[k] & bank_group_high[k])));
+    end
+    if (bits_seen != 8 * 128 + 4 * 64)
+      fail($sformatf("memory shadow: %0d of %0d read bits seen at both values in scan_mode", bits_seen, 8 * 128 + 4 * 64));
+    $display("memory shadow: %0d cycles in scan_mode, %0d of them with scan_en high", probe_scan_cycles, probe_shift_cycles);
+    $display("memory shadow: %0d capture checks and %0d hold checks on each of the 12 wrappers, %0d mismatches",
+             probe_capture_checks, probe_hold_checks, probe_errors);
+    $display("memory shadow: %0d of 192 groups and %0d of %0d read bits seen at both values in scan_mode",
+             groups_seen, bits_seen, 8 * 128 + 4 * 64);
+    $display("memory shadow: %0d of %0d macro inputs seen at both values in scan_mode, enables before their gating",
+             inputs_seen, 8 * 138 + 4 * 142);
+  endtask
+
+  task automatic run_scan_shadow();
+    logic [31:0] data;
+    watchdog_ns = 120000.0;
+    power_up(1'b0, 1'b1);
+    tap_move(1'b0);
+
+    // function, with every observation register held
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 1000);
+    configure(100, 1000);
+    queue_request(100, 1000, 1000, 1000);
+    wait_requests(8000);
+
+    // capture: a bist run
+    set_scan_mode(1'b1);
+    core_cycles(50);
+    bist_start();
+    bist_wait(400);
+
+    // capture: keys and window fetches, with the read data from the observation registers
+    sink_ignore = 1'b1;
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 50;
+    scan_traffic(1500, 6000);
+    for (int fetch = 0; fetch < 8; fetch++) begin
+      apb_write(ADDR_SCORE_INDEX, random_below(8192));
+      apb_read(ADDR_STATUS, data);
+    end
+    core_cycles(2000);
+
+    // shift and capture at random during a bist run and keys
+    bist_start();
+    scan_enable_percent = 30;
+    scan_traffic(1500, 4000);
+    core_cycles(1000);
+    scan_enable_percent = 0;
+
+    // shift of a chain's length between single captures
+    for (int load = 0; load < 4; load++) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      core_cycles(316);
+      @(negedge clk);
+      scan_en = 1'b0;
+      core_cycles(1);
+    end
+
+    // function again after every reset
+    // The TAP reset goes first, so that no BIST request from the shift above outlives the core reset.
+    set_scan_mode(1'b0);
+    pulse_tap_reset();
+    core_cycles(20);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      pulse_apb_reset(APB_RESET_CYCLES);
+    join
+    sink_mode = SINK_ALWAYS;
+    check_reset_registers();
+    tap_move(1'b0);
+    tap_check_idcode("after scan_mode and every reset");
+    check_bist_cleared("after scan_mode and every reset");
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 1000);
+    configure(100, 1000);
+    queue_request(100, 1000, 1000, 1000);
+    wait_requests(8000);
+    for (int t = 0; t < 1000; t += 97)
+      window_check(t);
+    probe_report();
+  endtask
+`endif
+
   // run selection
 
   initial begin
@@ -2714,8 +3194,13 @@ module bonobo_idx_tb;
       "window": run_window();
       "numerics": run_numerics();
       "bist": run_bist();
-      "bist_fault_ram": run_bist_fault(5);
+      "bist_fault": run_bist_fault();
       "bist_fault_every": run_bist_fault_every();
+`ifdef MEMORY_SHADOW_PROBE
+      "scan_shadow": run_scan_shadow();
+`else
+      "scan_shadow": stop_run("+test=scan_shadow needs the bench built with MEMORY_SHADOW_PROBE defined");
+`endif
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     if (source_beats.size() != 0 || expected_beats.size() != 0)

@@ -68,7 +68,7 @@ module fakeram_256x128 (
 
         // idle clock edges are an error only under the functional bench, since
         // scan shift clocks every macro with its enables held off
-        idle_check = $test$plusargs("test=");
+        idle_check = $test$plusargs("test=") && !$test$plusargs("test=scan_shadow");
         idle_reported = 1'b0;
         clock_seen = 1'b0;
 

@@ -35,6 +35,9 @@ module fakeregfile_64x64 (
     reg stuck_enable;
     integer second_addr;
     reg second_enable;
+    integer stuck_mask_macro;
+    integer stuck_mask_bit;
+    reg [BITS-1:0] stuck_mask;
     integer i;
     integer j;
     integer digit;
@@ -75,7 +78,7 @@ module fakeregfile_64x64 (
 
         // idle clock edges are an error only under the functional bench, since
         // scan shift clocks every macro with its enables held off
-        idle_check = $test$plusargs("test=");
+        idle_check = $test$plusargs("test=") && !$test$plusargs("test=scan_shadow");
         idle_reported = 1'b0;
         clock_seen = 1'b0;
 
@@ -121,6 +124,21 @@ module fakeregfile_64x64 (
                          macro_index, stuck_addr, stuck_bit, stuck_value);
             end
         end
+
+        // +stuck_mask_macro holds one write mask pin of that macro at 1
+        stuck_mask = {BITS{1'b0}};
+        stuck_mask_macro = -1;
+        stuck_mask_bit = 0;
+        if ($value$plusargs("stuck_mask_macro=%d", stuck_mask_macro)) begin
+            if (!$value$plusargs("stuck_mask_bit=%d", stuck_mask_bit))
+                $display("error: %m: +stuck_mask_macro given without +stuck_mask_bit");
+            if (macro_index < 0)
+                $display("error: %m: no macro index found in the instance path");
+            if (macro_index >= 0 && stuck_mask_macro == macro_index) begin
+                stuck_mask[stuck_mask_bit] = 1'b1;
+                $display("note: %m: macro %0d write mask bit %0d stuck at 1", macro_index, stuck_mask_bit);
+            end
+        end
     end
 
     function [BITS-1:0] with_stuck;
@@ -143,7 +161,8 @@ module fakeregfile_64x64 (
                     mem[j] <= {BITS{1'bx}};
                 $display("warning: %m: wen_in=1 with waddr_in=%h at %0t", waddr_in, $time);
             end else begin
-                mem[waddr_in] <= with_stuck((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in), waddr_in);
+                mem[waddr_in] <= with_stuck((mem[waddr_in] & ~(wmask_in | stuck_mask)) |
+                                            (wdata_in & (wmask_in | stuck_mask)), waddr_in);
             end
         end else if (wen_in !== 1'b0) begin
             for (j = 0; j < WORD_DEPTH; j = j + 1)
