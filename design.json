@@ -11,7 +11,11 @@
     "rtl/score_lane.v",
     "rtl/head_sum.v",
     "rtl/stream_in.v",
+    "rtl/sram_input_select.v",
+    "rtl/sram_read_select.v",
     "rtl/sram_256x128.v",
+    "rtl/regfile_input_select.v",
+    "rtl/regfile_read_select.v",
     "rtl/regfile_64x64.v",
     "rtl/score_buffer.v",
     "rtl/radix_select.v",

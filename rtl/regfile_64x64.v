@@ -35,7 +35,6 @@ module regfile_64x64 (
     wire [63:0] macro_write_mask;
     wire [63:0] macro_read_data;
     wire        macro_clk;
-    wire [63:0] scan_read_data;
     wire [3:0]  field_any;
     wire [3:0]  field_all;
     wire [3:0]  field_error;
@@ -47,14 +46,33 @@ module regfile_64x64 (
     integer     i;
 
     // input select
-    assign read_request = bist_select ? bist_ren : read_enable;
-    assign write_request = bist_select ? bist_wen : write_enable;
+    // The select is a module of its own so that synthesis keeps the macro input nets that the
+    // groups below tap. Within one module it folds their XOR through the multiplexers and
+    // observes the functional inputs instead.
+    regfile_input_select u_input_select (
+        .bist_select         (bist_select),
+        .bist_ren            (bist_ren),
+        .bist_wen            (bist_wen),
+        .bist_raddr          (bist_raddr),
+        .bist_waddr          (bist_waddr),
+        .bist_wbit           (bist_wbit),
+        .bist_fields         (bist_fields),
+        .read_enable         (read_enable),
+        .write_enable        (write_enable),
+        .read_address        (read_address),
+        .write_address       (write_address),
+        .write_data          (write_data),
+        .write_fields        (write_fields),
+        .read_request        (read_request),
+        .write_request       (write_request),
+        .macro_read_address  (macro_read_address),
+        .macro_write_address (macro_write_address),
+        .macro_write_data    (macro_write_data),
+        .mask_fields         (mask_fields)
+    );
+
     assign macro_read = ~scan_mode & read_request;
     assign macro_write = ~scan_mode & write_request;
-    assign macro_read_address = bist_select ? bist_raddr : read_address;
-    assign macro_write_address = bist_select ? bist_waddr : write_address;
-    assign macro_write_data = bist_select ? {64{bist_wbit}} : write_data;
-    assign mask_fields = bist_select ? bist_fields : write_fields;
     assign macro_write_mask = {{16{mask_fields[3]}}, {16{mask_fields[2]}},
                                {16{mask_fields[1]}}, {16{mask_fields[0]}}};
 
@@ -78,24 +96,19 @@ module regfile_64x64 (
         .wmask_in  (macro_write_mask)
     );
 
-    // scan-mode read data
-    // Bit j of field k comes from register bit j + 4k, so neighbouring bits and the four
-    // count fields of a word have different sources.
+    // read select, x-bounding in scan and compare reductions
+    regfile_read_select u_read_select (
+        .scan_mode       (scan_mode),
+        .observation     (observation),
+        .macro_read_data (macro_read_data),
+        .read_data       (read_data),
+        .field_any       (field_any),
+        .field_all       (field_all)
+    );
+
     genvar b;
     generate
-        for (b = 0; b < 64; b = b + 1) begin : g_scan_read
-            assign scan_read_data[b] = observation[(b % 16 + 4 * (b / 16)) % 16];
-        end
-    endgenerate
-
-    // x-bounding in scan
-    assign read_data = scan_mode ? scan_read_data : macro_read_data;
-
-    // compare reductions by field
-    generate
         for (b = 0; b < 4; b = b + 1) begin : g_field
-            assign field_any[b] = |read_data[16*b +: 16];
-            assign field_all[b] = &read_data[16*b +: 16];
             assign field_error[b] = expect_value[b] ? ~field_all[b] : field_any[b];
         end
     endgenerate

@@ -28,7 +28,6 @@ module sram_256x128 (
     wire [127:0] macro_write_data;
     wire [127:0] macro_read_data;
     wire         macro_clk;
-    wire [127:0] scan_read_data;
     wire [7:0]   slice_any;
     wire [7:0]   slice_all;
     reg  [15:0]  observe_next;
@@ -39,12 +38,27 @@ module sram_256x128 (
     integer      i;
 
     // input select
-    assign enable_request = bist_select ? bist_ce : (read_enable | write_enable);
-    assign write_request = bist_select ? bist_we : write_enable;
+    // The select is a module of its own so that synthesis keeps the macro input nets that the
+    // groups below tap. Within one module it folds their XOR through the multiplexers and
+    // observes the functional inputs instead.
+    sram_input_select u_input_select (
+        .bist_select      (bist_select),
+        .bist_ce          (bist_ce),
+        .bist_we          (bist_we),
+        .bist_addr        (bist_addr),
+        .bist_wbit        (bist_wbit),
+        .read_enable      (read_enable),
+        .write_enable     (write_enable),
+        .address          (address),
+        .write_data       (write_data),
+        .enable_request   (enable_request),
+        .write_request    (write_request),
+        .macro_address    (macro_address),
+        .macro_write_data (macro_write_data)
+    );
+
     assign macro_enable = ~scan_mode & enable_request;
     assign macro_write = ~scan_mode & write_request;
-    assign macro_address = bist_select ? bist_addr : address;
-    assign macro_write_data = bist_select ? {128{bist_wbit}} : write_data;
 
     clock_gate u_clock_gate (
         .clk_in      (clk),
@@ -62,24 +76,15 @@ module sram_256x128 (
         .ce_in   (macro_enable)
     );
 
-    // scan-mode read data, neighbouring bits from different register bits
-    genvar b;
-    generate
-        for (b = 0; b < 128; b = b + 1) begin : g_scan_read
-            assign scan_read_data[b] = observation[b % 16];
-        end
-    endgenerate
-
-    // x-bounding in scan
-    assign read_data = scan_mode ? scan_read_data : macro_read_data;
-
-    // compare reductions over slices whose bits have distinct scan-mode sources
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : g_slice
-            assign slice_any[b] = |read_data[16*b +: 16];
-            assign slice_all[b] = &read_data[16*b +: 16];
-        end
-    endgenerate
+    // read select, x-bounding in scan and compare reductions
+    sram_read_select u_read_select (
+        .scan_mode       (scan_mode),
+        .observation     (observation),
+        .macro_read_data (macro_read_data),
+        .read_data       (read_data),
+        .slice_any       (slice_any),
+        .slice_all       (slice_all)
+    );
 
     // observation groups
     // Write data bit i goes to group i mod 16, so each group holds eight copies of the BIST write
