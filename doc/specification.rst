@@ -201,6 +201,17 @@ read from the RTL and the cell counts of each module.
      - The 120-bit BIST_RESULT and 32-bit IDCODE shift registers take most
        of its 169 flops.
 
+Revision 3 adds the memory shadow logic of the Test section. Its synthesis
+at commit ``5cdc472`` counts 58,192 cells, 3,514 or 6.4% more than revision
+2's 54,678, and 7,243 um2 of standard cells. A score wrapper grows from 421 to
+722 cells, of which 180 form the input select, 349 the read select with the
+compare reductions and 191 the observation register with its XOR trees
+over 155 inputs. A bank wrapper grows from 237 to 447 cells. The plan
+expected 1,600 to 2,000 cells. The difference is the read select, whose
+multiplexer takes an AND-OR cell and an inverter where the former bound took
+one AND gate, and the compare reductions, which now stop at 16 bits. The
+bank BIST adds 19 flops for its field and expected-value registers.
+
 The memory BIST is below its estimate because each macro's compare sits in
 its wrapper and counts in the score buffer or the radix search. The stream
 input is below because two lanes need two key copies, not four, and because
@@ -232,7 +243,9 @@ Memories
      - lane t mod 4, word bucket[7:2], field bucket[1:0], 14-bit count
 
 Every macro sits behind a wrapper (``sram_256x128``, ``regfile_64x64``) that
-holds its clock gate, the BIST multiplexers and the BIST compare. The project
+holds its clock gate, the BIST multiplexers, the BIST compare and, from
+revision 3, the scan-mode observation register and read data source described
+under Test. The project
 keeps its own behavioral model of each macro, since the kit's model of the
 register file has different ports and its 256x128 model ORs its writes. Each
 model can hold stuck cells chosen by plusargs, one at 0 or 1 in a named
@@ -403,8 +416,8 @@ Scan
 
 Full scan replaces every flop with a scan flop, except the TAP flops listed
 above. The flops are stitched in placement order into 24 chains whose lengths
-differ by at most 1%. At about 8,000 flops a chain holds about 333, so the
-spread allows 3 flops. A chain that passes from one clock domain to another
+differ by at most 1%. Revision 3 has 7,601 scan flops, so a chain holds 316
+or 317 and the spread allows 3 flops. A chain that passes from one clock domain to another
 does so through a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the
 launching domain. The chains start and end at the west edge, and none ends on
 the first stage of a synchronizer. Shift runs at 100 MHz on all three clocks.
@@ -414,13 +427,91 @@ test enable on ``scan_en``, so every gated flop shifts. Each macro's clock is
 gated by its own access enable, which also keeps the macro power that the
 Liberty views charge to real accesses.
 
-In ``scan_mode`` the macros' read data is forced to a known value and their
-enables are held off (X-bounding), so no unknown from a macro reaches a scan
-flop. The ATPG of release 1.2 found one exception. The BIST compare of each
-score bank takes the raw read data, so the bank's ``bist_error`` flop can
-capture an unknown when the loaded state enables the compare, and the
-patterns leave those eight flops unobserved. The synchronized resets are held inactive, and the BIST select register
-is on a chain like any other control flop.
+Memory shadow
+~~~~~~~~~~~~~
+
+Scan cannot see through a macro, so each wrapper makes the logic in front of
+and behind its macro observable and controllable in ``scan_mode``. This logic
+is new in revision 3 and does not change function or BIST while ``scan_mode``
+is low. The observation registers then hold their value, but their XOR trees
+follow the macro inputs and so draw some power in function, which the power
+figure of the sign-off workload includes.
+
+Each wrapper has a 16-bit observation register, ``observation``, whose flops
+capture XOR groups of every input that the wrapper gives its macro. These are
+the address, write data and write mask pins and the enables before their
+scan-mode gating. The input select and the read select of each wrapper are
+modules of their own, so that synthesis keeps the macro input nets that the
+groups tap and the read multiplexer that bounds the read data. Within one
+module it folded each group's XOR through the BIST multiplexers, since the
+group's even number of BIST write bit copies cancel, and the groups then
+observed the functional inputs instead of the pins. The register has its own clock gate, enabled by
+``scan_mode`` with the test enable on ``scan_en``, so in functional and BIST
+operation it neither clocks nor toggles, while in scan it shifts and captures
+on ``core_clk`` like any other flop. The twelve registers add 192 scan flops.
+
+A net that reaches several macro pins of one wrapper would cancel in a group
+that holds an even number of its pins. The grouping therefore gives every such
+net an odd number of pins in at least one group, or taps it once at its stem.
+
+.. list-table:: Observation groups
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Input
+     - ``sram_256x128`` (138 pins)
+     - ``regfile_64x64`` (142 pins)
+   * - Write data bit
+     - bit i to group i mod 16
+     - bit j of field k to group (j + k) mod 16, so the four copies of a count
+       bit land in four groups
+   * - Write mask bit
+     - none
+     - bit j of field k to group (j + 4k + 2) mod 16, one pin of each field in
+       every group
+   * - Address bit
+     - bit i to group i
+     - read address bit i to group i, write address bit i to group 6 + i
+   * - Enables
+     - access request to group 8, write request to group 9
+     - read request to group 12, write request to group 13
+   * - BIST write bit, tapped at its stem
+     - group 10
+     - group 14
+   * - Compare reductions
+     - OR of slice m to group m, AND of slice m to group 8 + m
+     - AND of field k to group k, OR of field k to group 8 + k
+
+In ``scan_mode`` the read data comes from the observation register in place of
+the macro. A multiplexer replaces the former AND gate, so the functional read
+path keeps its depth. Each read bit takes one register bit, spread so that
+neighbouring bits come from different register bits. In the score wrapper bit
+b comes from register bit b mod 16. In the bank wrapper bit j of field k comes
+from register bit (j + 4k) mod 16, so the four count fields of a word also
+differ. The source is registered, so no combinational path runs from a
+wrapper's read data back to its own inputs, although the histogram update
+reads a count, adds one and writes it back to the same bank.
+
+The BIST compare reduces the read word, an AND for expected ones and an OR for
+expected zeros. A fault on one leg needs that bit alone to differ, which bits
+sharing a register source cannot give. The compare is therefore built from
+partial reductions over bits with distinct sources, 16-bit slices in the score
+wrapper and the four fields in the bank, and each partial reduction joins an
+observation group. A fault that the ATPG still cannot test in the compare, for
+example on a leg of the final OR of the slice reductions, is a limit of the test
+logic and counts as untested, not as redundant.
+
+X-bounding
+~~~~~~~~~~
+
+In ``scan_mode`` the macros' enables are held off and their read data is
+replaced by the observation register, so no macro output reaches a flop,
+the BIST compare flops included. The ATPG of revision 2 found the eight score
+banks' ``bist_error`` flops able to capture an unknown. In revision 3 the
+compare reads the multiplexed read data, and the ATPG model observes those
+flops and fails on any flop that can capture an unknown. The synchronized
+resets are held inactive, and the BIST select register is on a chain like any
+other control flop.
 
 Stuck-at coverage
 ~~~~~~~~~~~~~~~~~
@@ -434,6 +525,14 @@ undetectable. The figure is measured on the final netlist of the handed-off
 layout with the capture procedure of the integration notes, so the macros are
 black boxes behind the scan-mode X-bounding and their pins count as untested by
 scan.
+
+Revision 2 reached 91.42% in release 1.2, and the memory shadow logic of
+revision 3 is there to close the gap. Revision 3 is expected at 96.5% to
+97.5%. What stays lost is the macro pins and macro clocks, which memory BIST
+tests and scan does not credit, the macro side of each read multiplexer with
+any buffer on those nets, the TAP's untestable faults while it is held in
+reset during capture, and the open-clock faults of the lockup latches. The
+ATPG step of ``make signoff`` fails when the test coverage is below 95%.
 
 Test points
 ~~~~~~~~~~~
@@ -457,9 +556,9 @@ test coverage over the block, short of the 95% aim, but every unit without a
 macro reached 99.5% to 100%, the head sum with its ReLU zero-detect at 100%,
 and no random-resistant cone was left. The loss lies in the macro shadow,
 29,960 faults seen only at macro inputs or between a macro and its
-X-bounding, which control points do not reach. Observing the macro inputs and
-giving the read data a scan-loaded source in ``scan_mode`` would recover them,
-for a test coverage of up to 98.5%, and is work for a later revision.
+X-bounding, which control points do not reach. Revision 3 recovers them with
+the memory shadow logic above, which observes the macro inputs and gives the
+read data a scan-loaded source, and still plants no control point.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -468,7 +567,21 @@ The BIST engine runs March C- at 1.0 GHz with all-zero and all-one words:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). The eight
 score macros run in parallel over 256 words, which takes 10 x 256 = 2,560
 operation cycles. The four banks run in parallel over 64 words, with writes on
-the write port and reads on the read port, which takes 640. Each macro
+the write port and reads on the read port, which takes 640.
+
+March C- writes whole words with the bank's write mask forced to ones, so a
+mask pin stuck at 1 would pass it, and scan cannot see past the pin. The banks
+therefore run four masked-write elements after March C-, one for each field f.
+Each word, in ascending order, gets ones written through field f's mask alone,
+then a read that expects ones in field f and zeros in the other three fields,
+then zeros written through field f's mask. A mask pin stuck at 1 in any other
+field writes ones into that field and fails the read, at address 0 of the first
+element whose field differs from the pin's, the same address as a stuck cell
+in word 0, from which only the failing element would tell it apart. A mask pin
+stuck at 0 already fails March C-. The elements take 4 x 3 x 64 = 768
+cycles, so the banks finish after 1,408 cycles, inside the score macros' 2,560,
+and the BIST run time does not change. The compare of a bank takes the
+expected value by field. Each macro
 records a done flag, a fail flag and the address of its first mismatching
 read. The run starts only while the slice is idle, holds ``s_axis_tready`` low,
 and is followed by the 64-cycle bank clear. The results are readable from a
