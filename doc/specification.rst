@@ -203,7 +203,8 @@ read from the RTL and the cell counts of each module.
 
 Revision 3 adds the memory shadow logic of the Test section. Its synthesis
 at commit ``5cdc472`` counts 58,192 cells, 3,514 or 6.4% more than revision
-2's 54,678, and 7,243 um2 of standard cells. A score wrapper grows from 421 to
+2's 54,678, and 7,490 um2 of standard cells by the project's utilization
+script, for 53.33% of the kept core. A score wrapper grows from 421 to
 722 cells, of which 180 form the input select, 349 the read select with the
 compare reductions and 191 the observation register with its XOR trees
 over 155 inputs. A bank wrapper grows from 237 to 447 cells. The plan
@@ -623,7 +624,11 @@ synthesized netlist plus the macro area, over the core area.
      - 229 by 153 to 238 by 159 um
 
 The core is planned at about 230 by 155 um (35,650 um2), which the measured
-cell area then confirms or corrects.
+cell area then confirms or corrects. The synthesis of the frozen RTL set it at
+578 rows, 236.25 by 156.06 um (36,869 um2), inside a die of 240.57 by
+160.38 um. Revision 3 keeps that outline, since the cluster's row of slices is
+laid out with its abstract, and adds its memory shadow logic on it, so it
+measures 53.33% and the floorplan check holds it to 53.4%.
 
 ::
 
@@ -713,7 +718,7 @@ Budgets
      - at most 28% of cells
      - project script
    * - Utilization
-     - 52% at the floorplan
+     - 52% at the floorplan at RTL freeze, 53.4% at most for revision 3 on the kept outline
      - project script
    * - Chains
      - 24, spread at most 1%, lockup latch at each domain change

@@ -3,7 +3,7 @@ set ::flow_dir [file dirname [file normalize [info script]]]
 # outline and utilization
 # The core keeps the 578 rows that were sized at RTL freeze for 52% utilization, so that the abstract
 # stays the one that the cluster's row of slices is laid out with. Revision 3 adds its memory test
-# logic on that outline, and utilization is held to the 53.30% that its synthesis at commit af0fc09
+# logic on that outline, and utilization is held to the 53.33% that its synthesis at commit 5cdc472
 # measured there, rounded up.
 set ::core_rows         578
 set ::die_aspect_ratio  1.5
