@@ -11,19 +11,49 @@ grid in the "Bonobo-IDX specification".
 Revisions
 ---------
 
-Revision 2 is the one handed off. It was made as an ECO on the layout of
-release 1.0, and differs from revision 1 only in STATUS bit 5 (``flag_any``)
-and the IDCODE, as the "Bonobo-IDX interface specification" gives under
-Revisions. The ECO added three logic cells and 24 hold buffers with fill,
-moved no cell and left every port, pin, clock and macro where it was. Hold at
-FF is +12.0 ps in revision 2 against +5.4 ps in revision 1. Both revisions
-are signed off. The abstract of revision 2 is the same file as that of
-revision 1, so the floorplan of the top does not change. The netlist, SPEF, timing models and GDS change and must
-be taken from revision 2.
+Revision 3 is the one handed off. It keeps the function of revision 2, with
+STATUS bit 5 (``flag_any``) now in its RTL, and adds test logic around the
+twelve macros: an observation register in each memory wrapper, which lets scan
+test the logic in front of and behind the macro, and four masked-write
+elements in the BIST of the histogram banks, which test the banks' write
+mask. It is implemented again from RTL on the floorplan of the earlier
+revisions, with the same outline, macro placement, pins, pin order and power
+pins. ``make signoff`` compares its abstract with that of release 1.1 and
+fails on any difference in the outline or a pin, so the floorplan of the
+cluster's row of slices stays as it is.
+
+.. list-table:: Changes with revision 3
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Change
+   * - Abstract: outline, pins, pin order, power pins
+     - none
+   * - Ports, registers, clocks, resets and port budgets
+     - none, apart from the IDCODE
+   * - IDCODE
+     - 32'h3B1D_0A5B
+   * - Memory BIST
+     - the same procedure and run time, and a bank write mask pin stuck at 1
+       or 0 now fails, at address 0
+   * - Scan chains
+     - 24 chains of 316 or 317 flops, given in a new scan chain view
+   * - Scan patterns
+     - a new pattern set (STIL view), which replaces that of release 1.2
+   * - Netlist, SPEF, timing models, SDC and GDS
+     - new views of the revision 3 layout
+   * - Timing, power and IR figures, sign-off verdict
+     - from the revision 3 sign-off run, in the README's table of targets and
+       measured results
+
+Revision 1 is release 1.0. Revision 2, in releases 1.1 and 1.2, was made from
+it as an ECO on its layout. Each release is rebuilt by ``make release`` at its
+own commit.
 
 .. list-table:: Revisions
    :header-rows: 1
-   :widths: 15 25 30 30
+   :widths: 12 18 40 30
 
    * - Revision
      - IDCODE
@@ -31,12 +61,17 @@ be taken from revision 2.
      - Views
    * - 1
      - 32'h1B1D_0A5B
-     - ``make`` to ``build/bonobo_idx/final.odb``
-     - ``build/bonobo_idx/views``
+     - ``make release`` at ``bead341`` (release 1.0)
+     - ``build/bonobo_idx/views`` of that commit
    * - 2
      - 32'h2B1D_0A5B
-     - ``make eco1`` on that database, to ``build/eco1/final.odb``
-     - ``build/eco1/views``
+     - ``make release`` at ``fabdb51`` (release 1.1) or ``d8ccdc1``
+       (release 1.2), as an ECO on the revision 1 database
+     - ``build/eco1/views`` of that commit
+   * - 3
+     - 32'h3B1D_0A5B
+     - ``make signoff`` or ``make release`` on the current sources, from RTL
+     - ``build/bonobo_idx/views``
 
 Instantiation
 -------------
@@ -168,8 +203,8 @@ same in every slice, so that each bus bit meets every slice at the same
 offset. The west edge carries the scan, clock and reset, APB and TAP pins.
 South pins are on M5 and west pins on M4, each 0.024 by 0.192 um at the die
 edge. The positions below are pin centres from the die's lower-left corner in
-the release layout (commit ``bead341``), and ``bonobo_idx.pins`` lists every
-pin.
+the layout of release 1.0 (commit ``bead341``), which every later revision
+keeps, and ``bonobo_idx.pins`` lists every pin.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -284,9 +319,9 @@ asynchronous and are bounded to 1 ns from the pin inside the block.
 IEEE Standard for Test Access Port and Boundary-Scan Architecture (IEEE
 1149.1) requires, and the tester samples them on the next rising edge. Their
 budget therefore counts from the falling edge. The TDO flops sit at their
-pins, and their clock-to-pin delay from the fall of ``tck`` was 0.260 ns at SS
-and 0.138 ns at FF in the release run (``make release`` at commit
-``bead341``).
+pins. Their clock-to-pin delay from the fall of ``tck`` is measured at SS and
+FF in ``make signoff``, and the figures of revision 3 are recorded in the
+README's table of targets and measured results.
 
 Power
 -----
@@ -338,41 +373,26 @@ over the block, the analysis must be repeated.
 The "Bonobo-IDX requirements" (Targets) allow 3% of static drop per rail at
 1.25 times the workload power, and the levels above the block share that limit
 with it, since their drops add. Static drop is linear in current, so the
-block's share is its drop at the workload power scaled by 1.25. The workload
-power is that of full-rate scoring with histogram updates, because scan shift
-draws less (10.82 mW, 0.176 of the workload's).
+block's share is its drop at the workload power scaled by 1.25, and the rest
+of the 3% is left for the levels above. The workload power is that of
+full-rate scoring with histogram updates, or of scan shift if that is higher,
+and ``make signoff`` compares the two.
 
-.. list-table:: Static IR drop of the block, release run
-   :header-rows: 1
-   :widths: 12 24 20 20 24
-
-   * - Rail
-     - At the workload power, 61.46 mW
-     - At 1.25 times
-     - Share of the 3%
-     - Left for the levels above
-   * - ``VSS``
-     - 1.72%
-     - 2.15%
-     - 72%
-     - 0.85%
-   * - ``VDD``
-     - 0.87%
-     - 1.09%
-     - 36%
-     - 1.91%
-
-These figures and the shift power above come from the release run
-(``make release`` at commit ``bead341``), which held the drop at the workload
-power to 2.4%. The worst ``VSS`` drop is at the north-east histogram bank and the worst
-``VDD`` drop near the north-east corner. The macros' power is the
-specification's stated figure, 3.0 mW for each score macro and 1.5 mW for
-each bank, on top of what their views charge.
+The drop of each rail at the workload power, the workload power and the shift
+power of revision 3 come from its sign-off run and are recorded in the
+README's table of targets and measured results. In revision 3 the XOR groups
+of the memory wrappers' observation logic toggle with the macro inputs in
+functional operation, although their registers are not clocked, so the
+workload power includes them. The macros' power is the specification's stated
+figure, 3.0 mW for each score macro and 1.5 mW for each bank, on top of what
+their views charge.
 
 Hand-off views
 --------------
 
 The views describe the final layout and carry sign-off's parasitics.
+``make signoff`` writes those of revision 3 to ``build/bonobo_idx/views/``,
+with a SHA-256 of each file in ``build/bonobo_idx/views.sha256``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -435,6 +455,15 @@ The views describe the final layout and carry sign-off's parasitics.
      - scan chains, with each chain's ports, length, lockup latches, shift
        cycles and polarity, and its flops in shift order with their clocks
        and edges
+   * - ``bonobo_idx_lockup.txt``
+     -
+     -
+     - lockup latches, with each one's chain, position and location, and its
+       launching and capturing flops with their clocks
+   * - ``bonobo_idx.stil``
+     -
+     - ``scan_capture``, ``scan_shift``
+     - stuck-at pattern set, described under Scan patterns
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. Each model gives the setup and hold of every input against its
@@ -449,8 +478,9 @@ case analysis whose effect lies inside the block. In ``bist`` the BIST select
 register is held high, so the engine drives the macros at ``core_clk``, while
 the key port is closed and only the TAP and APB are in use. In
 ``scan_capture`` ``scan_mode`` is high, which holds the synchronized resets
-inactive, forces the macros' read data and leaves the BIST select free, and
-the tester pulses one clock at a time. The ``func`` models therefore serve
+inactive, holds the macros disabled, takes their read data from the memory
+wrappers' observation registers and leaves the BIST select free, and the
+tester pulses one clock at a time. The ``func`` models therefore serve
 both modes at the top, and the block's own paths in these modes are closed at
 SS and FF in its sign-off. ``scan_shift`` has its own models, since it times
 all three clocks at 10 ns from one source with 4 ns budgets on every port.
@@ -478,48 +508,23 @@ Scan test
 
 The block has 24 scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
 in placement order and ending at the west edge. The TAP controller, its
-instruction register and its BIST request flop are off the chains. ASAP7 scan
-flops have only an inverted output and the lockup latches do not invert, so a
-chain with an odd number of flops delivers the complement of its data. The
-chains of the release layout are below. Their lengths spread by 0.32%, and
-the release run shifted a pattern through every chain of the final netlist
-with all 24 passing.
+instruction register and its BIST request flop are off the chains. Revision 3
+has 7,601 scan flops, 211 more than revision 2, so each chain holds 316 or 317
+(the "Bonobo-IDX specification", section Test). The new flops are the
+observation registers of the twelve memory wrappers and the bank BIST's
+added state.
 
-.. list-table:: Scan chains
-   :header-rows: 1
-   :widths: 18 10 34 14 24
-
-   * - Chains
-     - Flops
-     - Domains in shift order
-     - Lockup latches
-     - Polarity
-   * - 0 to 14, 17 to 21
-     - 308
-     - ``core_clk``
-     - 0
-     - true
-   * - 15
-     - 308
-     - ``tap_clk`` falling (2), ``tap_clk`` (162), ``apb_clk`` (143),
-       ``core_clk`` (1)
-     - 3
-     - true, first bit out after 307 cycles
-   * - 16
-     - 308
-     - ``apb_clk`` (226), ``core_clk`` (82)
-     - 1
-     - true
-   * - 22, 23
-     - 307
-     - ``core_clk``
-     - 0
-     - complement
-
-Each lockup latch is clocked by the launching domain. Chain 15 starts with the
-two TDO flops, which are clocked on the falling edge of ``tck``. They capture
-``scan_in[15]`` at the falling edge of the cycle in which it is driven, so that
-chain delivers its first bit one cycle early.
+ASAP7 scan flops have only an inverted output and the lockup latches do not
+invert, so a chain with an odd number of flops delivers the complement of its
+data. Each lockup latch is clocked by the launching domain. The chain that
+starts with the two TDO flops, which are clocked on the falling edge of
+``tck``, captures its ``scan_in`` bit at the falling edge of the cycle in
+which it is driven, and so delivers its first bit one cycle early. The scan
+chain view gives each chain's length, domains in shift order, lockup latches,
+shift cycles and polarity for the built layout. The spread of the chain
+lengths and the result of the scan shift simulation through every chain of
+the final netlist are recorded in the README's table of targets and measured
+results.
 
 .. list-table:: Scan procedure
    :header-rows: 1
@@ -530,9 +535,10 @@ chain delivers its first bit one cycle early.
    * - 1
      - Hold ``scan_mode`` high for the whole test, with ``trst_n`` low and
        ``rst_n`` and ``presetn`` high. The synchronized resets are then
-       inactive and the macros are disabled with their read data at 0. The
-       shift simulation also holds ``tap_tms`` high and the functional inputs
-       at 0.
+       inactive and the macros are disabled. Each memory wrapper's read data
+       comes from its observation register, which is on the chains, so the
+       logic behind the macros sees loaded values. The shift simulation also
+       holds ``tap_tms`` high and the functional inputs at 0.
    * - 2
      - Set ``scan_en`` high and shift with ``clk``, ``pclk`` and ``tck``
        driven together at 100 MHz from one source. The shift simulation
@@ -549,7 +555,7 @@ chain delivers its first bit one cycle early.
 Scan patterns
 ~~~~~~~~~~~~~
 
-``bonobo_idx.stil`` (IEEE 1450) holds the stuck-at pattern set of revision 2,
+``bonobo_idx.stil`` (IEEE 1450) holds the stuck-at pattern set of revision 3,
 made by the project's ATPG from the netlist view and the scan chain view. Its
 ScanStructures give the 24 chains with their lengths and the ScanCells of
 each in shift order, whose values are those of the scan flops' QN pins. The
@@ -566,11 +572,12 @@ procedures follow the scan procedure above.
        low, ``tap_tms`` 1 and the other functional inputs 0
    * - ``load_unload``
      - one 10 ns cycle with ``scan_en`` 1 and the clocks low, which places
-       the first ``scan_in`` bit, then 308 shift cycles of 10 ns with
-       ``clk``, ``pclk`` and ``tck`` pulsed together (rising at 2 ns,
-       falling at 7 ns), ``scan_in`` applied at 4 ns and ``scan_out``
-       strobed at 1 ns, 309 tester cycles in all. The functional inputs keep
-       their last values.
+       the first ``scan_in`` bit, then one shift cycle of 10 ns for each
+       shift cycle of the longest chain, with ``clk``, ``pclk`` and ``tck``
+       pulsed together (rising at 2 ns, falling at 7 ns), ``scan_in``
+       applied at 4 ns and ``scan_out`` strobed at 1 ns. With chains of 317
+       flops this is 317 shift cycles, 318 tester cycles in all. The
+       functional inputs keep their last values.
    * - ``capture_clk``, ``capture_pclk``, ``capture_tck``
      - one 40 ns cycle with ``scan_en`` 0, the functional inputs applied at
        0 ns, the outputs strobed at 15 ns and the one named clock pulsed
@@ -583,36 +590,27 @@ STIL pattern k + 1. The TAP stays in reset, and the flops
 of the clocks that are not pulsed keep their loaded values, which the unload
 compares.
 
-.. list-table:: Pattern set of release 1.2
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Value
-   * - Patterns
-     - 2,715 (the chain test and 2,714 captures: 2,436 on ``clk``, 267 on
-       ``pclk``, 11 on ``tck``)
-   * - Tester cycles
-     - 841,959
-   * - Tester time at 100 MHz shift
-     - 8.50 ms
-   * - Stuck-at test coverage
-     - 91.42% (fault coverage 87.97%)
-
-The release run replayed every pattern of the file on the final netlist in
-simulation without a mismatch, and the coverage, its losses and the fault
-injection are in the ATPG record of the release. The macros are not tested
-by these patterns, which memory BIST covers.
+The pattern count, the tester cycles and the tester time at 100 MHz shift,
+and the stuck-at test and fault coverage of revision 3 are recorded in the
+run record "Stuck-at ATPG" and in the README's table of targets and measured
+results, from the ``make signoff`` run that wrote the view. The ATPG step of
+``make signoff`` fails below 95% test coverage. The same run replays every
+pattern of the file on the final netlist in simulation, without faults and
+with a sample of faults, and the record gives the result. The macros
+themselves are not tested by these patterns, which memory BIST covers, but
+the logic in front of and behind them is.
 
 Memory BIST
 -----------
 
-BIST tests all 12 macros with March C- at 1.0 GHz and is controlled from the
-TAP. A run starts once the slice is idle. A request whose first query beat was
-taken completes first, and the key port then stays closed until the run and
-the following bank clear are over, so stream traffic may be offered
-throughout. ``scan_mode`` and ``scan_en`` stay low and ``clk`` runs at full
-speed.
+BIST tests all 12 macros with March C- at 1.0 GHz, followed in the histogram
+banks by four masked-write elements that test the write mask, and is
+controlled from the TAP. The elements are given in the "Bonobo-IDX interface
+specification" (Memory BIST). A run starts once the slice is idle. A request
+whose first query beat was taken completes first, and the key port then stays
+closed until the run and the following bank clear are over, so stream traffic
+may be offered throughout. ``scan_mode`` and ``scan_en`` stay low and ``clk``
+runs at full speed.
 
 .. list-table:: TAP instructions, shifted bit 0 first
    :header-rows: 1
@@ -625,8 +623,8 @@ speed.
    * - IDCODE
      - 4'b0001
      - 32
-     - 32'h1B1D_0A5B in revision 1 (release 1.0) and 32'h2B1D_0A5B in
-       revision 2, selected after Test-Logic-Reset
+     - 32'h3B1D_0A5B in revision 3, selected after Test-Logic-Reset
+       (32'h1B1D_0A5B and 32'h2B1D_0A5B in revisions 1 and 2)
    * - BIST_START
      - 4'b1000
      - 1
@@ -659,8 +657,8 @@ to 7 and ``u_radix.u_hist[m-8]`` for m = 8 to 11.
        6-bit address is zero-extended)
 
 The procedure below is the one that the testbench's BIST runs drive.
-``test=bist`` runs every step on clean models, and ``test=bist_fault_ram``
-and ``test=bist_fault_every`` run them with stuck cells.
+``test=bist`` runs every step on clean models, and ``test=bist_fault`` and
+``test=bist_fault_every`` run them with stuck cells and a stuck mask pin.
 
 .. list-table:: BIST procedure
    :header-rows: 1
@@ -699,23 +697,30 @@ should continue until BIST_START reads 0 before ``tck`` is stopped, or
 ``trst_n`` should be pulsed afterwards. A request still held by a stopped TAP
 would otherwise start another run after the next core reset.
 
-The project's behavioral macro models can hold cells stuck at 0 or 1. The
-two runs below name the faulty macro and its address. A stuck-at-1 cell fails
-at the first read of 0 and a stuck-at-0 cell at the first read of 1, in both
-cases at the stuck word, and a macro reports its first failing address only.
+The project's behavioral macro models can hold cells stuck at 0 or 1, and
+the bank models can hold a write mask pin stuck at 1. The runs below name the
+faulty macro and its address. A stuck-at-1 cell fails at the first read of 0
+and a stuck-at-0 cell at the first read of 1, in both cases at the stuck word,
+and a macro reports its first failing address only. A mask pin stuck at 1
+fails at address 0, in the masked-write element of the first field other than
+its own. A mask pin stuck at 0 fails March C- at address 0, but is not run,
+because the model's memory starts unknown and the compare would see an
+unknown and record no failure.
 
-.. list-table:: Stuck-cell runs
+.. list-table:: Stuck-cell and mask-pin runs
    :header-rows: 1
    :widths: 34 33 33
 
    * - Run
-     - Stuck cell
+     - Fault
      - Result
-   * - ``test=bist_fault_ram +stuck_macro=5 +stuck_addr=77 +stuck_bit=93
-       +stuck_value=1``
-     - macro 5 (``u_score_buffer.u_bank[5]``), word 77, bit 93, at 1
-     - macro 5 fails at address 77 and the other 11 pass, BIST_ADDR_5 reads
-       0x14D and BIST_SUMMARY 0x0102_0FFF
+   * - ``test=bist_fault +stuck_macro=5 +stuck_addr=77 +stuck_bit=93
+       +stuck_value=1 +stuck_mask_macro=9 +stuck_mask_bit=31``
+     - macro 5 (``u_score_buffer.u_bank[5]``), word 77, bit 93, at 1, and
+       write mask pin 31 (field 1) of macro 9 (``u_radix.u_hist[1]``) at 1
+     - macro 5 fails at address 77 and macro 9 at address 0, and the other
+       10 pass. BIST_ADDR_5 reads 0x14D, BIST_ADDR_9 0x100 and BIST_SUMMARY
+       0x0122_0FFF
    * - ``test=bist_fault_every +stuck_every``
      - one cell in every macro m, at word a = (37m + 19) modulo its depth,
        bit (23m + 7) modulo its width, stuck at m modulo 2, and in each odd m a
@@ -725,5 +730,7 @@ cases at the stuck word, and a macro reports its first failing address only.
 
 Sign-off's gate simulation check runs every testbench run, these three
 included, on the synthesized and the final netlist, from three random start
-states and from all ones, with the project's macro models. In the last
-``make signoff`` every run passed on both netlists.
+states and from all ones, with the project's macro models. The memory shadow
+run (``test=scan_shadow``), which reads inside the wrappers, runs on RTL only.
+The result of the revision 3 sign-off run is recorded in the README's table of
+targets and measured results.

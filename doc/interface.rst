@@ -9,8 +9,8 @@ score. An IEEE 1149.1 TAP starts the memory BIST and reads its results. This
 document specifies everything that can be seen at these ports, and is the
 reference for the testbench. The reference model ``model/bonobo_idx_model.py``
 implements the numerics, the selection and the stream framing below.
-This document covers revisions 1 and 2 of the block, which differ only in
-STATUS bit 5 and the IDCODE, as given under Revisions.
+This document specifies revision 3 of the block. The earlier revisions differ
+from it as given under Revisions.
 
 Ports
 -----
@@ -411,7 +411,7 @@ register returns ``apb_pslverr`` and changes nothing.
      - RO
      -
      - [0] idle, [1] config_pending, [2] bist_running, [3] score_valid,
-       [4] core_ready, [5] flag_any (revision 2)
+       [4] core_ready, [5] flag_any
    * - 0x00C
      - FLAGS
      - RW1C
@@ -492,16 +492,15 @@ ignores the rest.
      - the core is out of reset and holds a configuration
    * - 5
      - flag_any
-     - any FLAGS bit is set (revision 2). Revision 1 reads 0.
+     - any FLAGS bit is set
 
 A request is completed, and counted in REQUEST_COUNT and LAST_LENGTH, at the
 handshake of its index beat with ``m_axis_tlast``. Flags and counts reach APB
 as held data qualified by a synchronized flag, so each shows its event within
 16 ``pclk`` cycles. A write of 1 to a FLAGS bit clears it, and a write of 0
-leaves it. Counters are cleared only by an APB reset. In revision 2,
-STATUS.flag_any is the OR of the five FLAGS bits, with no delay of its own. It
-falls with the write that clears the last set bit, and reads 0 after an APB
-reset.
+leaves it. Counters are cleared only by an APB reset. STATUS.flag_any is the
+OR of the five FLAGS bits, with no delay of its own. It falls with the write
+that clears the last set bit, and reads 0 after an APB reset.
 
 Configuration
 -------------
@@ -587,12 +586,49 @@ finished.
 Memory BIST
 -----------
 
-A run tests all 12 macros with March C- at the core clock, with all-zero and
-all-one words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
-up(r0). It starts when the BIST request reaches the core and the slice is
-idle. It takes at least 2,560 ``clk`` cycles and is followed by the 64-cycle
-bank clear, after which ``s_axis_tready`` may rise. A complete run sets
+A run tests all 12 macros at the core clock. Every macro runs March C- with
+all-zero and all-one words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0), up(r0). The eight score macros run it in parallel over 256
+words, in 2,560 ``clk`` cycles. The four histogram banks run it in parallel
+over 64 words, writing on the write port with every mask bit set and reading
+on the read port, in 640 cycles.
+
+The banks then run four masked-write elements, one for each 16-bit field of
+the word, in the order f = 0, 1, 2, 3. For every word in ascending order, the
+element for field f writes ones through the mask of field f alone, reads the
+word and expects ones in field f and zeros in the other three fields, and
+then writes zeros through the mask of field f. The four elements take
+4 x 3 x 64 = 768 cycles, so the banks are done after 1,408 cycles and the run
+time is still set by the score macros' 2,560. A run leaves every word of a
+fault-free macro at zero.
+
+A run starts when the BIST request reaches the core and the slice is idle. It
+takes at least 2,560 ``clk`` cycles and is followed by the 64-cycle bank
+clear, after which ``s_axis_tready`` may rise. A complete run sets
 BIST_SUMMARY.results_valid.
+
+Each macro reports the address of its first read that mismatched, which for
+the following faults is:
+
+.. list-table:: First failing address
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fault
+     - First failing read
+   * - cell stuck at 1
+     - the read of 0 in up(r0, w1), at the stuck word
+   * - cell stuck at 0
+     - the read of 1 in up(r1, w0), at the stuck word
+   * - bank write mask pin of field g stuck at 1
+     - address 0 in the masked-write element of field 0, or of field 1 when
+       g = 0, because a write through another field's mask also sets the
+       pin's bit
+   * - bank write mask pin stuck at 0
+     - address 0 in March C-, in up(r0, w1) if the blocked bit holds 1 and
+       otherwise in up(r1, w0), because the bit is never written
+
+A bank failure at address 0 does not tell a mask pin from a cell of word 0.
 
 .. list-table:: Macro numbers
    :header-rows: 1
@@ -627,6 +663,30 @@ BIST_SUMMARY.results_valid.
 
 The results are held until the next run starts or the core is reset. A core
 reset clears them.
+
+Scan mode
+---------
+
+``scan_mode`` and ``scan_en`` are raised only for a scan test, which holds
+``scan_mode`` high throughout. With ``scan_mode`` high, every flop except the
+TAP controller, its instruction register and its BIST request flop lies on one
+of the 24 chains from ``scan_in[k]`` to ``scan_out[k]``, the synchronized
+resets are held inactive, and every macro is held disabled. ``scan_en`` high
+shifts the chains, and ``scan_en`` low captures. The chains and the test
+procedure are given in the "Bonobo-IDX integration notes" (Scan test).
+
+Each memory wrapper has a 16-bit observation register on the chains. With
+``scan_mode`` high it captures, at every ``clk`` edge, XOR groups of the
+inputs that the wrapper gives its macro and of its BIST compare, and it takes
+the macro's place as the source of the wrapper's read data, so the logic
+behind a macro sees loaded values and not a constant. Read bit b of a score
+macro comes from register bit b mod 16, and bit j of field k of a bank word
+from register bit (j + 4k) mod 16. The groups are given in the "Bonobo-IDX
+specification" (Test, Memory shadow). With ``scan_mode`` low the register is
+not clocked and the read data is the macro's.
+
+A scan test leaves pattern data in the flops, so every reset must be applied
+after it before functional operation.
 
 Resets
 ------
@@ -782,25 +842,41 @@ the FP32 rounding against exact fractions.
 Revisions
 ---------
 
-Revision 1 is release 1.0. Revision 2 is a change to it made on the release
-layout, and adds STATUS.flag_any. The version field of the IDCODE, bits 31:28,
-holds the revision number, and the part number and manufacturer fields are the
-same in both. Every other port, register and timing is the same in both
-revisions.
+Revision 3 is the one that this document specifies. Revision 1 is release
+1.0. Revision 2, in releases 1.1 and 1.2, was made as an ECO on the release
+1.0 layout and adds STATUS.flag_any. Revision 3 is built again from RTL on the
+same floorplan. It has STATUS.flag_any in its RTL, adds the banks'
+masked-write elements to the memory BIST, and takes the read data of every
+macro from its wrapper's observation register in scan mode. The version field
+of the IDCODE, bits 31:28, holds the revision number, and the part number and
+manufacturer fields are the same in all three. Every other port, register and
+timing, the BIST run time included, is the same in all three revisions.
 
 .. list-table:: Revisions
    :header-rows: 1
-   :widths: 12 34 20 34
+   :widths: 10 26 16 14 18 16
 
    * - Revision
      - Made as
      - IDCODE
      - STATUS bit 5
+     - Bank BIST
+     - Read data in scan mode
    * - 1
      - release 1.0
      - 32'h1B1D_0A5B
      - reserved, reads 0
+     - March C-
+     - 0
    * - 2
-     - ECO on the release 1.0 layout
+     - ECO on the release 1.0 layout, releases 1.1 and 1.2
      - 32'h2B1D_0A5B
      - flag_any
+     - March C-
+     - 0
+   * - 3
+     - new implementation from RTL on the same floorplan
+     - 32'h3B1D_0A5B
+     - flag_any
+     - March C- and four masked-write elements
+     - observation register
