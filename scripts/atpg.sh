@@ -31,12 +31,14 @@ python3 scripts/atpg_model.py "$netlist" "$scan" "$work" > "$work/model.log" 2>&
 cat "$work/model.log"
 
 # patterns, fault classes and coverage
-build/tools/bonobo-atpg "$work/model.txt" "$work" "$seed" "$threads" > "$work/engine.log" 2>&1 ||
-    fail "the engine stopped, see $work/engine.log"
-grep -v "random batch\|targeted" "$work/engine.log"
-python3 scripts/atpg_report.py "$work" "$scan" "$seed" > "$work/report.log" 2>&1 ||
-    fail "the report stopped, see $work/report.log"
+status=0
+build/tools/bonobo-atpg "$work/model.txt" "$work" "$seed" "$threads" > "$work/engine.log" 2>&1 || status=$?
+grep -v "random batch\|targeted\|took" "$work/engine.log"
+[ "$status" -eq 0 ] || fail "the engine stopped, see $work/engine.log"
+status=0
+python3 scripts/atpg_report.py "$work" "$scan" "$seed" > "$work/report.log" 2>&1 || status=$?
 cat "$work/report.log"
+[ "$status" -eq 0 ] || fail "the report stopped, see $work/report.log"
 grep -q "^atpg: test coverage" "$work/report.log" || fail "no coverage in $work/report.log"
 
 # hand-off view

@@ -512,23 +512,28 @@ for index, (table, inputs) in enumerate(gates):
     kind_of.append(cache[key])
 
 # observation points
+# A point that the three-valued pass marks unknown stays observed. The engine
+# then proves with the solver whether a macro output can change it, and the
+# step fails if one can.
 observe = []
-masked = {"port": [], "flop": []}
+unobserved = []
+suspects = []
 measure_ports = sorted(name for name in output_ports if not name.startswith("scan_out["))
 for name in measure_ports:
     net = resolve(name)
     item = signal(net) if net in driver or net in signal_of_net else 0
+    observe.append(("all", item, name))
     if kind_of[item] == UNKNOWN:
-        masked["port"].append(name)
-    else:
-        observe.append(("all", item, name))
+        suspects.append((item, name))
 for instance in scan_cells:
     chain, position, clock, edge = scan[instance]
     item = next_state[instance]
-    if edge != "rise" or kind_of[item] == UNKNOWN:
-        masked["flop"].append(instance)
+    if edge != "rise":
+        unobserved.append(instance)
         continue
     observe.append((clock, item, instance))
+    if kind_of[item] == UNKNOWN:
+        suspects.append((item, instance))
 
 # nets that only carry shift data, from scan_in or a QN to an SI pin, a lockup latch or scan_out
 scan_out_nets = {resolve(name) for name in output_ports if name.startswith("scan_out[")}
@@ -700,12 +705,131 @@ with open(f"{work}/model.txt", "w") as out:
     domains = ["core_clk", "apb_clk", "tap_clk"]
     for clock, item, name in observe:
         out.write(f"o {'a' if clock == 'all' else domains.index(clock)} {item}\n")
+    for item in sorted(x_source):
+        out.write(f"x {item}\n")
+    for item, name in suspects:
+        out.write(f"u {item} {name}\n")
     engine = 0
     for index, (instance, pin, value) in enumerate(faults):
         target = fault_map.get((instance, pin))
         if target and target[0] == "gate":
             out.write(f"f {index} {target[1]} {target[2]} {value}\n")
             engine += 1
+
+# test-logic cones of the memory wrappers, from the structure around each macro
+# A wrapper is the hierarchy that holds a macro. Repair buffers that the
+# layout placed at the top level are followed as if inside, since they carry
+# the wrapper's own nets.
+macro_clock_pins = {"clk", "rclk", "wclk"}
+wrappers = {}
+for instance, (master, pins) in cells.items():
+    if base(master) in macro_outputs and "/" in instance:
+        wrappers[instance.rsplit("/", 1)[0]] = instance
+
+
+def wrapper_of(instance):
+    for prefix in wrappers:
+        if instance.startswith(prefix + "/"):
+            return prefix
+    return None
+
+
+inside_cache = {}
+
+
+def inside(instance, wrapper, depth=0):
+    if instance.startswith(wrapper + "/"):
+        return True
+    if "/" in instance or instance not in combinational or depth > 16:
+        return False
+    key = (instance, wrapper)
+    if key not in inside_cache:
+        kind, inputs, output = combinational[instance]
+        users = loads.get(cells[instance][1].get(output), [])
+        inside_cache[key] = (len(inputs) == 1 and kind.startswith(("BUF", "INV", "HB")) and bool(users)
+                             and all(inside(user, wrapper, depth + 1) for user, pin in users))
+    return inside_cache[key]
+
+
+def fan_in(nets, wrapper):
+    found = set()
+    stack = list(nets)
+    while stack:
+        source = driver.get(stack.pop())
+        if source is None or source[0] == "port":
+            continue
+        instance = source[0]
+        if instance in found or instance not in combinational or not inside(instance, wrapper):
+            continue
+        found.add(instance)
+        kind, inputs, output = combinational[instance]
+        stack.extend(cells[instance][1][pin] for pin in inputs if pin in cells[instance][1])
+    return found
+
+
+def fan_out(nets, wrapper):
+    found = set()
+    stack = list(nets)
+    while stack:
+        for instance, pin in loads.get(stack.pop(), []):
+            if instance in found or instance not in combinational or not inside(instance, wrapper):
+                continue
+            found.add(instance)
+            output = cells[instance][1].get(combinational[instance][2])
+            if output:
+                stack.append(output)
+    return found
+
+
+cone_of = {}
+for wrapper, macro in sorted(wrappers.items()):
+    master, macro_pins = cells[macro]
+    macro_inputs = [net for pin, net in macro_pins.items()
+                    if pin_direction(master, pin) == "input" and pin.split("[")[0] not in macro_clock_pins]
+    macro_reads = [net for pin, net in macro_pins.items() if pin_direction(master, pin) == "output"]
+    macro_gates = {clock_net_domain[net][1] for pin, net in macro_pins.items()
+                   if pin.split("[")[0] in macro_clock_pins and net in clock_net_domain} - {None}
+    observation_gates = {instance for instance, (kind_master, pins) in cells.items()
+                         if base(kind_master) == "ICGx1" and instance.startswith(wrapper + "/")
+                         and instance not in macro_gates}
+    flops = [instance for instance in scan_cells if instance.startswith(wrapper + "/")]
+    register = [instance for instance in flops if flop_gate.get(instance) in observation_gates]
+    others = [instance for instance in flops if instance not in register]
+
+    # read data leaves the wrapper through the multiplexer
+    sources = macro_reads + [cells[instance][1]["QN"] for instance in register if "QN" in cells[instance][1]]
+    forward = fan_out(sources, wrapper)
+    leaving = []
+    for instance in forward:
+        net = cells[instance][1].get(combinational[instance][2])
+        if net in observed_nets or any(not inside(user, wrapper) for user, pin in loads.get(net, [])):
+            leaving.append(net)
+    multiplexer = forward & fan_in(leaving, wrapper)
+    macro_input = fan_in(macro_inputs, wrapper) - multiplexer
+    for gate in macro_gates:
+        macro_input |= fan_in([cells[gate][1].get("ENA")], wrapper) - multiplexer
+    compare = fan_in([cells[instance][1]["D"] for instance in others], wrapper) - multiplexer - macro_input
+    compare |= fan_out([cells[instance][1].get("QN") for instance in others], wrapper) - multiplexer - macro_input
+    xor = fan_in([cells[instance][1]["D"] for instance in register], wrapper) - multiplexer - macro_input - compare
+    clocks = [instance for instance in clock_cells if instance.startswith(wrapper + "/")]
+    observation_clocks = {instance for instance in clocks
+                          if clock_net_domain.get(cells[instance][1].get("A"), (None, None))[1] in observation_gates}
+    for group, kind in ((register, "observation_register"), (observation_gates, "observation_register"),
+                        (observation_clocks, "observation_register"), ([macro], "macro"), (clocks, "macro_clock"),
+                        (multiplexer, "read_multiplexer"), (macro_input, "macro_input"),
+                        (others, "bist_compare"), (compare, "bist_compare"), (xor, "observation_xor")):
+        for instance in group:
+            cone_of.setdefault(instance, f"{wrapper}:{kind}")
+
+
+def cone(instance):
+    if instance in cone_of:
+        return cone_of[instance]
+    wrapper = wrapper_of(instance)
+    if wrapper:
+        return f"{wrapper}:other"
+    return (instance.split("/")[0] if instance.startswith("u_") else "top") + ":logic"
+
 
 with open(f"{work}/fault_list.txt", "w") as out:
     for index, (instance, pin, value) in enumerate(faults):
@@ -715,7 +839,7 @@ with open(f"{work}/fault_list.txt", "w") as out:
             site = str(target[1] + 2 + input_count) if target[0] == "macro" else str(
                 2 + input_count + target[1]) + (f":{target[2]}" if target[2] >= 0 else "")
         out.write(f"{index} {instance} {pin} {value} {base(cells[instance][0])} {site} "
-                  f"{role(instance, pin, value)} {find(index)}\n")
+                  f"{role(instance, pin, value)} {find(index)} {cone(instance)}\n")
 
 with open(f"{work}/cells.txt", "w") as out:
     for kind, name in free_inputs:
@@ -736,9 +860,7 @@ with open(f"{work}/observe.txt", "w") as out:
                     out.write(f"sink_nonscan {signal_of_net[pins[pin]]} {instance}/{pin}\n")
         elif kind == "ICGx1" and instance not in gated_icgs:
             out.write(f"sink_macro {icg_enable[instance]} {instance}/GCLK\n")
-    for name in masked["port"]:
-        out.write(f"masked_port - {name}\n")
-    for name in masked["flop"]:
+    for name in unobserved:
         out.write(f"masked_flop - {name}\n")
 
 with open(f"{work}/kinds.txt", "w") as out:
@@ -747,6 +869,8 @@ with open(f"{work}/kinds.txt", "w") as out:
 print(f"atpg model: {len(cells)} cells, {len(faults)} pin faults, {engine} in the capture model")
 print(f"atpg model: {input_count} free inputs ({len(force_ports)} ports, {len(scan_cells)} scan flops), "
       f"{len(gates)} gates, {len(observe)} observation points")
-print(f"atpg model: masked {len(masked['port'])} ports and {len(masked['flop'])} flops, "
+print(f"atpg model: the three-valued pass marks {len(suspects)} observed points unknown"
+      + (f", {' '.join(name for item, name in suspects)}" if suspects else ""))
+print(f"atpg model: {len(unobserved)} falling-edge flops not observed, "
       f"{sum(1 for value in non_scan.values() if value is None)} of {len(non_scan)} non-scan flops unknown, "
       f"{clock_as_data} clock pins used as data")

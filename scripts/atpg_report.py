@@ -35,12 +35,10 @@ force_ports = [name for kind, name in free_inputs if kind == "port"]
 scan_cells = [name for kind, name in free_inputs if kind == "state"]
 
 observe, sinks = [], collections.defaultdict(set)
-masked_ports, masked_flops = [], set()
+masked_flops = set()
 for line in open(f"{work}/observe.txt"):
     kind, item, name = line.split()
-    if kind == "masked_port":
-        masked_ports.append(name)
-    elif kind == "masked_flop":
+    if kind == "masked_flop":
         masked_flops.add(name)
     elif kind.startswith("sink_"):
         sinks[int(item)].add(kind[5:])
@@ -97,11 +95,21 @@ for line in open(f"{work}/engine_faults.txt"):
 
 faults = []
 for line in open(f"{work}/fault_list.txt"):
-    index, instance, pin, value, master, site, role, representative = line.split()
-    faults.append((int(index), instance, pin, int(value), master, site, role, int(representative)))
+    index, instance, pin, value, master, site, role, representative, cone = line.split()
+    faults.append((int(index), instance, pin, int(value), master, site, role, int(representative), cone))
+
+# A fault that the solver proves untestable in these cones is a limit of the test
+# logic and stays in the coverage count.
+test_logic = {
+    "observation_register": "observation register",
+    "observation_xor": "observation XOR groups",
+    "read_multiplexer": "read multiplexer",
+    "bist_compare": "BIST compare",
+    "macro_input": "macro input cone",
+}
 
 
-def classify(index, pin, value, site, role):
+def classify(index, pin, value, site, role, cone):
     status, pattern = engine.get(index, (None, None))
     if status == "D":
         return "DT", "capture", pattern
@@ -145,24 +153,31 @@ def classify(index, pin, value, site, role):
             return "AU", "non-scan flop", None
         return "UB", "no path to an observed point", None
     if status == "U":
+        kind = cone.split(":")[1]
+        if kind in test_logic:
+            return "AU", f"no test exists in the {test_logic[kind]}", None
         return "UR", "redundant, no test exists", None
+    if status == "X":
+        return "AU", "test needs a known macro read value", None
     return "ND", "not detected", None
 
 
 results = []
-for index, instance, pin, value, master, site, role, representative in faults:
-    fault_class, reason, pattern = classify(index, pin, value, site, role)
+for index, instance, pin, value, master, site, role, representative, cone in faults:
+    fault_class, reason, pattern = classify(index, pin, value, site, role, cone)
     unit = instance.split("/")[0] if instance.startswith("u_") else "top"
-    results.append((index, instance, pin, value, fault_class, reason, pattern, unit, representative))
+    results.append((index, instance, pin, value, fault_class, reason, pattern, unit, representative, cone))
 
 # counts by class and unit
 classes = ["DT", "DC", "UT", "UB", "UR", "AU", "ND"]
 by_unit = collections.defaultdict(collections.Counter)
 by_reason = collections.Counter()
-for index, instance, pin, value, fault_class, reason, pattern, unit, representative in results:
+by_cone = collections.defaultdict(collections.Counter)
+for index, instance, pin, value, fault_class, reason, pattern, unit, representative, cone in results:
     by_unit[unit][fault_class] += 1
     by_unit["all"][fault_class] += 1
     by_reason[(fault_class, reason, unit)] += 1
+    by_cone[cone][fault_class] += 1
 
 
 def coverage(counter):
@@ -191,7 +206,7 @@ if len(heads) != len(responses):
     fail("engine patterns and responses differ in count")
 port_observe = [(position, name) for position, (kind, item, name) in enumerate(observe) if kind == "all"]
 flop_observe = {name: position for position, (kind, item, name) in enumerate(observe) if kind != "all"}
-measure_ports = sorted([name for position, name in port_observe] + masked_ports)
+measure_ports = sorted(name for position, name in port_observe)
 port_position = {name: position for position, name in port_observe}
 with open(f"{work}/patterns.txt", "w") as out:
     out.write("# written by scripts/atpg_report.py from the engine's patterns\n")
@@ -228,18 +243,20 @@ with open(f"{work}/patterns.txt", "w") as out:
 generator = random.Random(seed)
 detected = [item for item in results if item[4] in ("DT", "DC")]
 undetected = [item for item in results if item[4] in ("UT", "UB", "UR", "AU")]
+if len(detected) < 120 or len(undetected) < 40:
+    fail(f"the sample needs 120 detected and 40 undetectable faults, the list has {len(detected)} and {len(undetected)}")
 sample = sorted(generator.sample(detected, 120) + generator.sample(undetected, 40))
 with open(f"{work}/fault_sample.txt", "w") as out:
     out.write(f"# written by scripts/atpg_report.py, seed {seed}\n")
-    for index, instance, pin, value, fault_class, reason, pattern, unit, representative in sample:
+    for index, instance, pin, value, fault_class, reason, pattern, unit, representative, cone in sample:
         shown = pattern if pattern is not None else ("chain" if fault_class == "DC" else "-")
         out.write(f"fault {index} {instance} {pin} {value} {fault_class} {shown}\n")
 
 with open(f"{work}/fault_classes.txt", "w") as out:
-    out.write("# written by scripts/atpg_report.py: fault instance pin value class pattern reason\n")
-    for index, instance, pin, value, fault_class, reason, pattern, unit, representative in results:
+    out.write("# written by scripts/atpg_report.py: fault instance pin value class pattern reason cone\n")
+    for index, instance, pin, value, fault_class, reason, pattern, unit, representative, cone in results:
         out.write(f"{index} {instance} {pin} {value} {fault_class} "
-                  f"{pattern if pattern is not None else '-'} {reason.replace(' ', '_')}\n")
+                  f"{pattern if pattern is not None else '-'} {reason.replace(' ', '_')} {cone}\n")
 
 # report
 with open(f"{work}/atpg_report.txt", "w") as out:
@@ -266,6 +283,20 @@ with open(f"{work}/atpg_report.txt", "w") as out:
             masters[(fault[4], item[4])] += 1
     for (master, fault_class), count in masters.most_common(30):
         out.write(f"{master} {fault_class} {count}\n")
+    out.write("\nmemory wrapper cones\ncone " + " ".join(classes) + " total test_coverage\n")
+    for name in sorted(by_cone):
+        if not name.endswith(":logic"):
+            counter = by_cone[name]
+            out.write(f"{name} " + " ".join(str(counter[item]) for item in classes) +
+                      f" {sum(counter.values())} {coverage(counter)[2]:.2f}\n")
+    out.write("\nUR faults by cone\n")
+    for name in sorted(by_cone):
+        if by_cone[name]["UR"]:
+            out.write(f"{name} {by_cone[name]['UR']}\n")
+    out.write("\nUR faults: cone fault instance pin value\n")
+    for index, instance, pin, value, fault_class, reason, pattern, unit, representative, cone in results:
+        if fault_class == "UR":
+            out.write(f"{cone} {index} {instance} {pin} {value}\n")
 
 total, detected_count, test_coverage, fault_coverage = coverage(by_unit["all"])
 print(f"atpg: {total} faults, {len(collapsed)} collapsed, " +
@@ -273,3 +304,9 @@ print(f"atpg: {total} faults, {len(collapsed)} collapsed, " +
 print(f"atpg: test coverage {test_coverage:.2f}%, fault coverage {fault_coverage:.2f}%, {len(heads)} patterns")
 if by_unit["all"]["ND"]:
     print(f"atpg: {by_unit['all']['ND']} faults not detected")
+for name in sorted(by_cone):
+    if by_cone[name]["UR"]:
+        print(f"atpg: UR {by_cone[name]['UR']} in {name}")
+limit = 95.0
+if test_coverage < limit:
+    fail(f"stuck-at test coverage {test_coverage:.2f}% is below the specification's {limit:.0f}%")

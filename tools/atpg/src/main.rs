@@ -28,6 +28,8 @@ struct Model {
     observed: Vec<u8>,
     observe_list: Vec<(usize, u32)>,
     faults: Vec<Fault>,
+    unknown: Vec<bool>,
+    suspects: Vec<(u32, String)>,
 }
 
 #[derive(Clone, Copy, PartialEq)]
@@ -36,6 +38,39 @@ enum Status {
     Detected(usize),
     Unsatisfiable,
     Unobservable,
+    Unknown,
+}
+
+// three-valued logic in two words: the patterns where a signal can be 0 and where it can be 1
+#[derive(Clone, Copy, PartialEq)]
+struct Word {
+    zero: u64,
+    one: u64,
+}
+
+const UNKNOWN: Word = Word { zero: !0, one: !0 };
+
+impl Word {
+    fn of(value: u64) -> Word {
+        Word { zero: !value, one: value }
+    }
+
+    fn known(self) -> u64 {
+        !(self.zero & self.one)
+    }
+
+    fn text(self, bit: usize) -> char {
+        match ((self.zero >> bit) & 1, (self.one >> bit) & 1) {
+            (0, 1) => '1',
+            (1, 0) => '0',
+            _ => 'X',
+        }
+    }
+}
+
+// patterns where both values are known and differ
+fn differs(good: Word, faulty: Word) -> u64 {
+    good.known() & faulty.known() & (good.one ^ faulty.one)
 }
 
 impl Model {
@@ -49,6 +84,7 @@ impl Model {
 
     fn read(path: &str) -> Model {
         let reader = BufReader::new(File::open(path).expect("model file"));
+        let mut unknown = Vec::new();
         let mut model = Model {
             inputs: 0,
             tables: Vec::new(),
@@ -57,6 +93,8 @@ impl Model {
             observed: Vec::new(),
             observe_list: Vec::new(),
             faults: Vec::new(),
+            unknown: Vec::new(),
+            suspects: Vec::new(),
         };
         for line in reader.lines() {
             let line = line.unwrap();
@@ -81,10 +119,18 @@ impl Model {
                     pin: field[3].parse().unwrap(),
                     value: field[4] == "1",
                 }),
+                "x" => unknown.push(field[1].parse::<usize>().unwrap()),
+                "u" => model.suspects.push((field[1].parse().unwrap(), field[2].to_string())),
                 _ => panic!("unparsed model line {line}"),
             }
         }
         let signals = model.signals();
+        model.unknown = vec![false; signals];
+        for signal in unknown {
+            assert!(signal >= model.first_gate() && signal < signals, "unknown source {signal} is not a gate");
+            assert!(model.fanin[signal - model.first_gate()].is_empty(), "unknown source {signal} has inputs");
+            model.unknown[signal] = true;
+        }
         model.fanout = vec![Vec::new(); signals];
         model.observed = vec![0; signals];
         let first = model.first_gate();
@@ -105,29 +151,53 @@ impl Model {
     }
 }
 
-fn evaluate(table: u64, values: &[u64]) -> u64 {
+fn pack(patterns: &[Vec<bool>]) -> Vec<u64> {
+    let mut words = vec![0u64; patterns.first().map_or(0, |pattern| pattern.len())];
+    for (bit, pattern) in patterns.iter().enumerate() {
+        for (input, &value) in pattern.iter().enumerate() {
+            if value {
+                words[input] |= 1 << bit;
+            }
+        }
+    }
+    words
+}
+
+fn evaluate(table: u64, values: &[Word]) -> Word {
     let count = values.len();
-    let mut row = [0u64; 64];
+    let mut row = [Word { zero: 0, one: 0 }; 64];
     for minterm in 0..(1usize << count) {
-        row[minterm] = if (table >> minterm) & 1 == 1 { !0 } else { 0 };
+        row[minterm] = Word::of(if (table >> minterm) & 1 == 1 { !0 } else { 0 });
     }
     let mut size = 1usize << count;
     for &value in values {
         size /= 2;
         for index in 0..size {
-            row[index] = (value & row[2 * index + 1]) | (!value & row[2 * index]);
+            let low = row[2 * index];
+            let high = row[2 * index + 1];
+            row[index] = Word {
+                zero: (value.one & high.zero) | (value.zero & low.zero),
+                one: (value.one & high.one) | (value.zero & low.one),
+            };
         }
     }
     row[0]
 }
 
-fn simulate(model: &Model, inputs: &[u64]) -> Vec<u64> {
-    let mut values = vec![0u64; model.signals()];
-    values[1] = !0;
-    values[2..2 + model.inputs].copy_from_slice(inputs);
+// macro outputs are unknown, or 0 as the solver sees them
+fn simulate(model: &Model, inputs: &[u64], unknown: bool) -> Vec<Word> {
+    let mut values = vec![Word::of(0); model.signals()];
+    values[1] = Word::of(!0);
+    for (index, &value) in inputs.iter().enumerate() {
+        values[2 + index] = Word::of(value);
+    }
     let first = model.first_gate();
     let mut buffer = Vec::with_capacity(8);
     for gate in 0..model.tables.len() {
+        if unknown && model.unknown[first + gate] {
+            values[first + gate] = UNKNOWN;
+            continue;
+        }
         buffer.clear();
         buffer.extend(model.fanin[gate].iter().map(|&s| values[s as usize]));
         values[first + gate] = evaluate(model.tables[gate], &buffer);
@@ -136,18 +206,18 @@ fn simulate(model: &Model, inputs: &[u64]) -> Vec<u64> {
 }
 
 struct Scratch {
-    value: Vec<u64>,
+    value: Vec<Word>,
     stamp: Vec<u32>,
     queued: Vec<u32>,
     epoch: u32,
     heap: BinaryHeap<Reverse<u32>>,
-    buffer: Vec<u64>,
+    buffer: Vec<Word>,
 }
 
 impl Scratch {
     fn new(signals: usize) -> Scratch {
         Scratch {
-            value: vec![0; signals],
+            value: vec![Word::of(0); signals],
             stamp: vec![0; signals],
             queued: vec![0; signals],
             epoch: 0,
@@ -158,10 +228,11 @@ impl Scratch {
 }
 
 // patterns of one batch that detect the fault, observed at the domain's points
-fn detects(model: &Model, good: &[u64], fault: &Fault, mask: u8, scratch: &mut Scratch) -> u64 {
+// A pattern detects the fault only where good and faulty values are both known.
+fn detects(model: &Model, good: &[Word], fault: &Fault, mask: u8, scratch: &mut Scratch) -> u64 {
     let first = model.first_gate();
     let site = first + fault.gate;
-    let stuck = if fault.value { !0u64 } else { 0 };
+    let stuck = Word::of(if fault.value { !0u64 } else { 0 });
     let faulty = if fault.pin < 0 {
         stuck
     } else {
@@ -180,7 +251,7 @@ fn detects(model: &Model, good: &[u64], fault: &Fault, mask: u8, scratch: &mut S
     scratch.stamp[site] = epoch;
     let mut detected = 0u64;
     if model.observed[site] & mask != 0 {
-        detected |= faulty ^ good[site];
+        detected |= differs(good[site], faulty);
     }
     for &next in &model.fanout[site] {
         if scratch.queued[next as usize] != epoch {
@@ -203,7 +274,7 @@ fn detects(model: &Model, good: &[u64], fault: &Fault, mask: u8, scratch: &mut S
         scratch.value[signal] = value;
         scratch.stamp[signal] = epoch;
         if model.observed[signal] & mask != 0 {
-            detected |= value ^ good[signal];
+            detected |= differs(good[signal], value);
         }
         for &after in &model.fanout[signal] {
             if scratch.queued[after as usize] != epoch {
@@ -216,7 +287,7 @@ fn detects(model: &Model, good: &[u64], fault: &Fault, mask: u8, scratch: &mut S
 }
 
 // fault simulation of one batch over the listed faults, split over the threads
-fn fault_simulate(model: &Model, good: &[u64], list: &[usize], mask: u8, threads: usize) -> Vec<u64> {
+fn fault_simulate(model: &Model, good: &[Word], list: &[usize], mask: u8, threads: usize) -> Vec<u64> {
     let chunk = (list.len() + threads - 1) / threads.max(1);
     let mut result = vec![0u64; list.len()];
     if list.is_empty() {
@@ -351,6 +422,54 @@ fn generate(model: &Model, fault: &Fault, mask: u8) -> Generated {
     }
 }
 
+// whether two values of the macro outputs can give two values at the signal, for one load
+fn captures_unknown(model: &Model, signal: usize) -> bool {
+    let first = model.first_gate();
+    let mut cone = vec![false; model.signals()];
+    let mut stack = vec![signal];
+    while let Some(item) = stack.pop() {
+        if cone[item] {
+            continue;
+        }
+        cone[item] = true;
+        if item >= first {
+            stack.extend(model.fanin[item - first].iter().map(|&s| s as usize));
+        }
+    }
+    let free: Vec<usize> = (2..first).filter(|&s| cone[s]).collect();
+    let sources: Vec<usize> = (first..model.signals()).filter(|&s| cone[s] && model.unknown[s]).collect();
+    if sources.is_empty() {
+        return false;
+    }
+    let build = |copy: usize| {
+        let mut network = Network::new();
+        network.add_inputs(free.len() + 2 * sources.len());
+        let mut map: HashMap<usize, Signal> = HashMap::new();
+        map.insert(0, Signal::zero());
+        map.insert(1, Signal::one());
+        for (index, &s) in free.iter().enumerate() {
+            map.insert(s, network.input(index));
+        }
+        for (index, &s) in sources.iter().enumerate() {
+            map.insert(s, network.input(free.len() + copy * sources.len() + index));
+        }
+        for item in first..model.signals() {
+            if !cone[item] || model.unknown[item] {
+                continue;
+            }
+            let inputs: Vec<Signal> = model.fanin[item - first].iter().map(|s| map[&(*s as usize)]).collect();
+            let added = network.add(make_gate(model.tables[item - first], &inputs));
+            map.insert(item, added);
+        }
+        network.add_output(map[&signal]);
+        network
+    };
+    let mut miter = difference(&build(0), &build(1));
+    miter.make_canonical();
+    miter.cleanup();
+    prove(&miter).is_some()
+}
+
 fn make_gate(table: u64, inputs: &[Signal]) -> Gate {
     if inputs.is_empty() {
         return Gate::Buf(Signal::from(table & 1 == 1));
@@ -371,8 +490,10 @@ fn check_luts(model: &Model) {
             continue;
         }
         for minterm in 0..(1usize << count) {
-            let words: Vec<u64> = (0..count).map(|i| if (minterm >> i) & 1 == 1 { !0 } else { 0 }).collect();
-            let expected = evaluate(table, &words) & 1 == 1;
+            let words: Vec<Word> = (0..count).map(|i| Word::of(if (minterm >> i) & 1 == 1 { !0 } else { 0 })).collect();
+            let result = evaluate(table, &words);
+            assert!(result.known() & 1 == 1, "gate table {table:x} of {count} inputs is unknown at {minterm}");
+            let expected = result.one & 1 == 1;
             let mut network = Network::new();
             network.add_inputs(count);
             let inputs: Vec<Signal> = (0..count).map(|i| network.input(i)).collect();
@@ -409,15 +530,7 @@ impl<'a> Engine<'a> {
     // apply up to 64 patterns of one domain and drop the faults they detect
     fn apply(&mut self, batch: Vec<Vec<bool>>, domain: usize) -> usize {
         let model = self.model;
-        let mut words = vec![0u64; model.inputs];
-        for (bit, pattern) in batch.iter().enumerate() {
-            for (input, &value) in pattern.iter().enumerate() {
-                if value {
-                    words[input] |= 1 << bit;
-                }
-            }
-        }
-        let good = simulate(model, &words);
+        let good = simulate(model, &pack(&batch), true);
         let list = self.open_faults();
         let detected = fault_simulate(model, &good, &list, Model::mask(domain), self.threads);
         let base = self.patterns.len();
@@ -520,6 +633,7 @@ impl<'a> Engine<'a> {
                 }
             }
             let mut detected = 0;
+            let mut unknown = 0;
             for (group, owner_group) in cubes.chunks(64).zip(owners.chunks(64)) {
                 let batch: Vec<Vec<bool>> = group
                     .iter()
@@ -529,17 +643,29 @@ impl<'a> Engine<'a> {
                             .collect()
                     })
                     .collect();
+                let words = pack(&batch);
                 detected += self.apply(batch, domain);
-                for owners in owner_group {
+                // The solver sets every macro output to 0. A test that needs that value misses
+                // in the three-valued simulation, and the fault stays open for the next clock.
+                let mut fixed = None;
+                for (bit, owners) in owner_group.iter().enumerate() {
                     for &f in owners {
                         if let Status::Open = self.status[f] {
-                            panic!("fault {} is not detected by the pattern generated for it", self.model.faults[f].id);
+                            let fixed = fixed.get_or_insert_with(|| simulate(model, &words, false));
+                            let mut scratch = Scratch::new(model.signals());
+                            let bits = detects(model, fixed, &model.faults[f], mask, &mut scratch);
+                            if (bits >> bit) & 1 == 0 {
+                                panic!("fault {} is not detected by the pattern generated for it", model.faults[f].id);
+                            }
+                            self.status[f] = Status::Unknown;
+                            unknown += 1;
                         }
                     }
                 }
             }
             println!(
-                "atpg: domain {domain} targeted {}, {} patterns, {detected} detected, {unsatisfiable} unsatisfiable, {} open, {:.0} s",
+                "atpg: domain {domain} targeted {}, {} patterns, {detected} detected, {unsatisfiable} unsatisfiable, \
+                 {unknown} blocked by an unknown, {} open, {:.0} s",
                 targets.len(),
                 cubes.len(),
                 self.open_faults().len(),
@@ -561,15 +687,8 @@ impl<'a> Engine<'a> {
             while begin > 0 && start - begin < 64 && self.patterns[begin - 1].domain == domain {
                 begin -= 1;
             }
-            let mut words = vec![0u64; model.inputs];
-            for (bit, pattern) in self.patterns[begin..start].iter().enumerate() {
-                for (input, &value) in pattern.values.iter().enumerate() {
-                    if value {
-                        words[input] |= 1 << bit;
-                    }
-                }
-            }
-            let good = simulate(model, &words);
+            let batch: Vec<Vec<bool>> = self.patterns[begin..start].iter().map(|pattern| pattern.values.clone()).collect();
+            let good = simulate(model, &pack(&batch), true);
             let list: Vec<usize> = (0..model.faults.len())
                 .filter(|&f| !covered[f] && matches!(self.status[f], Status::Detected(_)))
                 .collect();
@@ -656,21 +775,47 @@ fn main() {
         println!("selftest: {} sampled, {} wrong", sample.len(), wrong);
         return;
     }
+    // points that the three-valued pass marks unknown, proven free of macro outputs or not
+    let mut capturing = Vec::new();
+    for (signal, name) in &model.suspects {
+        if captures_unknown(&model, *signal as usize) {
+            capturing.push(name.clone());
+        } else {
+            println!("atpg: {name} is unknown in the three-valued pass, and the solver proves that no macro output reaches it");
+        }
+    }
+    if !capturing.is_empty() {
+        for name in &capturing {
+            println!("atpg: {name} can capture an unknown from a macro output");
+        }
+        println!("atpg: FAIL, {} of the observed points can capture an unknown: {}", capturing.len(), capturing.join(" "));
+        std::process::exit(1);
+    }
+    let mut blocked = vec![false; model.faults.len()];
     for domain in 0..DOMAINS {
         engine.random(domain);
         engine.deterministic(domain, 1024);
         // faults that this domain cannot detect stay open for the next one
         for f in 0..model.faults.len() {
-            if engine.status[f] == Status::Unsatisfiable {
-                proven[f] = true;
+            match engine.status[f] {
+                Status::Unsatisfiable => proven[f] = true,
+                Status::Unknown => blocked[f] = true,
+                _ => {}
             }
-            if matches!(engine.status[f], Status::Unobservable | Status::Unsatisfiable) && domain + 1 < DOMAINS {
+            if matches!(engine.status[f], Status::Unobservable | Status::Unsatisfiable | Status::Unknown)
+                && domain + 1 < DOMAINS
+            {
                 engine.status[f] = Status::Open;
             }
         }
     }
     for f in 0..model.faults.len() {
-        if engine.status[f] == Status::Unobservable && proven[f] {
+        if matches!(engine.status[f], Status::Detected(_)) {
+            continue;
+        }
+        if blocked[f] {
+            engine.status[f] = Status::Unknown;
+        } else if engine.status[f] == Status::Unobservable && proven[f] {
             engine.status[f] = Status::Unsatisfiable;
         }
     }
@@ -689,28 +834,20 @@ fn main() {
         writeln!(out, "p {} {}", pattern.domain, text).unwrap();
     }
     // responses at every observation point, per pattern
-    for block in (0..engine.patterns.len()).collect::<Vec<_>>().chunks(64) {
-        let mut words = vec![0u64; model.inputs];
-        for (bit, &index) in block.iter().enumerate() {
-            for (input, &value) in engine.patterns[index].values.iter().enumerate() {
-                if value {
-                    words[input] |= 1 << bit;
-                }
-            }
-        }
-        let good = simulate(&model, &words);
-        for (bit, _) in block.iter().enumerate() {
-            let text: String = model
-                .observe_list
-                .iter()
-                .map(|&(_, s)| if (good[s as usize] >> bit) & 1 == 1 { '1' } else { '0' })
-                .collect();
+    let mut unknown_bits = 0;
+    for block in engine.patterns.chunks(64) {
+        let batch: Vec<Vec<bool>> = block.iter().map(|pattern| pattern.values.clone()).collect();
+        let good = simulate(&model, &pack(&batch), true);
+        for bit in 0..block.len() {
+            let text: String = model.observe_list.iter().map(|&(_, s)| good[s as usize].text(bit)).collect();
+            unknown_bits += text.matches('X').count();
             writeln!(out, "r {}", text).unwrap();
         }
     }
     drop(out);
+    println!("atpg: {unknown_bits} response bits unknown in the three-valued simulation");
     let mut out = BufWriter::new(File::create(format!("{work}/engine_faults.txt")).unwrap());
-    let mut counts = [0usize; 4];
+    let mut counts = [0usize; 5];
     for (f, fault) in model.faults.iter().enumerate() {
         let text = match engine.status[f] {
             Status::Detected(p) => {
@@ -729,14 +866,19 @@ fn main() {
                 counts[3] += 1;
                 "N".to_string()
             }
+            Status::Unknown => {
+                counts[4] += 1;
+                "X".to_string()
+            }
         };
         writeln!(out, "{} {}", fault.id, text).unwrap();
     }
     println!(
-        "atpg: {} detected, {} unsatisfiable, {} unobservable, {} open, {} patterns, {:.0} s",
+        "atpg: {} detected, {} unsatisfiable, {} unobservable, {} blocked by an unknown, {} open, {} patterns, {:.0} s",
         counts[0],
         counts[1],
         counts[2],
+        counts[4],
         counts[3],
         engine.patterns.len(),
         started.elapsed().as_secs_f64()
