@@ -507,10 +507,18 @@ X-bounding
 
 In ``scan_mode`` the macros' enables are held off and their read data is
 replaced by the observation register, so no macro output reaches a flop,
-the BIST compare flops included. The ATPG of revision 2 found the eight score
-banks' ``bist_error`` flops able to capture an unknown. In revision 3 the
-compare reads the multiplexed read data, and the ATPG model observes those
-flops and fails on any flop that can capture an unknown. The synchronized
+the BIST compare flops included. The ATPG of revision 2 reported the eight
+score banks' ``bist_error`` flops able to capture an unknown, and the patterns
+left them unobserved. No unknown reaches them. Synthesis had rebuilt each
+compare from the raw macro outputs and moved the scan-mode bound into the
+gate that also takes the expected value, which then reaches the flop's input
+gate on two paths. In ``scan_mode`` the flop's next state is the check flag
+and the expected value alone, which the solver proves, but the model's
+three-valued pass takes a gate's inputs as independent and so marked it
+unknown. In revision 3 the read select is a module of its own, the compare
+reads the multiplexed data, and the ATPG observes those flops. Its model
+proves or clears every point that its three-valued pass marks unknown, and
+fails on any flop that can capture one. The synchronized
 resets are held inactive, and the BIST select register is on a chain like any
 other control flop.
 
