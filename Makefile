@@ -197,6 +197,10 @@ define own_checks
 	  DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    WORK=$(BUILD)/setup_margin $(OPENROAD) scripts/setup_margin.tcl $(call step,setup_margin $$mode); \
 	done
+	for mode in func scan_capture; do \
+	  DATABASE=$(BUILD)/final.odb SPEF=$(PARASITICS)/SS.spef SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    WORK=$(BUILD)/path_classes $(OPENROAD) scripts/path_classes.tcl $(call step,path_classes $$mode); \
+	done
 endef
 
 # hand-off views

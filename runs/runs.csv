@@ -52,3 +52,11 @@ atpg_dev,f823af1,atpg,,,,,,,bonobo-atpg on the release 1.1 netlist of revision 2
 release12_rev1,d8ccdc1,gds,32.3,0.0,5.4,0,0,,make release in a clone whose layout was built at e4ac976: revision 1 SIGNOFF PASS under --release (30 passed); 18 views equal release 1.1; 1 h 45 min after the layout
 release12_rev2,d8ccdc1,eco1 gds,32.3,0.0,12.0,0,0,,same run: revision 2 SIGNOFF PASS under --release (32 passed); 18 views equal release 1.1 plus the STIL view; stuck-at test coverage 91.42%; 2715 patterns replayed without a mismatch; 120 of 120 sampled detected faults caught
 release12_fresh,d8ccdc1,eco1 gds,32.3,0.0,12.0,0,0,,make release in one piece from a fresh clone: both revisions SIGNOFF PASS under --release (30 and 32 passed); every step passed; views and STIL view equal to the two-step run; 3 h 51 min on a shared machine
+r3_floorplan_sized,af0fc09,floorplan,,,,,,,unchanged flow sized the core to 52% again: 239.085 x 157.950 um core and a die over the locked 38600 um2; stopped; the core is now fixed at 578 rows
+r3_cts_macro_tree,af0fc09,clock tree,-65.1,,-302.7,,,,the tree builder hung the observation clock gates on the macro tree: observation flops clocked about 300 ps after their shift sources (hold -302.7 ps at FF after repair) and setup -65 ps from them to bist_error; the gates now move to the register tree after the tree
+r3_cts_fixed,af0fc09,clock tree,-4.0,-7.1,14.9,,,,observation gates on the register tree (12 moved and 19 loadless tree buffers removed); 6169 hold buffers; then stopped for the RTL change below
+r3_atpg_flat_wrapper,af0fc09,atpg,,,,,,,ATPG of the stitched placement: test coverage 94.25%; 12120 faults seen only at macro inputs because synthesis folded the XOR groups through the BIST multiplexers; the selects became modules of their own
+r3_route_flat_wrapper,af0fc09,detailed route,,,,,22735,,first iteration of the router with 22735 violations (revision 1 had 19761); stopped to free memory for the next run
+r3_atpg_select_modules,5cdc472,atpg,,,,,,,ATPG of the stitched placement with the select modules: test coverage 96.41% and fault coverage 94.50% of 434126 faults; 3419 patterns in 11.0 ms; no UR fault in a wrapper
+r3_cts,5cdc472,clock tree,-0.5,-0.7,14.8,,,,observation gates on the register tree; scan_capture repair pass found no setup or hold miss; 5157 hold buffers
+r3_grt,5cdc472,global route,-27.8,-49.2,,,,,func view before the ECO stage
