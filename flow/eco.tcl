@@ -53,10 +53,10 @@ set rerouted_db [file join $work 5_4_eco_routed.odb]
 set before_file [file join $work 5_4_eco_before.txt]
 set unchanged_file [file join $work 5_4_eco_unchanged.txt]
 
-# Hold is repaired to 10 ps at every corner. Flat top-level timing reads hold
-# inside a block 4 to 6 ps worse than the block alone, and the flow's own
-# extraction read FF hold 1.5 ps better than sign-off's.
-set hold_margin [setting ECO_HOLD_MARGIN 10]
+# Hold is repaired to 13 ps at every corner, so that it stays above 10 ps after the reroute. Flat
+# top-level timing reads hold inside a block 4 to 6 ps worse than the block alone, and revision 3's
+# reroute took FF hold from the 10 ps that repair left down to 8.4 ps.
+set hold_margin [setting ECO_HOLD_MARGIN 13]
 set setup_margin 0
 set vt_limit 0.28
 
@@ -179,8 +179,11 @@ if {$phase eq "repair"} {
   source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
   unset_case_analysis $bist_select
 
+  # Repair sees global-route parasitics, and the reroute lengthens some nets. Revision 3's BIST select
+  # in one score wrapper left repair under its slew limit and came out of the reroute at 383 ps
+  # against 320, so slew and capacitance are repaired with a fifth of margin.
   step repair_design {
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
   }
   step repair_setup {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
