@@ -51,7 +51,7 @@ endef
 FORCE:
 
 .PHONY: synth floorplan global_place place stitch cts global_route route eco final signoff release signoff_steps check \
-  check_global_place utilization vt_share picture views atpg clean
+  check_global_place utilization vt_share picture views checks_final atpg clean
 
 # stage inputs
 FLOW_COMMON := flow/config.mk flow/setup.tcl $(CONSTRAINTS)
@@ -289,6 +289,11 @@ views:
 	rm -f $(FAILED)
 	$(view_steps)
 	@if [ -s $(FAILED) ]; then echo "make views: failed steps"; cat $(FAILED); exit 1; fi
+
+checks_final:
+	rm -f $(FAILED)
+	$(own_checks)
+	@if [ -s $(FAILED) ]; then echo "make checks_final: failed steps"; cat $(FAILED); exit 1; fi
 
 atpg:
 	rm -f $(FAILED)
