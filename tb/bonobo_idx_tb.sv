@@ -55,6 +55,7 @@ module bonobo_idx_tb;
   localparam integer PROFILE_EXTREME = 4;
   localparam integer PROFILE_CARRY = 5;
   localparam integer PROFILE_SATURATED = 6;
+  localparam integer PROFILE_WIDE = 7;
 
   localparam integer MARK_FIRST_QUERY = 1;
   localparam integer MARK_FIRST_KEY = 2;
@@ -499,8 +500,8 @@ module bonobo_idx_tb;
   task automatic generate_query(input integer profile);
     integer sign_mode;
     query_signs = next_random();
-    sign_mode = (profile == PROFILE_RELU || profile == PROFILE_NEGATIVE || profile == PROFILE_SATURATED)
-                ? SIGNS_GIVEN : SIGNS_RANDOM;
+    sign_mode = (profile == PROFILE_RELU || profile == PROFILE_NEGATIVE || profile == PROFILE_SATURATED ||
+                 profile == PROFILE_WIDE) ? SIGNS_GIVEN : SIGNS_RANDOM;
     for (int h = 0; h < 4; h++) begin
       query_data[h] = random_elements(random_state, query_signs, sign_mode, 1);
       if (profile == PROFILE_CARRY)
@@ -520,6 +521,11 @@ module bonobo_idx_tb;
           query_data[h][4*i +: 4] = (i % 32 < 24) ? 4'h7 : 4'h1;
       end
     end
+
+    // heads 1 and 3 weighted wide_shift binades above heads 0 and 2, or below when wide_swap is set
+    if (profile == PROFILE_WIDE)
+      for (int h = 0; h < 4; h++)
+        query_weight[h] = {1'(random_below(2)), 8'((h % 2 == 1) != wide_swap ? 100 + wide_shift : 100), 7'(random_below(128))};
 
     // the most negative finite weight on every head
     if (profile == PROFILE_SATURATED)
@@ -555,6 +561,7 @@ module bonobo_idx_tb;
 
         // block sums 2,716 and 2,122 twelve binades apart give the head significand 11,126,858,
         // and times 1.5078125 it rounds up into the next binade, at biased exponent 75, 95 or 115
+        // for the scale base 80
         if (token % 4 == 3) begin
           key_data[token] = random_elements(random_state, 64'h0, SIGNS_RANDOM, 0);
           key_scale[token] = {8'd100, 8'd100};
@@ -570,8 +577,14 @@ module bonobo_idx_tb;
           key_data[token][4*46 +: 4] = 4'h6;
           key_data[token][4*56 +: 4] = 4'h6;
           key_data[token][4*57 +: 4] = 4'h2;
-          key_scale[token] = {8'(80 + 20 * (token % 4)), 8'(92 + 20 * (token % 4))};
+          key_scale[token] = {8'(carry_scale + 20 * (token % 4)), 8'(carry_scale + 12 + 20 * (token % 4))};
         end
+      end
+      PROFILE_WIDE: begin
+
+        // keys aligned with the query signs, so that no head is cut to zero by ReLU
+        key_data[token] = random_elements(random_state, query_signs, SIGNS_GIVEN, 0);
+        key_scale[token] = {8'(random_between(120, 134)), 8'(random_between(120, 134))};
       end
       PROFILE_SATURATED: begin
 
@@ -641,6 +654,9 @@ module bonobo_idx_tb;
   bit stray_inside = 1'b0;
   integer query_last_on = -1;
 
+  integer carry_scale = 80;
+  integer wide_shift = 0;
+  bit wide_swap = 1'b0;
   integer apb_k = 2048;
   integer apb_length = 8192;
 
@@ -857,6 +873,7 @@ module bonobo_idx_tb;
   integer sink_burst_left = 0;
   bit sink_burst_ready = 1'b1;
   bit sink_ignore = 1'b0;
+  bit sink_hold_last = 1'b0;
   bit stall_pending = 1'b0;
   logic [72:0] stall_beat;
   integer ready_low_run = 0;
@@ -954,6 +971,8 @@ module bonobo_idx_tb;
       end
       default: sink_ready = 1'b1;
     endcase
+    if (sink_hold_last && expected_beats.size() == 1)
+      sink_ready = 1'b0;
     m_axis_tready = sink_ready;
 
     // a stalled index beat holds until taken
@@ -1592,7 +1611,8 @@ module bonobo_idx_tb;
 
   task automatic run_scores();
     integer token;
-    watchdog_ns = 120000.0;
+    integer wide_shifts [6] = '{3, 17, 40, 59, 70, 100};
+    watchdog_ns = 200000.0;
     power_up(1'b0, 1'b1);
     build_query(PROFILE_SPREAD);
     build_keys(PROFILE_SPREAD, MAX_TOKENS);
@@ -1619,6 +1639,34 @@ module bonobo_idx_tb;
       window_check(t);
     if (model_key[0] != 32'hA680_0000)
       fail($sformatf("bench: the carry key scores %08h, expected 2^-50", model_key[0]));
+
+    // the same carry at biased exponents 15 to 55 and 135 to 175, which flip the upper exponent bits
+    for (int base = 0; base < 2; base++) begin
+      carry_scale = (base == 0) ? 20 : 140;
+      build_query(PROFILE_CARRY);
+      build_keys(PROFILE_CARRY, 8);
+      queue_request(4, 8, 8, 8);
+      wait_requests(4000);
+      for (int t = 0; t < 8; t++)
+        window_check(t);
+    end
+    carry_scale = 80;
+
+    // head pairs weighted 3 to 100 binades apart in both operand orders, so that the head additions
+    // align over every bit of the exponent difference, with both signs
+    configure(8, 32);
+    foreach (wide_shifts[step]) begin
+      for (int swap = 0; swap < 2; swap++) begin
+        wide_shift = wide_shifts[step];
+        wide_swap = swap;
+        build_query(PROFILE_WIDE);
+        build_keys(PROFILE_WIDE, 32);
+        queue_request(8, 32, 32, 32);
+        wait_requests(4000);
+        for (int t = 0; t < 32; t++)
+          window_check(t);
+      end
+    end
   endtask
 
   task automatic edge_pair(input integer full_k, input integer short_count, input integer short_k);
@@ -1750,6 +1798,8 @@ module bonobo_idx_tb;
   endtask
 
   task automatic run_backpressure();
+    logic [31:0] data;
+    integer waited;
     watchdog_ns = 100000.0;
     power_up(1'b0, 1'b1);
     source_gap_percent = 25;
@@ -1798,6 +1848,31 @@ module bonobo_idx_tb;
     build_keys(PROFILE_SPREAD, 9);
     queue_request(1, 8192, 9, 9);
     wait_requests(10000);
+    check_counters();
+
+    // the last index beat held, so the request is neither complete nor counted
+    sink_mode = SINK_ALWAYS;
+    sink_hold_last = 1'b1;
+    configure(50, 8192);
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 200);
+    queue_request(50, 8192, 200, 200);
+    waited = 0;
+    while (!(expected_beats.size() == 1 && m_axis_tvalid) && waited < 10000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (!m_axis_tvalid)
+      stop_run("timeout: the last index beat of the held request never came");
+    core_cycles(300);
+    for (int r = 0; r < 4; r++) begin
+      apb_read(ADDR_REQUEST_COUNT, data);
+      expect_value("REQUEST_COUNT while the last index beat is held", data, expected_requests & 32'hFFFF);
+      apb_read(ADDR_STATUS, data);
+      expect_value("STATUS.idle while the last index beat is held", data & STATUS_IDLE, 0);
+    end
+    sink_hold_last = 1'b0;
+    wait_requests(1000);
     check_counters();
   endtask
 
@@ -1912,6 +1987,20 @@ module bonobo_idx_tb;
     apb_read(ADDR_REQUEST_COUNT, data);
     if (data != 32'(request_total))
       fail($sformatf("REQUEST_COUNT %0d after %0d requests", data, request_total));
+
+    // a scale error on every key, so that many fall between two count snapshots, then the count saturates
+    configure(10, 300);
+    for (int burst = 0; burst < 2; burst++) begin
+      build_query(PROFILE_SPREAD);
+      build_keys(PROFILE_SPREAD, burst == 0 ? 120 : 300);
+      for (int t = 0; t < (burst == 0 ? 120 : 300); t++)
+        key_scale[t] = (t % 3 == 0) ? 16'h80FF : 16'hFF80;
+      queue_request(10, 300, burst == 0 ? 120 : 300, burst == 0 ? 120 : 300);
+      wait_requests(8000);
+      check_counters();
+    end
+    if (expected_scale_errors < 255)
+      fail($sformatf("bench: %0d scale errors do not reach the saturation of ERROR_COUNT", expected_scale_errors));
   endtask
 
   // eight keys ending in tlast
@@ -2135,6 +2224,27 @@ module bonobo_idx_tb;
     wait_requests(4000);
     check_counters();
 
+    // rst_n inside a long presetn, so no configuration reaches the core and the port stays closed
+    fork
+      pulse_apb_reset(60);
+      begin
+        repeat (10)
+          @(posedge pclk);
+        pulse_core_reset(CORE_RESET_CYCLES);
+        for (int c = 0; c < 300; c++) begin
+          @(posedge clk);
+          if (s_axis_tready) begin
+            fail($sformatf("s_axis_tready high %0d cycles after rst_n rose, with presetn still low", c));
+            break;
+          end
+        end
+      end
+    join
+    wait_status(STATUS_CONFIG_PENDING | STATUS_CORE_READY, STATUS_CORE_READY, "configuration after presetn outlasts rst_n", 200);
+    queue_probe(2048, 8192);
+    wait_requests(4000);
+    check_counters();
+
     // rst_n across a configuration transfer
     configure(6, 7);
     for (int offset = 0; offset < 40; offset++) begin
@@ -2228,6 +2338,15 @@ module bonobo_idx_tb;
     check_idle_status();
     apb_write(ADDR_SCORE_INDEX, 32'hFFFF_E005);
     apb_expect(ADDR_SCORE_INDEX, 32'hFFFF_FFFF, 32'h0000_0005, "SCORE_INDEX keeps bits 12:0");
+
+    // a write to another register sends no configuration
+    configure(8192, 1);
+    apb_write(ADDR_FLAGS, 32'h0);
+    apb_read(ADDR_STATUS, data);
+    expect_value("STATUS.config_pending right after a FLAGS write", data & STATUS_CONFIG_PENDING, 0);
+    apb_write(ADDR_SCORE_INDEX, 32'h0000_0003);
+    apb_read(ADDR_STATUS, data);
+    expect_value("STATUS.config_pending right after a SCORE_INDEX write", data & STATUS_CONFIG_PENDING, 0);
 
     // K write after the next query is taken
     configure(500, 3000);
@@ -2572,6 +2691,37 @@ module bonobo_idx_tb;
     for (int t = 0; t < 2000; t += 251)
       window_check(t);
 
+    // run asked for between the query beats of a request, which completes first
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 50);
+    configure(10, 50);
+    request = request_total;
+    queue_request(10, 50, 50, 50);
+    wait_taken(request, 2000);
+    source_pause = 1'b1;
+    bist_start();
+    core_cycles(200);
+    source_pause = 1'b0;
+    bist_wait(400);
+    wait_requests(10000);
+    check_bist_results(-1, 0);
+
+    // run asked for while discarded beats stream in, so the framing is between requests and the port closes
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 20);
+    configure(10, 20);
+    stray_before = 3000;
+    queue_request(10, 20, 20, 20);
+    ready_low_longest = 0;
+    bist_start();
+    bist_wait(400);
+    wait_requests(10000);
+    if (ready_low_longest < MARCH_CYCLES + BANK_CLEAR_CYCLES)
+      fail($sformatf("s_axis_tready was low for only %0d cycles in a row around a BIST run asked for between requests",
+                     ready_low_longest));
+    check_bist_results(-1, 0);
+    check_counters();
+
     // run asked for during keys, with surplus beats that the port takes up to tlast before it closes
     build_query(PROFILE_SPREAD);
     build_keys(PROFILE_SPREAD, 1300);
@@ -2793,307 +2943,71 @@ module bonobo_idx_tb;
     flush_traffic();
   endtask
 
-  // memory shadow probe
-  // The wrappers' scan-mode logic shows at no port of the RTL, so the probe reads it by
-  // hierarchical names. The netlists that the same bench runs on keep none of these names.
+  // memory shadow totals
+  // The probes at the end of this file are bound into the memory wrappers and their macros, and
+  // report here.
 
-  wire [15:0] score_observation [8];
-  wire [127:0] score_read_data [8];
-  wire [127:0] score_macro_read [8];
-  wire [127:0] score_pin_data [8];
-  wire [7:0] score_pin_address [8];
-  wire [7:0] score_pin_enable;
-  wire [7:0] score_pin_write;
-  wire [7:0] score_access;
-  wire [7:0] score_write;
-  wire [7:0] score_write_bit;
-
-  wire [15:0] bank_observation [4];
-  wire [63:0] bank_read_data [4];
-  wire [63:0] bank_macro_read [4];
-  wire [63:0] bank_pin_data [4];
-  wire [63:0] bank_pin_mask [4];
-  wire [5:0] bank_pin_read_address [4];
-  wire [5:0] bank_pin_write_address [4];
-  wire [3:0] bank_pin_read;
-  wire [3:0] bank_pin_write;
-  wire [3:0] bank_read;
-  wire [3:0] bank_write;
-  wire [3:0] bank_write_bit;
-
-  for (genvar m = 0; m < 8; m++) begin : g_score_probe
-    assign score_observation[m] = dut.u_score_buffer.u_bank[m].u_ram.observation;
-    assign score_read_data[m] = dut.u_score_buffer.u_bank[m].u_ram.read_data;
-    assign score_macro_read[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.rd_out;
-    assign score_pin_data[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.wd_in;
-    assign score_pin_address[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.addr_in;
-    assign score_pin_enable[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.ce_in;
-    assign score_pin_write[m] = dut.u_score_buffer.u_bank[m].u_ram.u_macro.we_in;
-    assign score_access[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_select ?
-                             dut.u_score_buffer.u_bank[m].u_ram.bist_ce :
-                             dut.u_score_buffer.u_bank[m].u_ram.read_enable | dut.u_score_buffer.u_bank[m].u_ram.write_enable;
-    assign score_write[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_select ?
-                            dut.u_score_buffer.u_bank[m].u_ram.bist_we :
-                            dut.u_score_buffer.u_bank[m].u_ram.write_enable;
-    assign score_write_bit[m] = dut.u_score_buffer.u_bank[m].u_ram.bist_wbit;
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_bank_probe
-    assign bank_observation[k] = dut.u_radix.u_hist[k].u_regfile.observation;
-    assign bank_read_data[k] = dut.u_radix.u_hist[k].u_regfile.read_data;
-    assign bank_macro_read[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.rdata_out;
-    assign bank_pin_data[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wdata_in;
-    assign bank_pin_mask[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wmask_in;
-    assign bank_pin_read_address[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.raddr_in;
-    assign bank_pin_write_address[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.waddr_in;
-    assign bank_pin_read[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.ren_in;
-    assign bank_pin_write[k] = dut.u_radix.u_hist[k].u_regfile.u_macro.wen_in;
-    assign bank_read[k] = dut.u_radix.u_hist[k].u_regfile.bist_select ?
-                          dut.u_radix.u_hist[k].u_regfile.bist_ren :
-                          dut.u_radix.u_hist[k].u_regfile.read_enable;
-    assign bank_write[k] = dut.u_radix.u_hist[k].u_regfile.bist_select ?
-                           dut.u_radix.u_hist[k].u_regfile.bist_wen :
-                           dut.u_radix.u_hist[k].u_regfile.write_enable;
-    assign bank_write_bit[k] = dut.u_radix.u_hist[k].u_regfile.bist_wbit;
-  end
-
-  // observation groups by the table of the specification
-  function automatic logic [15:0] score_groups(input logic [127:0] data, input logic [7:0] address, input bit access,
-                                               input bit write, input bit write_bit, input logic [127:0] read_data);
-    logic [15:0] groups;
-    groups = 16'h0;
-    for (int i = 0; i < 128; i++)
-      groups[i % 16] ^= data[i];
-    for (int i = 0; i < 8; i++) begin
-      groups[i] ^= address[i];
-      groups[i] ^= |read_data[16*i +: 16];
-      groups[8 + i] ^= &read_data[16*i +: 16];
-    end
-    groups[8] ^= access;
-    groups[9] ^= write;
-    groups[10] ^= write_bit;
-    return groups;
-  endfunction
-
-  function automatic logic [15:0] bank_groups(input logic [63:0] data, input logic [63:0] mask, input logic [5:0] read_address,
-                                              input logic [5:0] write_address, input bit read, input bit write,
-                                              input bit write_bit, input logic [63:0] read_data);
-    logic [15:0] groups;
-    groups = 16'h0;
-    for (int field = 0; field < 4; field++)
-      for (int j = 0; j < 16; j++) begin
-        groups[(j + field) % 16] ^= data[16*field + j];
-        groups[(j + 4*field + 2) % 16] ^= mask[16*field + j];
-      end
-    for (int i = 0; i < 6; i++) begin
-      groups[i] ^= read_address[i];
-      groups[6 + i] ^= write_address[i];
-    end
-    for (int field = 0; field < 4; field++) begin
-      groups[field] ^= &read_data[16*field +: 16];
-      groups[8 + field] ^= |read_data[16*field +: 16];
-    end
-    groups[12] ^= read;
-    groups[13] ^= write;
-    groups[14] ^= write_bit;
-    return groups;
-  endfunction
-
-  // scan-mode read data by the mapping of the specification
-  function automatic logic [127:0] score_scan_read(input logic [15:0] observation);
-    logic [127:0] data;
-    for (int b = 0; b < 128; b++)
-      data[b] = observation[b % 16];
-    return data;
-  endfunction
-
-  function automatic logic [63:0] bank_scan_read(input logic [15:0] observation);
-    logic [63:0] data;
-    for (int field = 0; field < 4; field++)
-      for (int j = 0; j < 16; j++)
-        data[16*field + j] = observation[(j + 4*field) % 16];
-    return data;
-  endfunction
-
-  logic [15:0] score_expected [8];
-  logic [15:0] score_held [8];
-  logic [15:0] bank_expected [4];
-  logic [15:0] bank_held [4];
-  logic [15:0] score_group_low [8];
-  logic [15:0] score_group_high [8];
-  logic [15:0] bank_group_low [4];
-  logic [15:0] bank_group_high [4];
-  logic [127:0] score_bit_low [8];
-  logic [127:0] score_bit_high [8];
-  logic [63:0] bank_bit_low [4];
-  logic [63:0] bank_bit_high [4];
-  logic [137:0] score_input_low [8];
-  logic [137:0] score_input_high [8];
-  logic [141:0] bank_input_low [4];
-  logic [141:0] bank_input_high [4];
-  bit probe_started = 1'b0;
-  bit probe_clocked = 1'b0;
+  integer shadow_units = 0;
+  integer shadow_wrappers = 0;
+  integer shadow_pins = 0;
+  integer shadow_reported = 0;
+  bit shadow_report = 1'b0;
+  integer shadow_errors = 0;
+  integer shadow_capture_checks = 0;
+  integer shadow_hold_checks = 0;
+  integer shadow_pin_checks = 0;
+  integer shadow_groups_seen = 0;
+  integer shadow_bits_seen = 0;
+  integer shadow_bits = 0;
+  integer shadow_inputs_seen = 0;
+  integer shadow_inputs = 0;
   integer probe_scan_cycles = 0;
+  bit march_watch = 1'b0;
+  bit idle_watch = 1'b0;
+  integer march_probes_done = 0;
   integer probe_shift_cycles = 0;
-  integer probe_capture_checks = 0;
-  integer probe_hold_checks = 0;
-  integer probe_errors = 0;
 
-  function automatic void probe_fail(input string message);
-    probe_errors = probe_errors + 1;
+  function automatic void shadow_fail(input string message);
+    shadow_errors = shadow_errors + 1;
     fail({"memory shadow: ", message});
   endfunction
 
-  // once a cycle, after the falling-edge drivers and before the rising edge
-  function automatic void probe_sample();
-    logic [15:0] observation;
-    logic [127:0] expected_score;
-    logic [63:0] expected_bank;
-    logic [137:0] inputs_score;
-    logic [141:0] inputs_bank;
-
-    for (int m = 0; m < 8; m++) begin
-      observation = score_observation[m];
-
-      // capture of the inputs of the cycle before, or hold
-      if (probe_started && probe_clocked && observation != score_expected[m])
-        probe_fail($sformatf("score macro %0d observation %04h, expected %04h from the inputs of the cycle before",
-                             m, observation, score_expected[m]));
-      if (probe_started && !probe_clocked && observation != score_held[m])
-        probe_fail($sformatf("score macro %0d observation changed from %04h to %04h with scan_mode and scan_en low",
-                             m, score_held[m], observation));
-
-      // read data source and macro enables
-      if (scan_mode) begin
-        expected_score = score_scan_read(observation);
-        if (score_read_data[m] != expected_score)
-          probe_fail($sformatf("score macro %0d read data %032h in scan_mode, expected %032h from observation %04h",
-                               m, score_read_data[m], expected_score, observation));
-        if (score_pin_enable[m] || score_pin_write[m])
-          probe_fail($sformatf("score macro %0d ce_in %0b we_in %0b in scan_mode", m, score_pin_enable[m], score_pin_write[m]));
-        score_group_low[m] |= ~observation;
-        score_group_high[m] |= observation;
-        score_bit_low[m] |= ~score_read_data[m];
-        score_bit_high[m] |= score_read_data[m];
-        inputs_score = {score_write[m], score_access[m], score_pin_address[m], score_pin_data[m]};
-        score_input_low[m] |= ~inputs_score;
-        score_input_high[m] |= inputs_score;
-      end else if (score_read_data[m] != score_macro_read[m]) begin
-        probe_fail($sformatf("score macro %0d read data %032h with scan_mode low, the macro gives %032h",
-                             m, score_read_data[m], score_macro_read[m]));
-      end
-
-      score_expected[m] = score_groups(score_pin_data[m], score_pin_address[m], score_access[m], score_write[m],
-                                       score_write_bit[m], score_read_data[m]);
-      score_held[m] = observation;
-    end
-
-    for (int k = 0; k < 4; k++) begin
-      observation = bank_observation[k];
-
-      // capture of the inputs of the cycle before, or hold
-      if (probe_started && probe_clocked && observation != bank_expected[k])
-        probe_fail($sformatf("bank %0d observation %04h, expected %04h from the inputs of the cycle before",
-                             k, observation, bank_expected[k]));
-      if (probe_started && !probe_clocked && observation != bank_held[k])
-        probe_fail($sformatf("bank %0d observation changed from %04h to %04h with scan_mode and scan_en low",
-                             k, bank_held[k], observation));
-
-      // read data source and macro enables
-      if (scan_mode) begin
-        expected_bank = bank_scan_read(observation);
-        if (bank_read_data[k] != expected_bank)
-          probe_fail($sformatf("bank %0d read data %016h in scan_mode, expected %016h from observation %04h",
-                               k, bank_read_data[k], expected_bank, observation));
-        if (bank_pin_read[k] || bank_pin_write[k])
-          probe_fail($sformatf("bank %0d ren_in %0b wen_in %0b in scan_mode", k, bank_pin_read[k], bank_pin_write[k]));
-        bank_group_low[k] |= ~observation;
-        bank_group_high[k] |= observation;
-        bank_bit_low[k] |= ~bank_read_data[k];
-        bank_bit_high[k] |= bank_read_data[k];
-        inputs_bank = {bank_write[k], bank_read[k], bank_pin_write_address[k], bank_pin_read_address[k],
-                       bank_pin_mask[k], bank_pin_data[k]};
-        bank_input_low[k] |= ~inputs_bank;
-        bank_input_high[k] |= inputs_bank;
-      end else if (bank_read_data[k] != bank_macro_read[k]) begin
-        probe_fail($sformatf("bank %0d read data %016h with scan_mode low, the macro gives %016h",
-                             k, bank_read_data[k], bank_macro_read[k]));
-      end
-
-      bank_expected[k] = bank_groups(bank_pin_data[k], bank_pin_mask[k], bank_pin_read_address[k], bank_pin_write_address[k],
-                                     bank_read[k], bank_write[k], bank_write_bit[k], bank_read_data[k]);
-      bank_held[k] = observation;
-    end
-
-    if (probe_started && probe_clocked)
-      probe_capture_checks = probe_capture_checks + 1;
-    if (probe_started && !probe_clocked)
-      probe_hold_checks = probe_hold_checks + 1;
-    if (scan_mode)
-      probe_scan_cycles = probe_scan_cycles + 1;
-    if (scan_mode && scan_en)
-      probe_shift_cycles = probe_shift_cycles + 1;
-    probe_clocked = scan_mode | scan_en;
-    probe_started = 1'b1;
-  endfunction
-
-  initial begin : shadow_probe
-    for (int m = 0; m < 8; m++) begin
-      score_group_low[m] = 16'h0;
-      score_group_high[m] = 16'h0;
-      score_bit_low[m] = 128'h0;
-      score_bit_high[m] = 128'h0;
-      score_input_low[m] = '0;
-      score_input_high[m] = '0;
-    end
-    for (int k = 0; k < 4; k++) begin
-      bank_group_low[k] = 16'h0;
-      bank_group_high[k] = 16'h0;
-      bank_bit_low[k] = 64'h0;
-      bank_bit_high[k] = 64'h0;
-      bank_input_low[k] = '0;
-      bank_input_high[k] = '0;
-    end
+  initial
     forever begin
       @(negedge clk);
       #(core_period * 0.4);
-      probe_sample();
+      if (scan_mode)
+        probe_scan_cycles = probe_scan_cycles + 1;
+      if (scan_mode && scan_en)
+        probe_shift_cycles = probe_shift_cycles + 1;
     end
-  end
 
   // every group and every read bit must have been seen at 0 and at 1 in scan_mode
+  // A flattened slice, as the sign-off mutation check builds it, keeps no wrapper to bind into, so
+  // only the macro pins are checked there.
   task automatic probe_report();
-    integer groups_seen;
-    integer bits_seen;
-    integer inputs_seen;
-    groups_seen = 0;
-    bits_seen = 0;
-    inputs_seen = 0;
-    for (int m = 0; m < 8; m++) begin
-      groups_seen += $countones(score_group_low[m] & score_group_high[m]);
-      bits_seen += $countones(score_bit_low[m] & score_bit_high[m]);
-      inputs_seen += $countones(score_input_low[m] & score_input_high[m]);
-      if ((score_group_low[m] & score_group_high[m]) != 16'hFFFF)
-        fail($sformatf("memory shadow: score macro %0d groups never seen at both values: %04h",
-                       m, ~(score_group_low[m] & score_group_high[m])));
-    end
-    for (int k = 0; k < 4; k++) begin
-      groups_seen += $countones(bank_group_low[k] & bank_group_high[k]);
-      bits_seen += $countones(bank_bit_low[k] & bank_bit_high[k]);
-      inputs_seen += $countones(bank_input_low[k] & bank_input_high[k]);
-      if ((bank_group_low[k] & bank_group_high[k]) != 16'hFFFF)
-        fail($sformatf("memory shadow: bank %0d groups never seen at both values: %04h",
-                       k, ~(bank_group_low[k] & bank_group_high[k])));
-    end
-    if (bits_seen != 8 * 128 + 4 * 64)
-      fail($sformatf("memory shadow: %0d of %0d read bits seen at both values in scan_mode", bits_seen, 8 * 128 + 4 * 64));
+    shadow_report = 1'b1;
+    core_cycles(4);
+    if (shadow_pins != 12)
+      fail($sformatf("memory shadow: %0d macro pin probes bound, expected 12", shadow_pins));
+    if (shadow_units != 0 && shadow_wrappers != 12)
+      fail($sformatf("memory shadow: %0d wrapper probes bound in a slice with its hierarchy, expected 12", shadow_wrappers));
+    if (shadow_reported != shadow_wrappers)
+      fail($sformatf("memory shadow: %0d of %0d wrapper probes reported", shadow_reported, shadow_wrappers));
     $display("memory shadow: %0d cycles in scan_mode, %0d of them with scan_en high", probe_scan_cycles, probe_shift_cycles);
-    $display("memory shadow: %0d capture checks and %0d hold checks on each of the 12 wrappers, %0d mismatches",
-             probe_capture_checks, probe_hold_checks, probe_errors);
-    $display("memory shadow: %0d of 192 groups and %0d of %0d read bits seen at both values in scan_mode",
-             groups_seen, bits_seen, 8 * 128 + 4 * 64);
-    $display("memory shadow: %0d of %0d macro inputs seen at both values in scan_mode, enables before their gating",
-             inputs_seen, 8 * 138 + 4 * 142);
+    $display("memory shadow: %0d enable checks at the 12 macros' pins", shadow_pin_checks);
+    if (shadow_wrappers == 0) begin
+      $display("memory shadow: the slice is flattened, so no wrapper probe is bound and only the macro enables were checked");
+    end else begin
+      if (shadow_bits_seen != shadow_bits)
+        fail($sformatf("memory shadow: %0d of %0d read bits seen at both values in scan_mode", shadow_bits_seen, shadow_bits));
+      $display("memory shadow: %0d capture checks and %0d hold checks on the %0d wrappers, %0d mismatches",
+               shadow_capture_checks, shadow_hold_checks, shadow_wrappers, shadow_errors);
+      $display("memory shadow: %0d of %0d groups and %0d of %0d read bits seen at both values in scan_mode",
+               shadow_groups_seen, 16 * shadow_wrappers, shadow_bits_seen, shadow_bits);
+      $display("memory shadow: %0d of %0d macro inputs seen at both values in scan_mode, enables before their gating",
+               shadow_inputs_seen, shadow_inputs);
+    end
   endtask
 
   task automatic run_scan_shadow();
@@ -3108,6 +3022,20 @@ module bonobo_idx_tb;
     configure(100, 1000);
     queue_request(100, 1000, 1000, 1000);
     wait_requests(8000);
+
+    // no macro access while idle, then a functional bist run access by access
+    core_cycles(100);
+    idle_watch = 1'b1;
+    core_cycles(200);
+    idle_watch = 1'b0;
+    march_watch = 1'b1;
+    bist_start();
+    bist_wait(400);
+    check_bist_results(-1, 0);
+    march_watch = 1'b0;
+    core_cycles(4);
+    if (march_probes_done != shadow_pins)
+      fail($sformatf("memory shadow: %0d of %0d macros watched through the functional BIST run", march_probes_done, shadow_pins));
 
     // capture: a bist run
     set_scan_mode(1'b1);
@@ -3210,3 +3138,487 @@ module bonobo_idx_tb;
   end
 
 endmodule
+
+`ifdef MEMORY_SHADOW_PROBE
+// memory shadow probes
+// The wrappers' scan-mode logic shows at no port of the RTL, so these probes are bound into the
+// wrappers and read their nets there. They sample once a cycle, after the bench's falling-edge
+// drivers and before the rising edge of clk.
+
+module score_shadow_probe (
+  input wire [15:0] observation,
+  input wire [127:0] read_data,
+  input wire [127:0] macro_read,
+  input wire [127:0] pin_data,
+  input wire [7:0] pin_address,
+  input wire access,
+  input wire write,
+  input wire write_bit
+);
+
+  string name;
+  logic [15:0] expected;
+  logic [15:0] held;
+  bit started = 1'b0;
+  bit clocked = 1'b0;
+  logic [15:0] group_low = '0;
+  logic [15:0] group_high = '0;
+  logic [127:0] bit_low = '0;
+  logic [127:0] bit_high = '0;
+  logic [137:0] input_low = '0;
+  logic [137:0] input_high = '0;
+  integer capture_checks = 0;
+  integer hold_checks = 0;
+
+  // observation groups by the table of the specification
+  function automatic logic [15:0] groups_of(input logic [127:0] data, input logic [7:0] address, input bit enable,
+                                            input bit write_enable, input bit bit_stem, input logic [127:0] read_word);
+    logic [15:0] groups;
+    groups = 16'h0;
+    for (int i = 0; i < 128; i++)
+      groups[i % 16] ^= data[i];
+    for (int i = 0; i < 8; i++) begin
+      groups[i] ^= address[i];
+      groups[i] ^= |read_word[16*i +: 16];
+      groups[8 + i] ^= &read_word[16*i +: 16];
+    end
+    groups[8] ^= enable;
+    groups[9] ^= write_enable;
+    groups[10] ^= bit_stem;
+    return groups;
+  endfunction
+
+  // scan-mode read data, bit b from register bit b mod 16
+  function automatic logic [127:0] scan_read(input logic [15:0] register);
+    logic [127:0] data;
+    for (int b = 0; b < 128; b++)
+      data[b] = register[b % 16];
+    return data;
+  endfunction
+
+  function automatic void sample();
+    logic [127:0] mapped;
+    logic [137:0] inputs;
+
+    // capture of the inputs of the cycle before, or hold
+    if (started && clocked && observation != expected)
+      bonobo_idx_tb.shadow_fail($sformatf("%s observation %04h, expected %04h from the inputs of the cycle before",
+                                          name, observation, expected));
+    if (started && !clocked && observation != held)
+      bonobo_idx_tb.shadow_fail($sformatf("%s observation changed from %04h to %04h with scan_mode and scan_en low",
+                                          name, held, observation));
+    if (started && clocked)
+      capture_checks = capture_checks + 1;
+    if (started && !clocked)
+      hold_checks = hold_checks + 1;
+
+    // read data source
+    if (bonobo_idx_tb.scan_mode) begin
+      mapped = scan_read(observation);
+      if (read_data != mapped)
+        bonobo_idx_tb.shadow_fail($sformatf("%s read data %032h in scan_mode, expected %032h from observation %04h",
+                                            name, read_data, mapped, observation));
+      group_low |= ~observation;
+      group_high |= observation;
+      bit_low |= ~read_data;
+      bit_high |= read_data;
+      inputs = {write, access, pin_address, pin_data};
+      input_low |= ~inputs;
+      input_high |= inputs;
+    end else if (read_data != macro_read) begin
+      bonobo_idx_tb.shadow_fail($sformatf("%s read data %032h with scan_mode low, the macro gives %032h",
+                                          name, read_data, macro_read));
+    end
+
+    expected = groups_of(pin_data, pin_address, access, write, write_bit, read_data);
+    held = observation;
+    clocked = bonobo_idx_tb.scan_mode | bonobo_idx_tb.scan_en;
+    started = 1'b1;
+  endfunction
+
+  function automatic void report();
+    if ((group_low & group_high) != 16'hFFFF)
+      bonobo_idx_tb.fail($sformatf("memory shadow: %s groups never seen at both values: %04h", name, ~(group_low & group_high)));
+    bonobo_idx_tb.shadow_capture_checks += capture_checks;
+    bonobo_idx_tb.shadow_hold_checks += hold_checks;
+    bonobo_idx_tb.shadow_groups_seen += $countones(group_low & group_high);
+    bonobo_idx_tb.shadow_bits_seen += $countones(bit_low & bit_high);
+    bonobo_idx_tb.shadow_bits += 128;
+    bonobo_idx_tb.shadow_inputs_seen += $countones(input_low & input_high);
+    bonobo_idx_tb.shadow_inputs += 138;
+    bonobo_idx_tb.shadow_reported++;
+  endfunction
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 8);
+    bonobo_idx_tb.shadow_wrappers++;
+    forever begin
+      @(negedge bonobo_idx_tb.clk);
+      #(bonobo_idx_tb.core_period * 0.4);
+      sample();
+      if (bonobo_idx_tb.shadow_report) begin
+        report();
+        break;
+      end
+    end
+  end
+
+endmodule
+
+module bank_shadow_probe (
+  input wire [15:0] observation,
+  input wire [63:0] read_data,
+  input wire [63:0] macro_read,
+  input wire [63:0] pin_data,
+  input wire [63:0] pin_mask,
+  input wire [5:0] pin_read_address,
+  input wire [5:0] pin_write_address,
+  input wire read,
+  input wire write,
+  input wire write_bit
+);
+
+  string name;
+  logic [15:0] expected;
+  logic [15:0] held;
+  bit started = 1'b0;
+  bit clocked = 1'b0;
+  logic [15:0] group_low = '0;
+  logic [15:0] group_high = '0;
+  logic [63:0] bit_low = '0;
+  logic [63:0] bit_high = '0;
+  logic [141:0] input_low = '0;
+  logic [141:0] input_high = '0;
+  integer capture_checks = 0;
+  integer hold_checks = 0;
+
+  // observation groups by the table of the specification
+  function automatic logic [15:0] groups_of(input logic [63:0] data, input logic [63:0] mask, input logic [5:0] read_address,
+                                            input logic [5:0] write_address, input bit read_enable, input bit write_enable,
+                                            input bit bit_stem, input logic [63:0] read_word);
+    logic [15:0] groups;
+    groups = 16'h0;
+    for (int field = 0; field < 4; field++)
+      for (int j = 0; j < 16; j++) begin
+        groups[(j + field) % 16] ^= data[16*field + j];
+        groups[(j + 4*field + 2) % 16] ^= mask[16*field + j];
+      end
+    for (int i = 0; i < 6; i++) begin
+      groups[i] ^= read_address[i];
+      groups[6 + i] ^= write_address[i];
+    end
+    for (int field = 0; field < 4; field++) begin
+      groups[field] ^= &read_word[16*field +: 16];
+      groups[8 + field] ^= |read_word[16*field +: 16];
+    end
+    groups[12] ^= read_enable;
+    groups[13] ^= write_enable;
+    groups[14] ^= bit_stem;
+    return groups;
+  endfunction
+
+  // scan-mode read data, bit j of field k from register bit (j + 4k) mod 16
+  function automatic logic [63:0] scan_read(input logic [15:0] register);
+    logic [63:0] data;
+    for (int field = 0; field < 4; field++)
+      for (int j = 0; j < 16; j++)
+        data[16*field + j] = register[(j + 4*field) % 16];
+    return data;
+  endfunction
+
+  function automatic void sample();
+    logic [63:0] mapped;
+    logic [141:0] inputs;
+
+    // capture of the inputs of the cycle before, or hold
+    if (started && clocked && observation != expected)
+      bonobo_idx_tb.shadow_fail($sformatf("%s observation %04h, expected %04h from the inputs of the cycle before",
+                                          name, observation, expected));
+    if (started && !clocked && observation != held)
+      bonobo_idx_tb.shadow_fail($sformatf("%s observation changed from %04h to %04h with scan_mode and scan_en low",
+                                          name, held, observation));
+    if (started && clocked)
+      capture_checks = capture_checks + 1;
+    if (started && !clocked)
+      hold_checks = hold_checks + 1;
+
+    // read data source
+    if (bonobo_idx_tb.scan_mode) begin
+      mapped = scan_read(observation);
+      if (read_data != mapped)
+        bonobo_idx_tb.shadow_fail($sformatf("%s read data %016h in scan_mode, expected %016h from observation %04h",
+                                            name, read_data, mapped, observation));
+      group_low |= ~observation;
+      group_high |= observation;
+      bit_low |= ~read_data;
+      bit_high |= read_data;
+      inputs = {write, read, pin_write_address, pin_read_address, pin_mask, pin_data};
+      input_low |= ~inputs;
+      input_high |= inputs;
+    end else if (read_data != macro_read) begin
+      bonobo_idx_tb.shadow_fail($sformatf("%s read data %016h with scan_mode low, the macro gives %016h",
+                                          name, read_data, macro_read));
+    end
+
+    expected = groups_of(pin_data, pin_mask, pin_read_address, pin_write_address, read, write, write_bit, read_data);
+    held = observation;
+    clocked = bonobo_idx_tb.scan_mode | bonobo_idx_tb.scan_en;
+    started = 1'b1;
+  endfunction
+
+  function automatic void report();
+    if ((group_low & group_high) != 16'hFFFF)
+      bonobo_idx_tb.fail($sformatf("memory shadow: %s groups never seen at both values: %04h", name, ~(group_low & group_high)));
+    bonobo_idx_tb.shadow_capture_checks += capture_checks;
+    bonobo_idx_tb.shadow_hold_checks += hold_checks;
+    bonobo_idx_tb.shadow_groups_seen += $countones(group_low & group_high);
+    bonobo_idx_tb.shadow_bits_seen += $countones(bit_low & bit_high);
+    bonobo_idx_tb.shadow_bits += 64;
+    bonobo_idx_tb.shadow_inputs_seen += $countones(input_low & input_high);
+    bonobo_idx_tb.shadow_inputs += 142;
+    bonobo_idx_tb.shadow_reported++;
+  endfunction
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 8);
+    bonobo_idx_tb.shadow_wrappers++;
+    forever begin
+      @(negedge bonobo_idx_tb.clk);
+      #(bonobo_idx_tb.core_period * 0.4);
+      sample();
+      if (bonobo_idx_tb.shadow_report) begin
+        report();
+        break;
+      end
+    end
+  end
+
+endmodule
+
+// macro pins
+// These probes attach to the macro models, which a flattened slice keeps as well. In scan_mode the
+// enables must be off. While the bench watches a BIST run, the accesses must follow the march of
+// the specification in order, and while it watches the idle slice there must be none.
+
+module score_pin_probe (
+  input wire enable,
+  input wire write,
+  input wire [7:0] address,
+  input wire [127:0] data
+);
+
+  string name;
+  integer step = 0;
+  bit watching = 1'b0;
+
+  // operation of march step s: element, address, write and value
+  function automatic void march_operation(input integer s, output bit is_write, output integer word, output bit value);
+    integer element;
+    integer position;
+    integer index;
+    if (s < 256) begin
+      element = 0;
+      position = s;
+    end else if (s < 2304) begin
+      element = 1 + (s - 256) / 512;
+      position = ((s - 256) % 512) / 2;
+    end else begin
+      element = 5;
+      position = s - 2304;
+    end
+    index = (element == 0 || element == 5) ? 0 : (s - 256) % 2;
+    word = (element == 3 || element == 4) ? 255 - position : position;
+    is_write = (element == 0) || (element < 5 && index == 1);
+    value = (element == 1 || element == 3);
+  endfunction
+
+  function automatic void check_access();
+    bit is_write;
+    integer word;
+    bit value;
+    if (step >= 2560) begin
+      bonobo_idx_tb.shadow_fail($sformatf("%s access after the 2560 march operations: write %0b address %0d", name, write, address));
+      return;
+    end
+    march_operation(step, is_write, word, value);
+    if (write != is_write || address != 8'(word) || (is_write && data != {128{value}}))
+      bonobo_idx_tb.shadow_fail($sformatf("%s march operation %0d: write %0b address %0d data %032h, expected write %0b address %0d%s",
+                                          name, step, write, address, data, is_write, word,
+                                          is_write ? $sformatf(" data all %0b", value) : ""));
+    step = step + 1;
+  endfunction
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 6);
+    bonobo_idx_tb.shadow_pins++;
+    forever begin
+      @(negedge bonobo_idx_tb.clk);
+      #(bonobo_idx_tb.core_period * 0.4);
+      if (bonobo_idx_tb.scan_mode) begin
+        bonobo_idx_tb.shadow_pin_checks++;
+        if (enable || write)
+          bonobo_idx_tb.shadow_fail($sformatf("%s ce_in %0b we_in %0b in scan_mode", name, enable, write));
+      end
+
+      // march
+      if (bonobo_idx_tb.march_watch && !watching)
+        step = 0;
+      if (!bonobo_idx_tb.march_watch && watching && step != 2560)
+        bonobo_idx_tb.shadow_fail($sformatf("%s made %0d of the 2560 march operations", name, step));
+      if (!bonobo_idx_tb.march_watch && watching)
+        bonobo_idx_tb.march_probes_done++;
+      watching = bonobo_idx_tb.march_watch;
+      if (watching && enable)
+        check_access();
+
+      // idle slice
+      if (bonobo_idx_tb.idle_watch && (enable || write))
+        bonobo_idx_tb.shadow_fail($sformatf("%s ce_in %0b we_in %0b address %0d while the slice is idle", name, enable, write, address));
+    end
+  end
+
+endmodule
+
+module bank_pin_probe (
+  input wire read,
+  input wire [5:0] read_address,
+  input wire write,
+  input wire [5:0] write_address,
+  input wire [63:0] data,
+  input wire [63:0] mask
+);
+
+  string name;
+  integer step = 0;
+  bit watching = 1'b0;
+
+  // march c- with the mask at ones, then for each field ones through its mask, a read and zeros
+  function automatic void march_operation(input integer s, output bit is_write, output integer word, output bit value,
+                                          output logic [63:0] field_mask);
+    integer element;
+    integer position;
+    integer index;
+    field_mask = {64{1'b1}};
+    if (s < 64) begin
+      element = 0;
+      position = s;
+      index = 0;
+    end else if (s < 576) begin
+      element = 1 + (s - 64) / 128;
+      position = ((s - 64) % 128) / 2;
+      index = (s - 64) % 2;
+    end else if (s < 640) begin
+      element = 5;
+      position = s - 576;
+      index = 0;
+    end else begin
+      element = 6 + (s - 640) / 192;
+      position = ((s - 640) % 192) / 3;
+      index = (s - 640) % 3;
+    end
+    word = (element == 3 || element == 4) ? 63 - position : position;
+    if (element < 6) begin
+      is_write = (element == 0) || (element < 5 && index == 1);
+      value = (element == 1 || element == 3);
+    end else begin
+      is_write = index != 1;
+      value = index == 0;
+      field_mask = 64'hFFFF << (16 * (element - 6));
+    end
+  endfunction
+
+  function automatic void check_access(input bit write_port);
+    bit is_write;
+    integer word;
+    bit value;
+    logic [63:0] field_mask;
+    // the bank clear that follows the run writes zeros
+    if (step >= 1408) begin
+      if (!write_port || data != 64'h0 || mask != {64{1'b1}})
+        bonobo_idx_tb.shadow_fail($sformatf("%s access after the 1408 bank BIST operations: ren_in %0b wen_in %0b wdata_in %016h wmask_in %016h",
+                                            name, read, write, data, mask));
+      return;
+    end
+    march_operation(step, is_write, word, value, field_mask);
+    if (write_port != is_write || (write_port ? write_address : read_address) != 6'(word) ||
+        (is_write && (data != {64{value}} || mask != field_mask)))
+      bonobo_idx_tb.shadow_fail($sformatf("%s bank BIST operation %0d: ren_in %0b raddr_in %0d wen_in %0b waddr_in %0d wdata_in %016h wmask_in %016h, expected %s address %0d%s",
+                                          name, step, read, read_address, write, write_address, data, mask,
+                                          is_write ? "write" : "read", word,
+                                          is_write ? $sformatf(" data all %0b mask %016h", value, field_mask) : ""));
+    step = step + 1;
+  endfunction
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 6);
+    bonobo_idx_tb.shadow_pins++;
+    forever begin
+      @(negedge bonobo_idx_tb.clk);
+      #(bonobo_idx_tb.core_period * 0.4);
+      if (bonobo_idx_tb.scan_mode) begin
+        bonobo_idx_tb.shadow_pin_checks++;
+        if (read || write)
+          bonobo_idx_tb.shadow_fail($sformatf("%s ren_in %0b wen_in %0b in scan_mode", name, read, write));
+      end
+
+      // march and masked-write elements, one operation a cycle
+      if (bonobo_idx_tb.march_watch && !watching)
+        step = 0;
+      if (!bonobo_idx_tb.march_watch && watching && step != 1408)
+        bonobo_idx_tb.shadow_fail($sformatf("%s made %0d of the 1408 bank BIST operations", name, step));
+      if (!bonobo_idx_tb.march_watch && watching)
+        bonobo_idx_tb.march_probes_done++;
+      watching = bonobo_idx_tb.march_watch;
+      if (watching && read && write)
+        bonobo_idx_tb.shadow_fail($sformatf("%s ren_in and wen_in both high in BIST operation %0d", name, step));
+      else if (watching && (read || write))
+        check_access(write);
+
+      // idle slice
+      if (bonobo_idx_tb.idle_watch && (read || write))
+        bonobo_idx_tb.shadow_fail($sformatf("%s ren_in %0b wen_in %0b while the slice is idle", name, read, write));
+    end
+  end
+
+endmodule
+
+// marks a slice that keeps its hierarchy
+module shadow_unit_marker;
+  initial
+    bonobo_idx_tb.shadow_units++;
+endmodule
+
+bind sram_256x128 score_shadow_probe shadow (
+  .observation (observation),
+  .read_data (read_data),
+  .macro_read (u_macro.rd_out),
+  .pin_data (u_macro.wd_in),
+  .pin_address (u_macro.addr_in),
+  .access (bist_select ? bist_ce : read_enable | write_enable),
+  .write (bist_select ? bist_we : write_enable),
+  .write_bit (bist_wbit)
+);
+
+bind regfile_64x64 bank_shadow_probe shadow (
+  .observation (observation),
+  .read_data (read_data),
+  .macro_read (u_macro.rdata_out),
+  .pin_data (u_macro.wdata_in),
+  .pin_mask (u_macro.wmask_in),
+  .pin_read_address (u_macro.raddr_in),
+  .pin_write_address (u_macro.waddr_in),
+  .read (bist_select ? bist_ren : read_enable),
+  .write (bist_select ? bist_wen : write_enable),
+  .write_bit (bist_wbit)
+);
+
+bind fakeram_256x128 score_pin_probe pins (.enable (ce_in), .write (we_in), .address (addr_in), .data (wd_in));
+bind fakeregfile_64x64 bank_pin_probe pins (.read (ren_in), .read_address (raddr_in), .write (wen_in),
+                                          .write_address (waddr_in), .data (wdata_in), .mask (wmask_in));
+bind score_buffer shadow_unit_marker marker ();
+bind radix_select shadow_unit_marker marker ();
+`endif
