@@ -195,12 +195,20 @@ if {$phase eq "repair"} {
 
   # scan capture
   # The functional constraints hold scan_mode low, which leaves the observation registers and the
-  # scan side of the read multiplexers untimed. They are repaired once more with scan_mode high.
+  # scan side of the read multiplexers untimed. Setup is repaired once more with scan_mode high.
+  # OpenSTA passes no edge through a clock gate whose enable is held high, so hold is repaired with
+  # scan_mode and scan_en free instead, which clocks the observation registers as sign-off does. A
+  # path that this adds and that no mode has, from macro read data into the observation registers,
+  # is long and needs no hold buffer.
   step repair_scan_capture {
     set_case_analysis 1 [get_ports scan_mode]
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
   }
 
