@@ -105,9 +105,10 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # scan capture
-# The functional constraints hold scan_mode low, which leaves the observation
-# registers and the scan side of the read multiplexers untimed. One more pass
-# repairs them with scan_mode high, as scan_capture times them.
+# The functional constraints hold scan_mode low, which leaves the scan side of
+# the read multiplexers untimed, so one more pass repairs with scan_mode high.
+# OpenSTA passes no edge through a clock gate held open, so this pass does not
+# clock the observation registers, and the ECO stage repairs their hold.
 set_case_analysis 1 [get_ports scan_mode]
 repair_timing_helper
 set_case_analysis 0 [get_ports scan_mode]
