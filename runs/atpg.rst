@@ -1,6 +1,131 @@
 Stuck-at ATPG
 =============
 
+Revision 3
+----------
+
+Revision 3 observes the macro inputs and gives the read data a scan-loaded
+source, so the ATPG steps of release 1.2 run on its final netlist with the
+changes of commit ``b9f7a8f``. Every flop is observed apart from the TAP's
+two falling-edge flops, the model proves or clears every point that its
+three-valued pass marks unknown and fails on any flop that can capture one,
+a fault that the solver proves untestable in a wrapper's test logic, compare
+or input cone is classed AU with its cone, and the step fails under the
+specification's 95%. The steps and their output are those of the release 1.2
+section below, in ``build/bonobo_idx``.
+
+The figures below come from the first final netlist of the development run
+of commit ``5cdc472`` (runs/revision3.rst), whose views were written from
+its ``final.odb`` by ``flow/views.tcl`` and ``scripts/scan_chain_view.tcl``
+and read by ``make atpg`` at commit ``867189d``. That layout then went
+through the ECO stage again for hold in the scan modes, which adds buffers
+and changes no logic. ::
+
+  atpg model: 65434 cells, 463234 pin faults, 435404 in the capture model
+  atpg model: the three-valued pass marks 0 observed points unknown
+  atpg: compaction kept 3312 of 6861 patterns, 259 s
+  atpg: 463234 faults, 320777 collapsed, DT 378225, DC 58141, UT 4606, UB 5175, UR 1372, AU 15711, ND 4
+  atpg: test coverage 96.52%, fault coverage 94.20%, 3312 patterns
+  stil write: 3313 patterns, the chain test and 3312 ATPG patterns (3027 on clk, 272 on pclk, 13 on tck)
+  stil write: tester time 10671.04 us at 100 MHz shift
+  atpg: 300 s from the netlist to the STIL view
+
+.. list-table:: Test coverage by unit against revision 2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Revision 2, release 1.2 netlist
+     - Revision 3
+   * - ``u_score_buffer``
+     - 29.33%
+     - 79.95%
+   * - ``u_radix``
+     - 78.27%
+     - 93.52%
+   * - ``u_mbist``
+     - 99.53%
+     - 100.00%
+   * - ``u_tap``
+     - 94.15%
+     - 94.14%
+   * - every other unit
+     - 99.5% to 100%
+     - 99.62% to 100%
+   * - all
+     - 91.42%
+     - 96.52%
+
+The revision 2 column is the release 1.2 netlist run again with the scripts
+of ``b9f7a8f``, which gave 91.42% as release 1.2 did. The score buffer's
+and the radix search's figures include their macros' pins, which no scan
+pattern reaches.
+
+Inside the wrappers the observation registers reach 100% and their XOR groups
+99.6% to 100%. The macro input cones reach 81% to 97%, the BIST compares 74%
+(score) and 84% (bank), and the read multiplexers 63% and 69%, since the
+macro side of each multiplexer is not controllable.
+
+.. list-table:: Where coverage is still lost
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cause
+     - Faults
+   * - macro pins and macro clocks (AU)
+     - 6,488
+   * - macro read data before the read multiplexer (AU)
+     - 5,440
+   * - seen only at macro inputs, on buffers that placement and repair put
+       between a tap and its macro pin (AU)
+     - 1,682
+   * - no test exists in the read multiplexers, the BIST compares, the input
+       cones or the XOR groups, a limit of the test logic (AU)
+     - 1,894
+   * - the TAP's non-scan flops and other non-scan flops (AU)
+     - 207
+   * - lockup latches held open (ND)
+     - 4
+
+No UR fault lies in a wrapper. The 1,372 faults proven redundant are in the
+head sum (477), the two score lanes (326 and 328), the compactor (110), APB
+(65), the radix search's own logic (27), the sequencer (20), the BIST engine
+(17) and the two reset synchronizers (1 each), the cones that release 1.2
+also found.
+
+The pattern set grows from 2,715 patterns and 8.50 ms to 3,313 patterns and
+10.67 ms at 100 MHz shift, with loads of 318 tester cycles for chains of 316
+or 317 flops. The replay of this pattern set on the first final netlist was
+started and stopped when that layout went through the ECO stage again, so no
+replay or fault injection of it is recorded. An earlier netlist of the
+development runs, the stitched placement of commit ``af0fc09`` with the
+wrapper logic flat, was replayed with the scripts of ``b9f7a8f``: 3,471
+patterns and 26,768,217 compares from zero and from a random start without a
+mismatch, 120 of 120 sampled detected faults failing a compare and none of 40
+undetectable ones, in 4,138 s at four threads.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+- The coverage bar on revision 2: ``atpg report: FAIL, stuck-at test coverage
+  91.42% is below the specification's 95%``, and on the first revision 3
+  netlist with the flat wrappers at 94.25%.
+- The unknown check, on a copy of the revision 2 netlist with one scan-mode
+  gate pin moved: ``atpg: FAIL, 1 of the observed points can capture an
+  unknown: u_score_buffer/u_bank[0].u_ram/bist_error$_SDFF_PP0_``.
+- The sample size, on a copy with a 150-line fault list: ``atpg report: FAIL,
+  the sample needs 120 detected and 40 undetectable faults, the list has 114
+  and 36``.
+
+The unknown that release 1.2 reported at the score banks' ``bist_error``
+flops was a pessimism of the model's three-valued pass, as the
+specification's X-bounding section explains. Observing those flops in
+revision 2 adds 200 detected faults and removes 32 chain-test detections, and
+leaves its coverage at 91.42%.
+
+Revision 2, release 1.2
+-----------------------
+
 Release 1.2 measures the stuck-at coverage of revision 2 on its final netlist,
 hands the patterns over as a STIL view, and replays them on that netlist with
 and without faults. The layout is that of release 1.1 and does not change.
@@ -38,7 +163,7 @@ The figures below come from the release 1.2 run (runs/release.rst) unless a
 paragraph names another run.
 
 The engine
-----------
+~~~~~~~~~~
 
 The engine is quaigh 0.0.6 from crates.io, pinned with its dependencies by
 ``tools/atpg/Cargo.lock``. For every fault that random patterns leave, it
@@ -71,7 +196,7 @@ depend on the thread count, and two runs on the release 1.1 netlist wrote the
 same patterns and fault status byte for byte.
 
 The test model
---------------
+~~~~~~~~~~~~~~
 
 The model is the capture procedure of the integration notes on the netlist
 view of revision 2, which ``flow/views.tcl`` writes from ``build/eco1/final.odb``
@@ -128,7 +253,7 @@ enables the compare. Gating the compare with ``scan_mode`` would close it in a
 later revision.
 
 The fault list
---------------
+~~~~~~~~~~~~~~
 
 The list holds a stuck-at-0 and a stuck-at-1 fault on every input and output
 pin of every cell of the netlist view, the 12 macros included, which gives
@@ -158,7 +283,7 @@ no test exists), AU (ATPG-untestable) and ND (not detected). Test coverage is
 (DT + DC) / (all - UT - UB - UR), and fault coverage is (DT + DC) / all.
 
 Results
--------
+~~~~~~~
 
 .. list-table:: Fault classes of revision 2
    :header-rows: 1
@@ -294,7 +419,7 @@ load and unload takes 309 tester cycles of 10 ns and each capture one of
 40 ns, so the file runs 841,959 tester cycles, 8.50 ms at 100 MHz shift.
 
 Where coverage is lost
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every unit without a macro reaches 99.5% to 100% test coverage, the ReLU
 zero-detect of the head sum included, and its undetected faults are tied,
@@ -342,7 +467,7 @@ the netlist and are work for a later revision, and this release changes no
 layout.
 
 Replay and fault injection
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/pattern_sim.sh`` compiles the netlist view with the kit's cell
 models and the project's macro models under Verilator 5.046, expands the STIL
@@ -402,7 +527,7 @@ self-check fault, a tie cell held at its own value and labelled DT, which
 must pass every compare.
 
 Run times
----------
+~~~~~~~~~
 
 In the release run the ATPG took 194 s from the netlist view to the STIL
 view, 166 s of it in the engine at four threads. The replay took about
@@ -411,7 +536,7 @@ replays of under 3 minutes each and 20 minutes of fault injection, most of
 it in the 40 undetectable faults that run the whole set.
 
 Checks seen failing
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The report step fails on inputs that do not fit together. On copies of the
 release run's ATPG folder it stopped with ``atpg report: FAIL, fault 6911 is
@@ -424,7 +549,7 @@ simulation. On the release 1.1 netlist no fault that simulation detected was
 called untestable by the solver. That mode is not a step of ``make``.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - Transition-delay faults for the at-speed capture, bridging faults and IDDQ
   were not run. The patterns are stuck-at patterns with one capture each.

@@ -1,0 +1,88 @@
+Revision 3 implementation
+=========================
+
+Revision 3 adds the memory shadow test logic to the two memory wrappers and
+the masked-write element to the bank BIST, and is implemented again from RTL
+on release 1.1's floorplan. This record follows its development runs from
+the first synthesis to sign-off. Each run used a fresh clone with an empty
+build folder and eight threads, and each finding below went into the next
+run. The release run of revision 3 (release 2.0) is recorded in
+runs/release.rst.
+
+First synthesis and floorplan
+-----------------------------
+
+The first synthesis, at commit ``af0fc09``, counted 58,422 cells against
+54,666 for revision 1, with 211 more flops (192 observation flops and 19 in
+the bank BIST) and 1,475 more XOR and XNOR cells. The unchanged floorplan
+script then sized the core to 52% again, 239.085 by 157.950 um, which would
+have moved every pin and grown the die past the locked 38,600 um2. The run
+was stopped. The core is now fixed at the 578 rows of release 1.1, and the
+floorplan check holds utilization to revision 3's own measured figure.
+
+Clock tree
+----------
+
+The tree builder hangs every clock gate on the macro tree, whose delay chains
+match the macros' insertion delay. The twelve observation gates went there too,
+so the observation flops were clocked about 300 ps after the flops that feed
+their shift and capture inputs. Hold repair ended at -302.7 ps at FF on
+``u_bank[6].u_ram/observation[10]`` and setup at -65 ps from the observation
+flops to ``bist_error``. The clock tree hook now moves each observation gate
+to the nearest leaf of the register tree and removes the tree buffers left
+without a load (12 gates and 19 buffers). The functional constraints hold
+``scan_mode`` low, so the hook and the ECO stage also run a repair pass with
+``scan_mode`` high, as ``scan_capture`` times the new paths. Freeing
+``scan_mode`` instead would have timed the macro read data through the read
+multiplexer into the observation flops, a path that exists in neither mode.
+After the change the tree stage read setup -4.0 ps and FF hold +14.9 ps.
+
+Synthesis across the multiplexers
+---------------------------------
+
+An ATPG of that run's stitched placement reached 94.25% test coverage, with
+12,120 faults still seen only at macro inputs. Synthesis had folded each
+observation group's XOR through the BIST multiplexers, since each group holds
+an even number of BIST write bit copies, and the groups observed the
+functional write data instead of the macro pins. The run was stopped in
+detailed routing, after the router's first pass with 22,735 violations
+(revision 1 had 19,761), to free memory for the next run.
+
+Commit ``5cdc472`` puts each wrapper's input select and read select in
+modules of their own, which the flow keeps through synthesis. Its synthesis
+counts 58,192 cells and measures 53.33% utilization on the kept core. Every
+macro input pin other than the clocks and the scan-gated enables now has a
+load besides the macro. An ATPG of the stitched placement reached 96.41%
+test coverage (94.50% fault coverage, 434,126 faults, 3,419 patterns).
+
+Routing and the ECO stage
+-------------------------
+
+The run of ``5cdc472`` reached the tree with setup -0.5 ps at SS and hold
++14.8 ps at FF. The scan-capture repair pass found no setup or hold miss.
+Global routing read setup -27.8 ps, and detailed routing ended with 0
+violations. The ECO stage then read the routed database at setup 0.0 ps and
+FF hold +3.4 ps, added 39 hold buffers, and routed every net again from its
+guides. It stopped with ``eco: FAIL, worse after the ECO: slew or
+capacitance``. Eleven select pins in ``u_bank[7].u_ram/u_input_select`` saw
+383 ps against the 320 ps limit, on the BIST select branch that repair had
+left just under the limit on global-route parasitics, and FF hold was 8.4 ps.
+The ECO stage now repairs slew and capacitance with a fifth of margin and
+hold to 13 ps, so that both hold after the reroute.
+
+After that ECO the routed database read setup 0.0 ps at SS, FF hold
++12.4 ps and no slew or capacitance miss. Sign-off of that database
+(``signoff run --release``, with the bench of commit ``867189d``) failed
+``slack`` in ``scan_capture`` and ``scan_shift`` only::
+
+  fail hold/scan_capture/SS: -0.13623 ns (at least 0), scan_in[20] to u_score_buffer/u_bank[0].u_ram/observation[0]$_DFF_P_/SI; 44 of 15202 endpoints miss, by 2.126 ns in all
+  fail hold/scan_shift/FF: -0.084684 ns (at least 0), scan_in[20] to u_score_buffer/u_bank[0].u_ram/observation[0]$_DFF_P_/SI; 45 of 15202 endpoints miss, by 1.562 ns in all
+
+The observation flops sit behind their gate and two tree buffers, about
+90 ps after the register leaves, and the shift paths into them from the scan
+ports and from neighbouring flops were short. The flow's timer passes no
+edge through a clock gate whose enable is held high, so neither the clock
+tree stage's ``scan_mode`` pass nor the ECO stage saw these registers. The
+ECO stage now repairs hold a second time with ``scan_mode`` and ``scan_en``
+free, which clocks them as sign-off does, and ran again on the same routed
+database.
