@@ -21,7 +21,7 @@ periods of the specification (``clk`` from ``+period_ns``, ``pclk`` at 10 ns,
 ``tck`` at 20 ns) with unrelated phases, and ``tck`` can be stopped.
 
 Keys are generated in the bench by a 64-bit xorshift generator, so the long
-runs need no files. Seven score profiles are used.
+runs need no files. Eight score profiles are used.
 
 .. list-table:: Score profiles
    :header-rows: 1
@@ -47,9 +47,17 @@ runs need no files. Seven score profiles are used.
        errors and weight errors.
    * - carry
      - Every head has the weight 1.5078125, and three keys of every four give
-       a head significand that this weight rounds up into the next binade,
-       at biased exponents 75, 95 and 115. This reaches the exponent
-       increment of each lane's multiplier.
+       a head significand that this weight rounds up into the next binade.
+       The key scales start at a base of 80, which places the carry at biased
+       exponents 75, 95 and 115, or at 20 or 140, which place it at 15 to 55
+       and 135 to 175. Together they reach every bit of the incremented
+       exponent in each lane's multiplier.
+   * - wide
+     - Keys aligned with the query signs, so that no head is cut to zero.
+       Heads 1 and 3 are weighted 3, 17, 40, 59, 70 or 100 binades above
+       heads 0 and 2, or below them, with random signs. The head additions
+       then align their operands over every bit of the exponent difference,
+       in both operand orders.
    * - saturated
      - Every head has the weight 0xFF7F, the most negative finite BF16.
        Tokens 0 to 3 align with the query, so their scores saturate to the
@@ -110,7 +118,9 @@ placed by the macro models from the same plusargs.
    * - ``+test=scores``
      - 8,192 keys of the spread profile with k = 2,048, then 248 stored keys
        read through the score window. Prints ``FIGURE select_cycles``. Then
-       eight keys of the carry profile, read back through the window.
+       eight keys of the carry profile, read back through the window, at the
+       scale base 80 and again at 20 and 140. Then twelve requests of the
+       wide profile, each with every key read back.
      - 8
    * - ``+test=edges``
      - Seven full segments (k = 1, k = N and others), each followed by a
@@ -128,7 +138,9 @@ placed by the macro models from the same plusargs.
    * - ``+test=backpressure``
      - Random gaps on the key stream and random, 10%, 90% and bursty
        ``m_axis_tready`` through the compaction of several requests, two of
-       them back to back.
+       them back to back. A request whose last index beat is held for 300
+       cycles, while REQUEST_COUNT must not count it and STATUS.idle must
+       read 0.
      - 1
    * - ``+test=framing``
      - ``s_axis_tlast`` on key 1,500 of LENGTH = 8,192 with k = 2,048, then a
@@ -136,7 +148,9 @@ placed by the macro models from the same plusargs.
        LENGTH = 4,096, then a normal request. Discarded beats before and
        inside a query, ``s_axis_tlast`` on a query beat, the query flag on
        keys and on a surplus beat. FLAGS write-one-to-clear, LAST_LENGTH and
-       every counter.
+       every counter. A 0xFF scale code on every key of 120 and then 300
+       keys, so that many scale errors fall between two count snapshots and
+       ERROR_COUNT saturates.
      - 3, 6
    * - ``+test=resets``
      - All resets at their minimum length from power-up. ``rst_n`` alone
@@ -146,9 +160,11 @@ placed by the macro models from the same plusargs.
        an APB write in the first cycle after it, and an access started inside
        it. ``trst_n`` alone inside a shift, and with ``tck`` stopped followed
        by BIST_START. ``trst_n`` alone and ``rst_n`` alone after a BIST run,
-       with no new run. All resets together. ``rst_n`` in each of 40
-       ``clk`` cycles after a K write, and ``presetn`` alone and with
-       ``rst_n`` at 14 points of the transfer.
+       with no new run. All resets together. ``rst_n`` inside a
+       ``presetn`` of 60 ``pclk`` cycles, after which ``s_axis_tready`` must
+       stay low for 300 cycles, since no configuration can reach the core.
+       ``rst_n`` in each of 40 ``clk`` cycles after a K write, and
+       ``presetn`` alone and with ``rst_n`` at 14 points of the transfer.
      - 4, 5, 12, 14
    * - ``+test=config``
      - PSLVERR with no change for K and LENGTH outside 1 to 8,192, for
@@ -157,7 +173,8 @@ placed by the macro models from the same plusargs.
        the next request's first query beat was taken during the previous
        selection, which must not change that request. A write in force
        3 ``pclk`` plus 4 ``clk`` cycles after its access phase. STATUS during
-       a request.
+       a request. STATUS.config_pending read right after a FLAGS write and
+       after a SCORE_INDEX write, which send no configuration.
      - 14, 15
    * - ``+test=window``
      - The score window on a sample across every macro and field of an 8,192-key
@@ -176,7 +193,11 @@ placed by the macro models from the same plusargs.
        on the idle slice closes ``s_axis_tready`` for at least 2,624 cycles,
        and one asked for during a request runs after it. A request offered
        while the request before it selects, or right behind its last key,
-       with a BIST run pending, waits for the run and the bank clear. Results from TAP and APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
+       with a BIST run pending, waits for the run and the bank clear. A run
+       asked for between the first and second query beat of a request runs
+       after that request. A run asked for while 3,000 discarded beats stream
+       in closes the port for the run and the bank clear. Results from TAP and
+       APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
        alone after a run. BIST_RESULT captured across a core reset that
        follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros.
      - 2, 4, 5, 12
@@ -193,8 +214,10 @@ placed by the macro models from the same plusargs.
    * - ``+test=scan_shadow``
      - The observation register, read data source and macro enables of all
        12 memory wrappers in ``scan_mode``, cycle by cycle, and their hold in
-       function. Built only with ``MEMORY_SHADOW_PROBE``.
-     - R3-1, R3-2
+       function. In function, no macro access while the slice is idle, and
+       every macro access of a BIST run against the march. Built only with
+       ``MEMORY_SHADOW_PROBE``.
+     - R3-1, R3-2, R3-3
 
 With ``+stuck_every`` the models put one cell into each macro m, at word
 a = (37m + 19) mod depth and bit (23m + 7) mod width, stuck at m mod 2. The
@@ -245,16 +268,25 @@ Memory shadow run
 The observation registers and read data multiplexers that revision 3 adds to
 the memory wrappers show at no port of the RTL. ``+test=scan_shadow``
 therefore reads each of the 12 wrappers (8 ``sram_256x128`` in the score
-buffer, 4 ``regfile_64x64`` in the radix search) by hierarchical names, but
-never writes into the design. The probe and the run are built only when
-``MEMORY_SHADOW_PROBE`` is defined, which the sign-off configuration does for an
-extra bench of the same files. The netlists keep none of these names, so the
-run cannot go to gate level, and the bench as ``design.json`` builds it fails
-``+test=scan_shadow`` at once. Held at zero, ``scan_mode`` and ``scan_en`` also
-let the simulator drop the scan logic, which keeps the other runs fast.
+buffer, 4 ``regfile_64x64`` in the radix search) through probes bound into
+the wrapper modules and into the two macro models, but never writes into the
+design. The probes and the run are built only when ``MEMORY_SHADOW_PROBE`` is
+defined, which the sign-off configuration does for an extra bench of the same
+files. The bench as ``design.json`` builds it fails ``+test=scan_shadow`` at
+once. Held at zero, ``scan_mode`` and ``scan_en`` also let the simulator drop
+the scan logic, which keeps the other runs fast.
 
-The probe samples once a cycle, after the falling-edge drivers and before the
-rising edge of ``clk``. The groups are computed in the bench from the
+The probes are bound by module, not reached by hierarchical names, because the
+sign-off mutation check builds this bench against a flattened copy of the
+slice that keeps only the macro and clock gate instances. There the wrapper
+probes find no wrapper to attach to, and only the macro pin probes run. The
+run tells the two cases apart by a marker bound into ``score_buffer`` and
+``radix_select``, and requires all 12 wrapper probes wherever those units
+exist, and all 12 macro pin probes in both cases. In the flattened slice it
+prints that only the macro pins were checked.
+
+The probes sample once a cycle, after the falling-edge drivers and before the
+rising edge of ``clk``. The groups are computed in the probe from the
 observation group table of the specification. Addresses, write data and write
 mask are read at the macro pins, the enables before their scan-mode gating are
 formed from the wrapper's functional and BIST enables and its BIST select, and
@@ -270,9 +302,6 @@ the compare reductions are taken from the wrapper's read data.
      - Read data equals the observation register by the mapping of the
        specification: score bit b from register bit b mod 16, bank bit j of
        field k from register bit (j + 4k) mod 16.
-   * - ``scan_mode`` high
-     - ``ce_in`` and ``we_in`` of the score macro, ``ren_in`` and ``wen_in``
-       of the bank, are low.
    * - ``scan_mode`` or ``scan_en`` high in the cycle before
      - The register holds the XOR groups of the inputs of the cycle before.
    * - both low in the cycle before
@@ -282,8 +311,27 @@ the compare reductions are taken from the wrapper's read data.
      - Every group and every read bit was seen at 0 and at 1 with
        ``scan_mode`` high.
 
-The run first serves a request in function, with every register held. It then
-raises ``scan_mode`` and, with ``scan_en`` low, starts a BIST run through the
+.. list-table:: Macro pin checks, also in the flattened slice
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Check at each of the 12 macros
+   * - ``scan_mode`` high
+     - ``ce_in`` and ``we_in`` of the score macro, ``ren_in`` and ``wen_in``
+       of the bank, are low.
+   * - the slice idle after a request, for 200 cycles
+     - No enable is high.
+   * - a BIST run in function
+     - The accesses follow the march of the specification in order: 2,560
+       at a score macro, with writes of all zeros or all ones, and 1,408 at
+       a bank, March C- with the mask at ones and then the four masked-write
+       elements, with the data and mask of each write. Reads have the write
+       enable low. A bank then takes only the zero writes of its clear.
+
+The run first serves a request in function, with every register held, waits
+200 cycles on the idle slice and runs BIST in function. It then raises
+``scan_mode`` and, with ``scan_en`` low, starts a BIST run through the
 TAP and waits for its end, sends 1,500 keys while ``m_axis_tready`` is high
 half the time, and writes SCORE_INDEX eight times. With ``scan_en`` high in
 30% of the cycles at random it starts another BIST run and sends another 1,500
@@ -295,8 +343,8 @@ the reset values, IDCODE, cleared BIST results and a request of 1,000 keys
 with its stored keys.
 
 The run below was built with ``MEMORY_SHADOW_PROBE`` defined and run with
-``+test=scan_shadow +verilator+seed+1 +period_ns=1``. It simulates 27 us in
-1.5 s.
+``+test=scan_shadow +verilator+seed+1 +period_ns=1``. It simulates 34 us in
+2.2 s.
 
 .. list-table:: Memory shadow run
    :header-rows: 1
@@ -305,13 +353,15 @@ The run below was built with ``MEMORY_SHADOW_PROBE`` defined and run with
    * - Figure
      - Value
    * - cycles with ``scan_mode`` high
-     - 14,684
+     - 14,673
    * - of these, with ``scan_en`` high
-     - 2,725
+     - 2,766
    * - capture checks per wrapper
-     - 14,684
+     - 14,673
    * - hold checks per wrapper
-     - 12,383
+     - 18,855
+   * - enable checks at the macro pins in ``scan_mode``, all macros
+     - 176,076
    * - mismatches
      - 0
    * - groups seen at 0 and 1
@@ -322,7 +372,9 @@ The run below was built with ``MEMORY_SHADOW_PROBE`` defined and run with
      - 1,672 of 1,672
 
 The checks were seen to fail on altered copies of the RTL, outside the
-repository, each built with the probe and run as above.
+repository, each built with the probes and run as above. The macro pin checks
+were seen to fail on mutants of the sign-off draws, which the mutation record
+lists.
 
 .. list-table:: Memory shadow checks on altered RTL
    :header-rows: 1
@@ -331,13 +383,15 @@ repository, each built with the probe and run as above.
    * - Change
      - First failing line
    * - score read bit b from register bit (b + 1) mod 16
-     - ``memory shadow: score macro 0 read data 8931...8931 in scan_mode,
-       expected 1263...1263 from observation 1263``
+     - ``memory shadow: bonobo_idx_tb.dut.u_score_buffer.u_bank[0].u_ram read
+       data 8931...8931 in scan_mode, expected 1263...1263 from observation
+       1263``
    * - bank write data bit j of field k to group (j + 2k) mod 16
-     - ``memory shadow: bank 0 observation d755, expected 39ff from the
-       inputs of the cycle before``
+     - ``memory shadow: bonobo_idx_tb.dut.u_radix.u_hist[0].u_regfile
+       observation 9250, expected e099 from the inputs of the cycle before``
    * - bank write enable not gated by ``scan_mode``
-     - ``memory shadow: bank 0 ren_in 0 wen_in 1 in scan_mode``
+     - ``memory shadow: bonobo_idx_tb.dut.u_radix.u_hist[0].u_regfile.u_macro
+       ren_in 0 wen_in 1 in scan_mode``
 
 Moving the bank's mask pins from group (j + 4k + 2) mod 16 to
 (j + 4k + 1) mod 16 passed. Each field's sixteen mask pins carry one field
@@ -388,7 +442,8 @@ LENGTH-th key without it every beat up to the next ``s_axis_tlast`` is
 surplus. Outcomes that the specification leaves free (a K write within the
 transfer bound of a first query beat, a BIST request near a first query beat)
 are avoided rather than checked both ways. STATUS is read only after its
-synchronizer has had time to follow.
+synchronizer has had time to follow, except STATUS.config_pending right after
+a write that sends no configuration, which the APB side alone decides.
 
 The idle clock check in the macro models is switched on by any ``+test=``
 plusarg but ``+test=scan_shadow``. The scan shift simulation gives none,
@@ -398,11 +453,17 @@ simulation that shifts scan must not give ``+test=`` either.
 Some changes inside the BIST and the compactor cannot be seen at the ports.
 A macro wrapper's BIST compare that flags a mismatch in the first cycle after
 a core reset is ignored, because the engine's read pipeline leaves reset
-empty. The histogram banks always hold zeros when a run starts, after the bank
+empty, which the proof ``bist_reset`` in ``tests/proofs`` shows. The histogram banks always hold zeros when a run starts, after the bank
 clear of the request or reset before it, so the run's first element, which
 writes zeros, changes nothing that a later read shows. The compactor's index
 queue is empty whenever it flushes held indices as a last beat, since the
 next request's compaction starts only after that beat is taken.
+
+The sign-off mutation check builds the memory shadow run against a flattened
+slice, where only the macro pin probes attach. A change in a wrapper's
+observation groups, observation register or the scan side of its read
+multiplexer is therefore seen by the run on the RTL only. With ``scan_mode``
+low such a change reaches no port, which the proofs ``shadow_read`` show.
 
 The bench does not check latency beyond the throughput bound, so a change
 that only moves the end of a pass by a few cycles is not seen. The field mask

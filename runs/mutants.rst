@@ -410,3 +410,446 @@ with the grown bench and models, and the fault of revision 2
      - 62.3, 62.2
      - 7.09, 6.27
      - 86, 112
+
+Revision 3
+----------
+
+The draws on revision 3 ran on the RTL of commit ``5cdc472``, which the
+commits up to ``867189d`` left unchanged, one at a time with four threads::
+
+  signoff run signoff/bonobo_idx.toml --only mutants [--seed N] -j 4 --out /var/cache/bonobo_idx/mutants_r3/NAME
+
+The first, the default draw with the bench of commit ``6c4f160``, stopped
+before it drew a mutant::
+
+  ERROR mutants      0 of 1 items passed, 57 s
+          error run: the bench does not build: %Error: tb/bonobo_idx_tb.sv:2825:39: Can't find definition of 'u_score_buffer' in dotted scope/variable: 'dut.u_score_buffer'
+
+The mutation check builds every bench, the extra bench of the memory shadow
+run included, against a flattened copy of the slice in which every internal
+net is renamed and only the macro and clock gate instances keep their names.
+The probe read the wrappers by hierarchical names, which do not exist there.
+The bench and coverage checks build the RTL with its hierarchy and had passed.
+The probes are now modules bound into ``sram_256x128``, ``regfile_64x64`` and
+the two macro models. Against the RTL all of them attach as before. Against
+the flattened copy only the macro pin probes attach, and the run checks the
+macro pins and prints that no wrapper was probed. The observation registers
+and the scan side of the read multiplexers therefore show nowhere in the
+mutation check, as they show at no port of the RTL, where ``scan_out`` is tied
+low until the scan step.
+
+With the bound probes and the bench otherwise as committed, the seven draws
+gave:
+
+.. list-table:: First draws on revision 3
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Draw
+     - All modules
+     - Control
+     - Survivors
+   * - default
+     - 28 of 30
+     - 19 of 20
+     - 9, 12, 98
+   * - seed 1
+     - 24 of 30
+     - 16 of 20
+     - 1, 7, 10, 11, 15, 29, 99, 101, 104, 107
+   * - seed 2
+     - 25 of 30
+     - 16 of 20
+     - 2, 5, 8, 10, 15, 92, 94, 97, 105
+   * - seed 3
+     - 26 of 30
+     - 15 of 20
+     - 6, 8, 16, 18, 90, 96, 97, 98, 100
+   * - seed 4
+     - 22 of 30
+     - 18 of 20
+     - 0, 2, 3, 7, 8, 22, 25, 30, 97, 104
+   * - seed 5
+     - 25 of 30
+     - 19 of 20
+     - 5, 10, 13, 15, 22, 94
+   * - seed 6
+     - 24 of 30
+     - 17 of 20
+     - 4, 10, 14, 17, 22, 24, 90, 102, 108
+
+Mutant numbers belong to their own draw, and a draw keeps its numbers through
+the bench change below.
+
+Survivors caught by new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven survivors change a port or a macro pin in a way that the specification
+defines, but no run reached the case. Each new check was built against the
+draw's mutated slice with sign-off's Verilator options and run with
+``+signoff_mutant=N``. With no mutant on, each passed.
+
+.. list-table:: Survivors answered by a test
+   :header-rows: 1
+   :widths: 8 26 30 36
+
+   * - Draw, mutant
+     - Place and change
+     - Why the bench missed it
+     - What catches it now, first failing line
+   * - default 98, seed 5 22
+     - ``sram_input_select.v`` line 18, ``bist_we`` stuck at 1, so every
+       BIST read of a score macro also writes it
+     - the model returns the old word on a write, so no read differed
+     - the march check at the macro pins in ``+test=scan_shadow``:
+       ``u_bank[0].u_ram.u_macro march operation 256: write 1 address 0
+       data ffff...ffff, expected write 0 address 0``
+   * - seed 3 97, seed 4 2
+     - ``sram_input_select.v`` line 17, ``write_enable`` stuck at 1 in the
+       access request, so a score macro reads in every cycle
+     - the extra reads are never used and each edge comes with an access
+     - the idle check at the macro pins: ``u_bank[6].u_ram.u_macro ce_in 1
+       we_in 0 address 250 while the slice is idle``
+   * - seed 4 104
+     - ``mbist_ctrl.v`` line 244, ``bist_ram_ce`` set in every cycle
+     - the extra reads lie outside the march and change no result
+     - the march check: ``march operation 0: write 0 address 0 data 0...0,
+       expected write 1 address 0 data all 0``
+   * - seed 1 29
+     - ``cdc_handshake.v`` line 65, ``capture`` inverted into ``dest_load``,
+       so the core takes a configuration that has not arrived
+     - ``presetn`` never outlasted ``rst_n`` by the 64 cycles of the bank
+       clear
+     - ``+test=resets``, ``rst_n`` inside a long ``presetn``: ``s_axis_tready
+       high 78 cycles after rst_n rose, with presetn still low``
+   * - seed 1 104
+     - ``apb_regs.v`` line 267, bit 3 of ``pending_scale`` held at 0
+     - no run raised eight scale errors between two count snapshots
+     - ``+test=framing``, a 0xFF scale on every key: ``ERROR_COUNT (0x01c):
+       got 0x8021a, expected 0x8027a``
+   * - seed 2 92
+     - ``seq_ctrl.v`` line 191, ``output_finished`` stuck at 1, so a
+       request is counted before its last index beat is taken
+     - no run held the last index beat long enough to read the counters
+     - ``+test=backpressure``, the last beat held: ``REQUEST_COUNT while the
+       last index beat is held: got 0x8, expected 0x7``
+   * - seed 2 97
+     - ``apb_regs.v`` line 199, every APB write sends the configuration
+     - STATUS was read only after the transfer had ended
+     - ``+test=config``: ``STATUS.config_pending right after a FLAGS write:
+       got 0x2, expected 0x0``
+   * - seed 5 10
+     - ``fp32_add.v`` line 13, bit 5 of the exponent difference of the head
+       sum's upper pair held at 0
+     - no two weighted heads lay 32 to 63 binades apart
+     - ``+test=scores``, the wide profile: ``request 8 index beat 0: got ...
+       tokens 2 3 6 11, expected ... tokens 1 2 3 6``
+   * - seed 6 14
+     - ``fp32_mul.v`` line 82, bit 6 of lane 0's incremented exponent held
+       at 1
+     - the carry profile carried only at exponents with bit 6 set
+     - ``+test=scores``, the carry at two more scale bases: ``request 2
+       index beat 0: got ... tokens 1 2 5 6, expected ... tokens 2 3 6 7``
+
+Two further checks came from this work and catch no drawn mutant. A BIST run
+asked for between the first and second query beat of a request must run
+after that request, and one asked for while 3,000 discarded beats stream in
+must close the port for the run.
+
+Scan-side logic of the wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Twenty-one survivors lie in the logic that revision 3 added for scan: an input of
+an observation group (default 9, seed 1 7, seed 2 15, seed 3 6, seed 4 0,
+seed 5 15, seed 6 24), an observation flop (seed 5 5), the select or the
+observation input of a read multiplexer (default 12, seed 1 15, seed 2 5 and
+8, seed 3 16, seed 5 13), the observation clock gate (seed 4 22, seed 6 22),
+and a compare reduction that in the draw's netlist feeds only an observation
+group (seed 1 11, seed 4 7, 25 and 30, seed 6 10). For the last five the
+netlist of the draw (``rtl.json``) was read, and each mutated reduction drives
+a single ``$xor`` of its group, while the compare has a reduction of its own.
+Seed 5 94, the ``scan_mode`` gate of the synchronized APB reset, belongs here
+as well.
+
+With ``scan_mode`` low, which the interface specification requires in
+function and BIST, none of them reaches a port. The proofs ``shadow_read``
+(score and bank wrapper) show that each wrapper's read data equals its
+macro's output whatever the observation register holds, and the observation
+register feeds nothing else. ``control`` (task ``reset_scan``) shows that the
+reset passes the gate unchanged. With ``scan_mode`` high they change only the
+scan capture, which the RTL ports do not show. The memory shadow run sees
+them on the RTL: module-wide forms of three of them, in copies of the RTL
+outside the repository, failed it.
+
+.. list-table:: Memory shadow run on altered RTL, bound probes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change in ``regfile_64x64``
+     - First failing line
+   * - write data bit 10 left out of its group (as default 9)
+     - ``u_radix.u_hist[0].u_regfile observation e499, expected e099 from the
+       inputs of the cycle before``
+   * - read multiplexer select held at 0 (as default 12)
+     - ``u_hist[0].u_regfile read data d8393c9914a2e316 in scan_mode,
+       expected 0000000000000000 from observation 0000``
+   * - observation clock gate test enable inverted (as seed 6 22)
+     - ``u_hist[0].u_regfile observation changed from ffff to ffcf with
+       scan_mode and scan_en low``
+
+These survivors count against the draws, and they will survive every draw
+that lands on the scan-side logic, since the check builds only the flattened
+slice.
+
+Survivors shown unobservable by a proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Proofs in ``tests/proofs``
+   :header-rows: 1
+   :widths: 10 30 36 24
+
+   * - Draw, mutant
+     - Change
+     - Proof
+     - Reading that joins them
+   * - seed 1 1
+     - ``apb_regs.v`` line 181, ``apb_psel & apb_penable`` stuck at 1, so a
+       transfer completes on ``apb_pready`` alone
+     - ``control`` task ``apb_ready``: under the APB protocol,
+       ``apb_pready`` is high only in an access phase
+     - the mutated term is then always 1
+   * - seed 2 2
+     - ``fp32_mul.v`` line 91, bit 8 of the bound 254 inverted in the
+       saturation check for a rounding carry in the upper product range
+     - ``numerics`` task ``mul_carry``: a product in [2, 4) never rounds up
+       out of its binade
+     - the bound is used only with that carry
+   * - seed 2 10
+     - ``fp32_add.v`` line 95, the sign of ``exponent_next`` held at 0 in the
+       flush after a rounding carry
+     - ``numerics`` task ``add_underflow``: for any operands, a sum that
+       carries never has a negative exponent
+     - the sign matters only below 0
+   * - seed 4 3
+     - ``fp32_add.v`` line 64, bit 3 of the leading-zero count of lane 0's
+       head addition set below bit 18 of the sum
+     - ``numerics`` tasks ``block_form`` and ``add_cancel``: block values
+       keep their 11 low fraction bits clear, and a nonzero sum of two such
+       values has a set bit at 12 or above
+     - the count changes only when the top set bit is 4 to 11
+   * - seed 3 90
+     - ``regfile_64x64.v`` line 154, ``check_pending`` of bank 2 set during a
+       reset
+     - ``control`` task ``bist_reset``: two cycles after a reset cycle the
+       engine's late check flags are low
+     - the flag reaches ``bist_error`` only in that cycle, and the engine takes
+       ``bist_error`` only with the late flag
+
+Seed 3 90 is the bank twin of mutant 16 of seed 3 on revision 2, which rested
+on a reading. Mutant 7 of that draw is seed 3 8 here, and mutant 24 was not
+drawn on revision 3.
+
+Survivors that rest on a reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The remaining survivors are not caught and not proven. For three of them an
+``abc pdr`` run was tried on the slice cut at the sequencer's inputs, the
+memory wrappers and the search data, with a checker bound into the compactor
+and the radix search. Each property ran 40 minutes without a result, so
+those files did not go into the repository.
+
+.. list-table:: Survivors without a test or a proof
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Draw, mutant
+     - Change
+     - Reading
+   * - seed 3 8
+     - ``compactor.v`` line 262, the queue pops in a flush cycle
+     - The queue is empty whenever a flush beat is due (old mutant 7).
+       Proof attempt ``flush`` did not finish.
+   * - seed 2 105, seed 3 96, seed 4 97
+     - ``compactor.v`` line 90, ``tie_rank`` loaded in every cycle
+     - ``rank`` does not change from the start of a compaction to its last
+       tie decision. Proof attempt ``tie_rank`` did not finish.
+   * - seed 6 108
+     - ``radix_select.v`` line 339, ``found_above`` written for every word of
+       a search pass
+     - The word that sets ``found`` writes it again, and it is read only with
+       ``found``. Proof attempt ``search`` did not finish.
+   * - seed 1 10 and 101
+     - ``score_buffer.v`` line 75, a bank read not held off by a pending
+       write
+     - The sequencer never issues a read while a score write is pending.
+   * - seed 1 99
+     - ``radix_select.v`` line 177, lane 1's ``valid3`` reset to 1
+     - The writes it causes during and right after a reset all precede the
+       bank clear that follows every reset.
+   * - seed 3 18
+     - ``sram_input_select.v`` line 19, functional address bit 4 of score
+       bank 0 inverted
+     - Writes and reads move together, and a word not written since the last
+       BIST run reads zero either way.
+   * - seed 4 8
+     - ``apb_regs.v`` line 253, ``pending_scale`` saturating at 127
+     - Only more than 127 scale errors between two snapshots show it, which
+       needs APB held in reset, where the specification does not say what is
+       counted.
+   * - seed 6 4
+     - ``compactor.v`` line 118, ties counted on lanes outside the segment
+       and in select-all requests
+     - Such ties are the zero keys of the last word's unused fields, and the
+       trim to N drops them.
+   * - seed 1 107, seed 3 100
+     - ``stream_in.v`` line 285, ``second_head`` reset to 1
+     - The two-cycle key slot starts one cycle later after a reset, which
+       changes timing only.
+   * - seed 6 102
+     - ``stream_in.v`` line 113, the request boundary inverted in the query
+       phase
+     - With a BIST run pending the port drops ``s_axis_tready`` for a cycle
+       inside a query, or keeps taking discarded beats until the run starts.
+       Timing only.
+   * - seed 2 94
+     - ``seq_ctrl.v`` line 253, ``window_busy`` cleared the cycle after it
+       is set
+     - The fetch is issued again until its read returns, and only a first
+       query beat or a BIST start in those few cycles, whose outcome the
+       specification leaves free, tells the difference.
+   * - seed 3 98
+     - ``compactor.v`` line 312, ``m_axis_tkeep`` updated without a beat
+     - It changes only while ``m_axis_tvalid`` is low.
+   * - seed 6 17
+     - ``cdc_handshake.v`` line 34, ``config_busy`` falls at the launch of a
+       transfer
+     - The core holds the values about 4 ns after the launch, before any
+       later APB read can sample STATUS.
+   * - seed 6 90
+     - ``apb_regs.v`` line 292, ``latest_early`` loaded except at a
+       completion
+     - It shows only if a count snapshot launches after the next request's
+       last key and before that request completes.
+
+Final draws
+~~~~~~~~~~~
+
+The bench check on the final bench gave::
+
+  signoff run signoff/bonobo_idx.toml --only lock,design,bench,coverage --out /var/cache/bonobo_idx/mutants_r3/bench
+  PASS  bench        17 of 17 items passed, 172 s
+  PASS  coverage     3 of 3 items passed, 177 s
+          note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+          note: branches: 98.9% by the design's own bench alone, which is what binds at a release
+
+The 12 runs simulate in 8.07 s together, against 7.34 s before. Every draw
+was then run again on that bench, which commit ``867189d`` holds. Its RTL is
+that of ``5cdc472``, and the commits that landed between the draws changed
+neither.
+
+.. list-table:: Draws on revision 3 with the final bench
+   :header-rows: 1
+   :widths: 9 11 11 55 14
+
+   * - Draw
+     - All modules
+     - Control
+     - Verdict
+     - Commit
+   * - default
+     - 28 of 30
+     - 20 of 20
+     - ``PASS  mutants      2 of 2 items passed, 214 s``
+     - ``867189d``
+   * - seed 1
+     - 25 of 30
+     - 17 of 20
+     - ``FAIL  mutants      1 of 2 items passed, 330 s``,
+       ``fail all: 83.333 % (at least 85), 25 of 30 caught``
+     - ``867189d``
+   * - seed 2
+     - 25 of 30
+     - 18 of 20
+     - ``FAIL  mutants      1 of 2 items passed, 310 s``,
+       ``fail all: 83.333 % (at least 85), 25 of 30 caught``
+     - ``867189d``
+   * - seed 3
+     - 26 of 30
+     - 16 of 20
+     - ``PASS  mutants      2 of 2 items passed, 314 s``
+     - ``867189d``
+   * - seed 4
+     - 23 of 30
+     - 19 of 20
+     - ``FAIL  mutants      1 of 2 items passed, 351 s``,
+       ``fail all: 76.667 % (at least 85), 23 of 30 caught``
+     - ``867189d``
+   * - seed 5
+     - 27 of 30
+     - 19 of 20
+     - ``PASS  mutants      2 of 2 items passed, 264 s``
+     - ``867189d``
+   * - seed 6
+     - 25 of 30
+     - 17 of 20
+     - ``FAIL  mutants      1 of 2 items passed, 351 s``,
+       ``fail all: 83.333 % (at least 85), 25 of 30 caught``
+     - ``867189d``
+
+Every draw passes the bar in control logic. Seeds 1, 2, 4 and 6 miss the bar
+over all modules, and they stay listed. Of their 22 survivors over all
+modules, 14 are scan-side logic of the wrappers, four are proven unobservable
+and four rest on a reading. By the design's own bench alone, which is what
+binds at a release, seed 4 reaches 22 of 30 and seed 5 26 of 30, since the
+macro pin checks of the extra bench catch one mutant in each.
+
+Proofs
+~~~~~~
+
+``tests/proofs/run.sh [folder]`` runs the three SBY files with smtbmc and z3
+and fails unless every task reports PASS. It took 4 s. Each task was seen to
+fail once on a copy with one change, run by the same script.
+
+.. list-table:: Proof tasks
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Task
+     - Statement
+     - Seen failing with
+   * - ``shadow_read_score``, ``shadow_read_bank``
+     - with ``scan_mode`` and ``scan_en`` low and the observation register
+       free in every cycle, read data equals the macro's output
+     - ``scan_mode`` tied high (score)
+   * - ``numerics_mul_carry``
+     - no product in [2, 4) rounds up out of its binade
+     - the range condition removed
+   * - ``numerics_add_underflow``
+     - no sum that carries lies below exponent 0
+     - the bound moved to 100
+   * - ``numerics_add_cancel``
+     - for operands of the block value form, a nonzero sum has a set bit at
+       12 or above
+     - the form without the clear low bits
+   * - ``numerics_block_form``
+     - a block value is zero, the largest finite magnitude, or normal with
+       its 11 low fraction bits clear
+     - 12 clear bits asked for
+   * - ``control_apb_ready``
+     - under the APB protocol ``apb_pready`` is high only in an access phase
+     - the access phase not held
+   * - ``control_bist_reset``
+     - the engine's late check flags are low two cycles after a reset cycle
+     - ``rf_check_late`` not reset
+   * - ``control_reset_scan``
+     - with ``scan_mode`` low the synchronized reset passes unchanged
+     - ``scan_mode`` tied high
+
+Open
+~~~~
+
+Seeds 1, 2, 4 and 6 miss the bar over all modules on revision 3. The check
+builds the extra bench only against the flattened slice, so the scan-side
+logic of the wrappers, which only the memory shadow run sees, counts as
+surviving in every draw. The survivors of the last table rest on a reading,
+and the three proof attempts did not finish.
