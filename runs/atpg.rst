@@ -14,21 +14,24 @@ or input cone is classed AU with its cone, and the step fails under the
 specification's 95%. The steps and their output are those of the release 1.2
 section below, in ``build/bonobo_idx``.
 
-The figures below come from the first final netlist of the development run
-of commit ``5cdc472`` (runs/revision3.rst), whose views were written from
-its ``final.odb`` by ``flow/views.tcl`` and ``scripts/scan_chain_view.tcl``
-and read by ``make atpg`` at commit ``867189d``. That layout then went
-through the ECO stage again for hold in the scan modes, which adds buffers
-and changes no logic. ::
+The figures below come from the final netlist of the development run of
+commit ``5cdc472`` after its second ECO stage (runs/revision3.rst), whose
+views were written from its ``final.odb`` by ``flow/views.tcl`` and
+``scripts/scan_chain_view.tcl`` and read by ``make atpg`` at commit
+``0d03b91``. ::
 
-  atpg model: 65434 cells, 463234 pin faults, 435404 in the capture model
+  atpg model: 65642 cells, 464066 pin faults, 436236 in the capture model
   atpg model: the three-valued pass marks 0 observed points unknown
-  atpg: compaction kept 3312 of 6861 patterns, 259 s
-  atpg: 463234 faults, 320777 collapsed, DT 378225, DC 58141, UT 4606, UB 5175, UR 1372, AU 15711, ND 4
-  atpg: test coverage 96.52%, fault coverage 94.20%, 3312 patterns
-  stil write: 3313 patterns, the chain test and 3312 ATPG patterns (3027 on clk, 272 on pclk, 13 on tck)
-  stil write: tester time 10671.04 us at 100 MHz shift
-  atpg: 300 s from the netlist to the STIL view
+  atpg: compaction kept 3320 of 6878 patterns, 219 s
+  atpg: 464066 faults, 320779 collapsed, DT 378237, DC 58957, UT 4606, UB 5175, UR 1372, AU 15715, ND 4
+  atpg: test coverage 96.53%, fault coverage 94.21%, 3320 patterns
+  stil write: 3321 patterns, the chain test and 3320 ATPG patterns (3046 on clk, 262 on pclk, 12 on tck)
+  stil write: tester time 10696.80 us at 100 MHz shift
+  atpg: 255 s from the netlist to the STIL view
+
+The first final netlist of that run, before the second ECO stage added hold
+buffers, gave 96.52% and 94.20% over 463,234 faults with 3,313 patterns, and
+the stitched placement 96.41%.
 
 .. list-table:: Test coverage by unit against revision 2
    :header-rows: 1
@@ -54,7 +57,7 @@ and changes no logic. ::
      - 99.62% to 100%
    * - all
      - 91.42%
-     - 96.52%
+     - 96.53%
 
 The revision 2 column is the release 1.2 netlist run again with the scripts
 of ``b9f7a8f``, which gave 91.42% as release 1.2 did. The score buffer's
@@ -75,7 +78,7 @@ macro side of each multiplexer is not controllable.
    * - macro pins and macro clocks (AU)
      - 6,488
    * - macro read data before the read multiplexer (AU)
-     - 5,440
+     - 5,444
    * - seen only at macro inputs, on buffers that placement and repair put
        between a tap and its macro pin (AU)
      - 1,682
@@ -93,16 +96,18 @@ head sum (477), the two score lanes (326 and 328), the compactor (110), APB
 (17) and the two reset synchronizers (1 each), the cones that release 1.2
 also found.
 
-The pattern set grows from 2,715 patterns and 8.50 ms to 3,313 patterns and
-10.67 ms at 100 MHz shift, with loads of 318 tester cycles for chains of 316
-or 317 flops. The replay of this pattern set on the first final netlist was
-started and stopped when that layout went through the ECO stage again, so no
-replay or fault injection of it is recorded. An earlier netlist of the
-development runs, the stitched placement of commit ``af0fc09`` with the
-wrapper logic flat, was replayed with the scripts of ``b9f7a8f``: 3,471
-patterns and 26,768,217 compares from zero and from a random start without a
-mismatch, 120 of 120 sampled detected faults failing a compare and none of 40
-undetectable ones, in 4,138 s at four threads.
+The pattern set grows from 2,715 patterns and 8.50 ms to 3,321 patterns and
+10.70 ms at 100 MHz shift, with loads of 318 tester cycles for chains of 316
+or 317 flops.
+
+The replay of this pattern set on its final netlist, with ``make atpg``'s
+fault injection, ran beside sign-off and had not ended when this record was
+written, so no replay of revision 3's final patterns is recorded yet. An
+earlier netlist of the development runs, the stitched placement of commit
+``af0fc09`` with the wrapper logic flat, was replayed with the scripts of
+``b9f7a8f``: 3,471 patterns and 26,768,217 compares from zero and from a
+random start without a mismatch, 120 of 120 sampled detected faults failing a
+compare and none of 40 undetectable ones, in 4,138 s at four threads.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~

@@ -86,3 +86,49 @@ tree stage's ``scan_mode`` pass nor the ECO stage saw these registers. The
 ECO stage now repairs hold a second time with ``scan_mode`` and ``scan_en``
 free, which clocks them as sign-off does, and ran again on the same routed
 database.
+
+Second ECO stage and sign-off
+-----------------------------
+
+The ECO stage ran again on the same routed database at commit ``f5d8195``.
+Its scan-mode hold pass found 56 endpoints and added 208 buffers, and after
+the reroute the flow read setup 0.0 ps, FF hold +12.0 ps and no slew or
+capacitance miss. ``signoff run signoff/bonobo_idx.toml --release`` at
+commit ``0d03b91`` then ended::
+
+  PASS  slack        78 of 78 items passed, 396 s
+  PASS  drc          3 of 3 items passed, 979 s
+  PASS  ir           2 of 2 items passed, 997 s
+  FAIL  clocks       40 of 44 items passed, 1007 s
+  PASS  mutants      2 of 2 items passed, 1070 s
+  FAIL  record       14 of 18 items passed, 0 s
+  SIGNOFF FAIL bonobo_idx (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, levels, faults
+
+Hold at FF is +11.8 ps at worst, in ``scan_capture`` and ``scan_shift``, and
++12.0 ps in func and bist. ``clocks`` failed on port register skew::
+
+  fail port_skew/bist/SS/core_clk: 0.052433 ns (at most 0.05), u_stream/g_entry[0].beat[111]$_DFF_P_/CLK at 0.4129, mean 0.4653; 37 of 748 port registers over
+  fail port_skew/scan_capture/SS/core_clk: 0.11025 ns (at most 0.05), u_score_buffer/u_bank[6].u_ram/observation[3]$_DFF_P_/CLK at 0.5734, mean 0.4632; 9 of 773 port registers over
+
+In ``scan_capture`` the observation flops that head a chain are port
+registers, and they are clocked a gate and two buffers after their
+register-tree leaf. ``record`` compares with the figures that
+``runs/signoff.csv`` holds for revision 1 (58,192 synthesized cells against
+54,666, 8,860 against 8,381 um2 of cells, 491,476 against 397,950 um of
+wire). The sign-off figures are 62.34 mW, 1.71% IR drop and 22.5 ps of clock
+slew at TT.
+
+The project's checks on the same database gave ``tap_tdo`` 0.259 ns at SS
+and 0.139 ns at FF, 24 of 24 chains through the scan shift simulation, Vt
+share and utilization passing, the reset check passing, and these path
+classes at SS, against revision 2 of release 1.2::
+
+  path classes func SS: macro read data +197.9 ps to u_radix/u_hist[2].u_regfile/bist_error$_SDFF_PP0_/D   (revision 2: +351.3 ps)
+  path classes func SS: macro inputs +16.0 ps to u_score_buffer/u_bank[1].u_ram/u_macro/addr_in[6]         (revision 2: +165.8 ps)
+  path classes scan_capture SS: into observation flops +11.7 ps to u_score_buffer/u_bank[4].u_ram/observation[0]$_DFF_P_/D
+  path classes scan_capture SS: from observation flops +146.6 ps to u_score_buffer/u_bank[4].u_ram/observation[4]$_DFF_P_/D
+
+The setup margin and path class scripts first stopped on one driver they
+could not find, a tree delay buffer named after a net with brackets, which the
+database keeps escaped. They now look the name up escaped too, and the buffer
+turned out to have no load.

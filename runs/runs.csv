@@ -60,3 +60,8 @@ r3_route_flat_wrapper,af0fc09,detailed route,,,,,22735,,first iteration of the r
 r3_atpg_select_modules,5cdc472,atpg,,,,,,,ATPG of the stitched placement with the select modules: test coverage 96.41% and fault coverage 94.50% of 434126 faults; 3419 patterns in 11.0 ms; no UR fault in a wrapper
 r3_cts,5cdc472,clock tree,-0.5,-0.7,14.8,,,,observation gates on the register tree; scan_capture repair pass found no setup or hold miss; 5157 hold buffers
 r3_grt,5cdc472,global route,-27.8,-49.2,,,,,func view before the ECO stage
+r3_eco_first,5cdc472,eco,0.0,0.0,8.4,,,,"ECO stopped: worse after the reroute on slew (11 BIST select pins at 383 ps against 320), FF hold 8.4 ps; slew margin 20% and hold 13 ps set"
+r3_eco_second,7731920,gds,0.0,0.0,12.4,0,0,,ECO with margins: FF hold +12.4 ps and no slew miss; sign-off hold fails on 45 shift paths into observation flops (-136 ps at SS)
+r3_atpg_final_first,5cdc472,atpg,,,,,,,first final netlist: test coverage 96.52%; fault coverage 94.20% of 463234 faults; 3313 patterns in 10.67 ms
+r3_eco_third,f5d8195,gds,0.0,0.0,11.8,0,0,,ECO with a scan-mode hold pass (208 buffers); sign-off at 0d03b91: SIGNOFF FAIL (28 passed) on clocks port skew (110.3 ps in scan_capture; 52.4 ps in bist) and record; slack 78 of 78; IR 1.71%; 62.34 mW
+r3_atpg_final,0d03b91,atpg,,,,,,,final netlist: test coverage 96.53%; fault coverage 94.21% of 464066 faults; 3321 patterns in 10.70 ms; no UR fault in a wrapper

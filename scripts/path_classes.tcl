@@ -85,6 +85,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   }
   set terminal [$block findITerm $name]
   if {$terminal eq "NULL"} {
+    # the tree builder's buffers named after nets keep their brackets escaped in the database
+    set terminal [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$terminal eq "NULL"} {
     set terminal [$block findBTerm $name]
   }
   if {$terminal eq "NULL"} {
@@ -156,9 +160,9 @@ foreach instance [$block getInsts] {
   }
 }
 set observe_flops {}
-foreach instance [$block getInsts] {
-  if {[regexp {/observation\[\d+\]} [$instance getName]] && ![[$instance getMaster] isBlock]} {
-    lappend observe_flops [get_cells -quiet [$instance getName]]
+foreach cell [get_cells -quiet *observation*] {
+  if {[string match *DFF* [get_property $cell ref_name]] || [string match SDF* [get_property $cell ref_name]]} {
+    lappend observe_flops $cell
   }
 }
 if {![llength $read_pins] || ![llength $input_pins]} {

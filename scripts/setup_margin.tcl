@@ -85,6 +85,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   }
   set terminal [$block findITerm $name]
   if {$terminal eq "NULL"} {
+    # the tree builder's buffers named after nets keep their brackets escaped in the database
+    set terminal [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$terminal eq "NULL"} {
     set terminal [$block findBTerm $name]
   }
   if {$terminal eq "NULL"} {

@@ -10,75 +10,95 @@ APB, and memory BIST on all twelve macros is started through an IEEE 1149.1 TAP.
 The block is `bonobo_idx`, built flat in ASAP7 for 1.0 GHz at SS (0.63 V,
 100 C).
 
-The block exists in two revisions. Revision 1 is release 1.0. Revision 2,
-release 1.1, adds STATUS bit 5 (`flag_any`, high while any FLAGS bit is set)
-and raises the IDCODE version to 2 (32'h2B1D_0A5B). It was made as an ECO on
-the release 1.0 layout, with three logic cells and 24 hold buffers added,
-65 nets routed again and no cell moved. Revision 2 is the one handed off. Its
-abstract is the same file as that of revision 1. Release 1.2 adds the stuck-at
-pattern set of revision 2 as a STIL view, with its coverage measured on the
-final netlist, and changes no layout.
+The block exists in three revisions. Revision 3 is the one handed off. It
+keeps the function of revision 2 (STATUS bit 5, `flag_any`, now in the RTL),
+raises the IDCODE version to 3 (32'h3B1D_0A5B), and adds test logic around the
+twelve macros. Each memory wrapper has a 16-bit observation register that
+captures XOR groups of its macro's inputs in `scan_mode` and drives the read
+data in place of the macro, and the BIST of the four histogram banks adds four
+masked-write elements that test the banks' write mask. Revision 3 is
+implemented again from RTL on the floorplan of the earlier revisions, so its
+abstract keeps their outline, pins and pin order. Revision 1 is release 1.0.
+Revision 2, releases 1.1 and 1.2, was an ECO on the release 1.0 layout, and
+release 1.2 measured its stuck-at test coverage at 91.42%, short of the 95%
+aim, which is the reason for revision 3.
 
-![Routed bonobo_idx, revision 2](runs/layout.png)
+![Routed bonobo_idx, revision 3](runs/layout.png)
 
-The picture is the final database of revision 2 from the release 1.1 run,
-drawn by `flow/picture.py` without filler. Grey blocks are the eight score
-SRAMs in mirrored pairs along the north edge and the four histogram banks at
-the north-east, with their pin channels in light blue. Cells are coloured by
-unit in this drawing: the two score lanes (yellow and purple) with the stream
-input's key copies (brown) over the key pins on the south edge, the head sum
-(pink) and radix search (cyan) in the east, the compactor (red) at the
-south-east over the index pins, the score buffer's logic (green) under the
-SRAMs, and APB (blue), TAP (dark red), BIST (teal) and the sequencer (olive)
-between the lanes and the SRAMs.
+The picture is the final database of revision 3 from its development run
+(runs/revision3.rst), drawn by `flow/picture.py` without filler. Grey blocks
+are the eight score SRAMs in mirrored pairs along the north edge and the four
+histogram banks at the north-east, with their pin channels in light blue.
+Cells are coloured by unit: the score buffer's logic and the wrappers (blue)
+under the SRAMs and in their channels, the two score lanes (magenta and
+yellow) with the stream input's key copies (olive) over the key pins on the
+south edge, the head sum (teal) and radix search (purple) in the east, the
+compactor (red) at the south-east over the index pins, and APB (green), TAP
+(cyan), BIST (dark red) and the sequencer (brown) between the lanes and the
+SRAMs.
 
 ## Targets and measured results
 
-Every figure comes from the release 1.2 run at commit `d8ccdc1`
-(runs/release.rst), whose layout, sign-off figures and 18 views per revision
-equal those of the release 1.1 run at `fabdb51`, unless the run column says
-otherwise.
+The revision 3 column comes from its development run: layout built from a
+fresh clone of commit `5cdc472`, with the ECO stage of `f5d8195` run again on
+its routed database, then `signoff run --release`, the project's checks and
+`make atpg` at commit `0d03b91` (runs/revision3.rst). That is not a release
+run, so revision 3 is not signed off. The revision 2 column is the release
+1.2 run at `d8ccdc1` (runs/release.rst), given where the figure changed.
 
-| Target | Specification | Revision 2 (handed off) | Revision 1 | Run |
+| Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
 |---|---|---|---|---|
-| Setup, func, bist and scan_capture | closed at SS and FF | +32.3 ps at SS on flops and macro pins, 0 at the borrowing lockup latch | the same | `scripts/setup_margin.tcl` and `signoff run` |
-| Setup, scan_shift at 100 MHz | closed at SS and FF | +152.2 ps at SS | +151.8 ps at SS | same |
-| Hold, all four modes | closed at SS and FF | +33.7 ps at SS, +12.0 ps at FF | +33.7 ps at SS, +5.4 ps at FF | `signoff run` |
+| Setup, all four modes | closed at SS and FF | 0 ps worst at SS in every mode, sign-off slack check 78 of 78 | +32.3 ps at SS on flops and macro pins, 0 at the borrowing lockup latch | `signoff run` |
+| Hold, all four modes | closed, at least +10 ps at FF | +11.8 ps at FF (func +12.0, bist +12.0, scan_capture and scan_shift +11.8), +33.1 ps at SS | +12.0 ps at FF | same |
+| Macro read data to the first flop, func at SS | reported | +197.9 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
+| Macro input pins, func at SS | reported | +16.0 ps, at a score macro's address | +165.8 ps | same |
+| Into and out of the observation flops, scan_capture at SS | closed, no exception | +11.7 ps in, +146.6 ps out | none | same |
+| Port register skew, `core_clk` | at most 50 ps | 110.3 ps in scan_capture at SS (observation flops at chain heads), 52.4 ps in bist at SS, missed | 31.7 ps at SS | `signoff run` clocks |
 | Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | the same | bench in `signoff run` |
-| Standard cells | about 50,000 (size check 100,000) | 54,718 after synthesis of the patched RTL, 62,818 placed | 54,666 after synthesis, 62,791 placed | `signoff run` |
-| `SCORE_LANES` | 4 planned, 2 or 3 allowed | 2 | 2 | runs/first_synthesis.rst |
-| Utilization at the floorplan | 52% | 52.01% for the patched RTL on the same floorplan | 51.95% | `scripts/utilization.tcl` |
-| Outline | 1.5:1, long edge south, at most 38,600 um2 | 236.25 x 156.06 um core, 38,583 um2 die | the same | `signoff run` goals |
-| SLVT share | at most 28% of cells | 519 of 62,818 cells (0.8%) | 519 of 62,791 cells (0.8%) | `scripts/vt_share.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 22.6 ps | 22.6 ps | `signoff run` |
-| Port register skew, `core_clk` | at most 50 ps | 31.7 ps at SS | 31.7 ps at SS | same |
-| Static IR drop | 2.4% at the workload power | VSS 1.72%, VDD 0.87% at 61.46 mW | the same | same, runs/power_grid.rst |
-| Scan-shift power against workload | shift below workload | 10.82 mW against 61.46 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 307 to 308 flops (0.32%), 4 lockup latches | the same | `scripts/scan_report.tcl`, `scripts/scan_chain_view.tcl` |
-| Scan shift simulation | every chain | 24 passed, 0 failed | 24 passed, 0 failed | `scripts/scan_shift_sim.sh` |
-| Control outputs after reset | none unknown | 1 passed, 0 failed | 1 passed, 0 failed | `scripts/reset_xcheck.sh` |
-| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.260 ns at SS, 0.138 ns at FF | the same | `scripts/tdo_delay.tcl` |
-| Mutants | 85% of all, 70% in control | 100% and 100% | 100% and 100% | `signoff run` |
-| Coverage | 90% of lines and branches | 99.83% of lines, 98.80% of branches | 99.56% of lines, 96.74% of branches | same |
-| DRC, LVS, equivalence, rtl match, gate simulation | pass | pass | pass | same |
-| Routing rules | pass | pass, after four patches on ECO routes at corners facing held wires | pass | same, runs/eco1.rst |
-| Layout change of revision 2 | no cell moved or removed, at most 27 cells added and 65 nets routed again | 0 moved, 0 removed, 27 added, 65 nets | | `signoff run` frozen and goals |
-| Hand-off views | built and read back in the sign-off run | 18 files equal to release 1.1 and the STIL pattern set, every view check and fault script passes, abstract equal to revision 1 | 18 files, every view check and fault script passes | `make signoff` view steps |
-| Stuck-at test coverage | at least 95% | 91.42%, missed, the loss lies behind the macros (runs/atpg.rst) | not run | `scripts/atpg.sh` |
-| Stuck-at fault coverage | reported | 87.97% of 440,680 pin faults (295,900 collapsed) | not run | same |
-| Scan patterns | reported with tester time | 2,715 (a chain test and 2,714 captures), 8.50 ms at 100 MHz shift | not run | same, `scripts/stil_write.py` |
-| Pattern replay and fault injection | every pattern passes, every sampled detected fault fails a compare | 2,715 of 2,715 pass on the final netlist; 120 of 120 sampled detected faults fail a compare, 0 of 40 undetectable ones | not run | `scripts/pattern_sim.sh` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `--release` (32 passed) | SIGNOFF PASS under `--release` (30 passed) | `make release` |
+| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 65,630 placed | 54,718 and 62,818 | `signoff run` |
+| Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core | 52.01% | `scripts/utilization.tcl` |
+| Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract compare not yet run on the final views | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 22.5 ps | 22.6 ps | `signoff run` |
+| Static IR drop | 2.4% at the workload power | 1.71% at 62.34 mW | 1.72% at 61.46 mW | same |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops, 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
+| Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
+| Control outputs after reset | none unknown | 1 passed, 0 failed | the same | `scripts/reset_xcheck.sh` |
+| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.259 ns at SS, 0.139 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
+| Mutants, default draw | 85% of all, 70% in control | 93.3% and 95.0% | 100% and 100% | `signoff run` |
+| Mutants, seeds 1 to 6 | the same bars | seeds 3 and 5 pass, 1, 2, 4 and 6 miss the all-modules bar | every seed passes | runs/mutants.rst |
+| Coverage | 90% of lines and branches | 99.51% of lines, 98.86% of branches | 99.83% and 98.80% | `signoff run` |
+| DRC, LVS, equivalence, rtl match, gate simulation, routing | pass | pass | pass | same |
+| Stuck-at test coverage | at least 95% | 96.53% | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
+| Stuck-at fault coverage | reported | 94.21% of 464,066 pin faults (320,779 collapsed) | 87.97% of 440,680 | same |
+| Unknowns captured in scan | none | none, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
+| Scan patterns | reported with tester time | 3,321 (a chain test and 3,320 captures), 10.70 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 passed): `clocks` on port skew, and `record`, whose figures are revision 1's | SIGNOFF PASS under `--release` (32 passed) | `signoff run --release` |
 
 ## Exit criteria
 
-| Exit criterion of the requirements | Evidence from the release 1.1 run, repeated by the release 1.2 run |
+| Exit criterion of the requirements | Evidence for revisions 1 and 2 from the release 1.1 run, repeated by the release 1.2 run; revision 3 meets none of them until its release run |
 |---|---|
 | Setup and hold closed in all four modes under the IR limit | `signoff run --release` slack check, 78 of 78 items at SS, TT and FF in func, bist, scan_capture and scan_shift for each revision; flop setup +32.3 ps (shift as in the table), hold at FF +12.0 ps in revision 2 and +5.4 ps in revision 1; IR 1.72% against 2.4% |
 | Scan shift simulation through every chain, BIST and TAP simulation on the final netlist | `scripts/scan_shift_sim.sh` on both final databases, 24 of 24 chains each; sign-off's gatesim ran the 12 bench runs of each revision on its final netlist from three random starts and from all ones, among them `bist` through the TAP and the two BIST fault runs, and all passed |
 | Chain spread and lockup-latch placement from the final netlist | `scripts/scan_report.tcl` and `scripts/scan_chain_view.tcl` on both revisions, 307 to 308 flops (0.32%), 4 lockup latches each 1.1 to 1.4 um from its launching flop (runs/scan_lockup.rst) |
 | Hand-off views passing in the same run | GDS, abstract LEF, netlist, SPEF at SS, TT and FF, SDC for the four modes, Liberty for func at SS, TT and FF and for scan_shift at SS and FF, pin order and scan chain files for each revision, each read back and checked, with both fault scripts catching every planted fault, and the two abstracts equal (runs/release.rst) |
 | Revision 2 made on the 1.0 layout | `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree; 27 cells added, 65 nets routed again; `equiv` proves the final netlist against the patched RTL synthesized again (runs/eco1.rst) |
+
+## Releases
+
+| Release | Commit | What it is | Rebuilt by |
+|---|---|---|---|
+| 1.0 | `bead341` | revision 1, the first signed-off block with its hand-off views | `make release` in a fresh clone of `bead341` |
+| 1.1 | `fabdb51` | revision 1 again and revision 2, the ECO that adds STATUS bit 5 | `make release` in a fresh clone of `fabdb51` |
+| 1.2 | `d8ccdc1` | both revisions again, with revision 2's stuck-at patterns as a STIL view | `make release` in a fresh clone of `d8ccdc1` |
+| 2.0 | not yet made | revision 3, implemented again with the memory shadow test | `make release` in a fresh clone of its commit |
+
+Release 2.0 has no release run yet. Revision 3 was taken through the flow,
+sign-off, the views and the ATPG by the development runs that
+runs/revision3.rst records, and the table of targets gives their figures.
+The one-piece `make release` of revision 3 from a fresh clone, which takes
+about four hours on this machine, is still to be run, and until it ends in
+SIGNOFF PASS revision 3 is not signed off.
 
 ## Release 1.2
 
@@ -139,9 +159,10 @@ The RTL was first frozen at commit `ed68d18`, when the BIST port closure was
 fixed. One change followed, commit `74cacbb`, for a failing sign-off report:
 the rtl check of the second layout could not match 101 registers, because
 synthesis had merged the block sums' partial rows into memory words. The
-freeze now stands at `74cacbb`. A later RTL change needs a reason from a
-report, a review or a failing test. CI runs coverage with the bench and the
-mutants.
+release 1.2 ATPG record then gave the reason to reopen it for revision 3,
+whose RTL is commit `af0fc09` with the select modules of `5cdc472`. A later
+RTL change needs a reason from a report, a review or a failing test. CI runs
+coverage with the bench and the mutants.
 
 ## Building
 
@@ -149,52 +170,53 @@ The flow needs the tools installed on the build machine: OpenROAD-flow-scripts
 in `$FLOW_HOME` (OpenROAD, Yosys with `read_slang`), Verilator, Icarus Verilog,
 Python 3 with KLayout's Python module in `$PYTHON_EXE`, and the `signoff`
 command, which is the project's sign-off and is run on
-`signoff/bonobo_idx.toml` for revision 1 and `signoff/bonobo_idx_eco1.toml`
-for revision 2. A revision counts as signed off only when one `make signoff`
-from a clean checkout ends in SIGNOFF PASS for it and every project check and
-view check passes. The patch of revision 2 needs `patch`. The ATPG needs
-Rust's `cargo`, which fetches quaigh 0.0.6 and rustsat-kissat 0.1.6 and 0.7.5
-from crates.io and builds the engine into `build/tools`
-(`scripts/atpg_install.sh`). Results go to `build/`, and the flow runs with
-eight threads (`NUM_CORES`), at which its results repeat.
+`signoff/bonobo_idx.toml`. A revision counts as signed off only when one
+`make release` from a clean checkout ends in SIGNOFF PASS and every project
+check, view check and ATPG step passes. The ATPG needs Rust's `cargo`, which
+fetches quaigh 0.0.6 and rustsat-kissat 0.1.6 and 0.7.5 from crates.io and
+builds the engine into `build/tools` (`scripts/atpg_install.sh`). Results go
+to `build/`, and the flow runs with eight threads (`NUM_CORES`), at which its
+results repeat.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist `build/bonobo_idx/synth.v` |
-| `make floorplan` | floorplan with macros, pins and power grid, and the bump points for IR drop |
+| `make floorplan` | floorplan with macros, pins and power grid on the kept 578-row core, and the bump points for IR drop |
 | `make place` | placed database `build/bonobo_idx/placed.odb` |
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
 | `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, runs/eco.rst) |
-| `make final` | final database and GDS of revision 1, `build/bonobo_idx/final.odb` and `final.gds` |
-| `make eco1_sources` | the sources of revision 2, `eco/revision2.patch` applied to a copy in `build/eco1/src` |
-| `make eco1` | revision 2 made from the revision 1 database by `flow/eco1.tcl` (runs/eco1.rst), with its GDS and the patched RTL synthesized again, in `build/eco1` |
-| `make signoff` | rebuilds both revisions, runs `signoff run` on both configurations, the project's checks and the hand-off views with their checks for each, compares the two abstracts, and fails at the end if any step failed |
+| `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
+| `make signoff` | rebuilds the layout, runs `signoff run`, the project's checks, the hand-off views with their checks and the abstract compare with release 1.1, the ATPG and the pattern replay, and fails at the end if any step failed |
 | `make release` | the same with `signoff run --release` |
 | `make signoff_steps` | the steps of `make signoff` on the layout as it stands |
-| `make views` | the hand-off views in `build/bonobo_idx/views/` and `build/eco1/views/` and their checks, after a sign-off run |
-| `make atpg` | the stuck-at ATPG of revision 2 on its views, the STIL view `build/eco1/views/bonobo_idx.stil`, and the replay of the patterns on the final netlist with and without sampled faults (runs/atpg.rst) |
+| `make checks_final` | the project's checks of the final layout alone, after a sign-off run |
+| `make views` | the hand-off views in `build/bonobo_idx/views/` and their checks, after a sign-off run |
+| `make atpg` | the stuck-at ATPG on the views, the STIL view `build/bonobo_idx/views/bonobo_idx.stil`, and the replay of the patterns on the final netlist with and without sampled faults (runs/atpg.rst) |
 | `make picture` | the layout picture |
 
 Each stage depends on a content stamp of its committed inputs in
 `build/bonobo_idx/stamps/`, so a checkout laid anew over a kept build folder
 reruns only the stages whose inputs changed (runs/rebuild.rst).
 
-The project's checks in `make signoff` run on both revisions. They are the `tap_tdo` delay at SS and FF,
+The project's checks in `make signoff` are the `tap_tdo` delay at SS and FF,
 the scan report, the scan shift simulation through every chain, scan-shift
-power, Vt share, utilization, the four-state reset check and the per-mode
-setup margin report. The view checks read each view back with a fresh tool
-and compare it with the database, and two scripts plant faults in copies of
-the views and require each check to catch them. The GDS and SPEF views are
-written with a fixed date (`scripts/view_dates.py`), so that a rebuild gives
-the same bytes, and `make signoff` writes a SHA-256 of every view to
-`views.sha256` beside each views folder.
+power, Vt share, utilization, the four-state reset check, the per-mode setup
+margin report and the slack of the macro and observation path classes. The
+view checks read each view back with a fresh tool and compare it with the
+database, two scripts plant faults in copies of the views and require each
+check to catch them, and the abstract's outline and pins are compared with
+those of release 1.1 (`scripts/abstract_compare.tcl`). The GDS and SPEF views
+are written with a fixed date (`scripts/view_dates.py`), so that a rebuild
+gives the same bytes, and `make signoff` writes a SHA-256 of every view to
+`build/bonobo_idx/views.sha256`. The ATPG step fails when the stuck-at test
+coverage is under the specification's 95% or when any flop can capture an
+unknown.
 
 The test command, which CI runs, is `.ci/run`. It runs `signoff run
-signoff/bonobo_idx.toml --only lock,design,bench,coverage,mutants`, then
-`make eco1_sources` and `signoff run signoff/bonobo_idx_eco1.toml --only
-lock,design,bench` on the patched copy, the flow through global placement with
-its checks, and `signoff run --early` on the placed database.
+signoff/bonobo_idx.toml --only lock,design,bench,coverage,mutants`, the flow
+through global placement with its checks, and `signoff run --early` on the
+placed database.
 
 ## Repository
 
@@ -202,53 +224,61 @@ its checks, and `signoff run --early` on the placed database.
 |---|---|
 | `rtl/` | the Verilog, one module per file, top `bonobo_idx` |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | revision 2 as one patch against the frozen RTL and bench, and its design file |
 | `model/` | the bit-exact reference model and the generator of the numerics vectors |
-| `tests/` | macro behavioural models with stuck-cell injection and an idle clock check, test vectors, unit tests, the scan shift and shift activity benches, the reset check |
+| `tests/` | macro behavioural models with stuck-cell and stuck-mask injection and an idle clock check, test vectors, unit tests, the scan shift and shift activity benches, the reset check, the mutant proofs |
 | `constraints/` | SDC for the modes `func`, `bist`, `scan_capture` and `scan_shift` |
 | `flow/` | the Tcl flow library, the pin order (`flow/pin_order.tcl`) and the flow settings |
-| `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both revisions, the specification's limits and the open items |
+| `scripts/` | the project's own checks and the ATPG |
+| `tools/` | the ATPG driver on quaigh |
+| `signoff/` | the sign-off configuration, the specification's limits, the abstract reference and the open items |
 | `doc/` | specification, interface, design review, testbench and integration notes |
 | `runs/` | run records and the layout picture |
 
 ## Status
 
-Both revisions are signed off by the release 1.2 run, as they were by the
-release 1.1 run, and revision 2 is the one handed off. `signoff/pending` is empty. What was not checked or stays
-weak:
+Revision 3 is not signed off: its release run (release 2.0) has not been
+made, and the sign-off of its development run ended in SIGNOFF FAIL with 28
+checks passed. Releases 1.0 to 1.2 stay signed off at their own commits. What
+the development runs of revision 3 leave open or weak:
 
-- Sign-off's DRC draws 85 of the die's 425 windows, and its rtl check rests 8
-  of 24,332 compare points on random simulation (runs/signoff.rst).
-- The macros' timing and power come from typical views and the
-  specification's stated macro power, so macro arcs in the timing models are
-  estimates.
-- Hold at FF is +5.4 ps in revision 1, under the 10 ps that the ECO stage
-  aims for, and flat timing at the top can read hold a few ps worse than the
-  block alone. Revision 2 holds +12.0 ps.
-- The ECO stage's router-violation and worse-after checks have not been seen
-  failing on a real database. In revision 2 the loop of placement and route
-  has run once with three blocked cells, and the loop of check and patch once
-  with four patches. The check uses the router's rules, and sign-off's routing
-  check remains the judge.
-- Stuck-at test coverage is 91.42%, under the 95% aim. The loss is 29,960
-  faults seen only at macro inputs or between a macro and its X-bounding, and
-  6,204 on macro pins, which scan does not reach. Observing the macro inputs
-  and a scan-loaded read data source would recover the first, and are work for
-  a later revision (runs/atpg.rst).
-- The BIST compare of each score bank takes the raw read data, so in
-  `scan_mode` its `bist_error` flop can capture an unknown. The patterns leave
-  those eight flops unobserved.
-- The ATPG engine is quaigh 0.0.6 behind the project's own driver, which does
-  the fault simulation, since quaigh's `atpg` command does not scale to the
-  block. Its Kissat comes from the sources of rustsat-kissat 0.7.5 in place of
-  the GitHub clone that rustsat-kissat 0.1.6 makes. Transition-delay,
-  bridging and IDDQ tests were not run, and the four open-clock faults of the
-  lockup latches are not modelled.
-- Mutant draws with other seeds, run by hand: every draw of revision 2 passes
-  both bars, and seed 3 catches 27 of 30. Three of its survivors stay, found
-  unobservable at the ports by reading, not by proof. Seed 1 of revision 1
-  catches 25 of 30, under the bar, because its bench lacks a check that only
-  the revision 2 patch adds (runs/eco1.rst, runs/mutants.rst).
-- The SDC sets no slew limit on clock paths, so the project measures no clock
-  slew of its own.
+- Port register skew on `core_clk` misses the 50 ps limit: 110.3 ps in
+  `scan_capture` at SS, where observation flops stand at the heads of chains
+  fed from `scan_in`, and 52.4 ps in `bist` at SS. The observation gates hang
+  on register-tree leaves and add a gate and two buffers, about 90 ps, after
+  them. A clock tree change (the gates on an earlier tree level, or the
+  observation flops kept off the chain heads) and a new layout are needed.
+- Sign-off's `record` check fails because `runs/signoff.csv` holds revision
+  1's figures (cells, cell area, wire length, endpoints). The release run of
+  revision 3 records its own with `--record`.
+- The clock tree hook removes loadless tree buffers by name, and one delay
+  buffer whose name carries a net path stayed in the layout without a load.
+- The replay of revision 3's final pattern set and its fault injection had not
+  ended when these records were written (runs/atpg.rst).
+- The abstract compare, the view checks and the view checksums have not run on
+  revision 3's final views, and its hand-off views were not written as a set.
+
+- Mutant draws on revision 3: the default draw, which binds at a release,
+  passes both bars, as do seeds 3 and 5, while seeds 1, 2, 4 and 6 miss a bar
+  (runs/mutants.rst).
+- The stuck-at loss that stays is the macro pins and clocks, which memory BIST
+  tests and scan does not credit, the macro side of each read multiplexer, the
+  buffers that placement put between a tap and its macro pin, compare legs
+  that the shared register sources cannot separate, the TAP's faults while it
+  is held in reset during capture, and the four open-clock faults of the
+  lockup latches (runs/atpg.rst).
+- The flow's timer passes no clock edge through a clock gate held open, so the
+  clock tree stage cannot time the observation registers in `scan_mode`. The
+  ECO stage repairs their hold with `scan_mode` and `scan_en` free, and
+  sign-off's timing is the judge of their setup.
+- The bench's memory shadow run checks the new logic at RTL only, through
+  hierarchical probes, and no run drives `scan_mode` at the ports of a
+  netlist apart from the ATPG replay. A bank mask pin stuck at 0 is not run,
+  since the macro model's memory starts unknown.
+- Two findings of the detailed-design review stay open: the final OR and AND
+  legs of the score compare cannot be told apart by scan, and a fault on the
+  bank field-select decode that moves the one-hot mask cancels in every group
+  and is seen only through other loads (doc/design_review.rst).
+- Carried over: sign-off's DRC draws 85 of the die's 425 windows, its rtl
+  check rests a few compare points on random simulation, the macros' timing
+  and power come from typical views, the SDC sets no slew limit on clock
+  paths, and transition-delay, bridging and IDDQ tests were not run.
