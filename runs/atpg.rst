@@ -100,12 +100,17 @@ The pattern set grows from 2,715 patterns and 8.50 ms to 3,321 patterns and
 10.70 ms at 100 MHz shift, with loads of 318 tester cycles for chains of 316
 or 317 flops.
 
-The replay of this pattern set on its final netlist, with ``make atpg``'s
-fault injection, ran beside sign-off and had not ended when this record was
-written, so no replay of revision 3's final patterns is recorded yet. An
-earlier netlist of the development runs, the stitched placement of commit
-``af0fc09`` with the wrapper logic flat, was replayed with the scripts of
-``b9f7a8f``: 3,471 patterns and 26,768,217 compares from zero and from a
+``make atpg`` replayed the pattern set on that final netlist from the STIL
+view::
+
+  pattern sim: 3321 patterns applied, 25611417 compares, 0 mismatches
+  pattern sim: 1059717 tester cycles in 243.2 s, 4357 cycles per second
+  pattern sim: 3321 patterns applied, 25611417 compares, 0 mismatches, from a random start
+
+Its fault injection had not ended when this record was written. An earlier
+netlist of the development runs, the stitched placement of commit ``af0fc09``
+with the wrapper logic flat, went through the whole replay with the scripts
+of ``b9f7a8f``: 3,471 patterns and 26,768,217 compares from zero and from a
 random start without a mismatch, 120 of 120 sampled detected faults failing a
 compare and none of 40 undetectable ones, in 4,138 s at four threads.
 

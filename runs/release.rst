@@ -1,3 +1,18 @@
+Release 2.0
+===========
+
+Release 2.0 is to be revision 3, and its release run, ``make release`` in one
+piece from a fresh clone with an empty build folder, has not been made. The
+development runs of revision 3 (runs/revision3.rst) built its layout from a
+fresh clone of ``5cdc472``, ran the ECO stage of ``f5d8195`` again on that
+routed database, and ran sign-off, the project's checks and ``make atpg`` at
+``0d03b91``. Their sign-off ended in SIGNOFF FAIL with 28 checks passed, on
+port register skew and on the record of revision 1's figures, so a layout
+change comes before the release run.
+
+CI, ``.ci/run`` in a fresh clone of ``17f8813`` with an empty HOME, returned 0
+after 973 s while the development run's sign-off shared the machine.
+
 Release 1.2
 ===========
 

@@ -72,6 +72,7 @@ run, so revision 3 is not signed off. The revision 2 column is the release
 | Stuck-at fault coverage | reported | 94.21% of 464,066 pin faults (320,779 collapsed) | 87.97% of 440,680 | same |
 | Unknowns captured in scan | none | none, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
 | Scan patterns | reported with tester time | 3,321 (a chain test and 3,320 captures), 10.70 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
+| Pattern replay | every pattern passes on the final netlist | 3,321 of 3,321 from zero and from a random start, 25,611,417 compares, 0 mismatches; fault injection not finished | 2,715 of 2,715 | `scripts/pattern_sim.sh` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 passed): `clocks` on port skew, and `record`, whose figures are revision 1's | SIGNOFF PASS under `--release` (32 passed) | `signoff run --release` |
 
 ## Exit criteria
@@ -252,8 +253,9 @@ the development runs of revision 3 leave open or weak:
   revision 3 records its own with `--record`.
 - The clock tree hook removes loadless tree buffers by name, and one delay
   buffer whose name carries a net path stayed in the layout without a load.
-- The replay of revision 3's final pattern set and its fault injection had not
-  ended when these records were written (runs/atpg.rst).
+- The replay of revision 3's final pattern set passed from zero and from a
+  random start, but its fault injection had not ended when these records were
+  written (runs/atpg.rst).
 - The abstract compare, the view checks and the view checksums have not run on
   revision 3's final views, and its hand-off views were not written as a set.
 
