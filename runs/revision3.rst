@@ -132,3 +132,16 @@ The setup margin and path class scripts first stopped on one driver they
 could not find, a tree delay buffer named after a net with brackets, which the
 database keeps escaped. They now look the name up escaped too, and the buffer
 turned out to have no load.
+
+The remaining project checks, run after sign-off had written its power
+files, gave::
+
+  shift power: scan shift at 0.185 of the workload, cells alone at 0.226
+  setup margin func SS: flops +10.4 ps at u_stream/s_axis_tready$_SDFF_PP0_/D, all endpoints +0.0 ps at scan_lockup_chain15_0/D
+  setup margin bist SS: flops +14.7 ps at u_score_buffer/u_bank[4].u_ram/u_macro/wd_in[120], all endpoints +0.0 ps at scan_lockup_chain15_0/D
+  setup margin scan_capture SS: flops +7.4 ps at u_stream/s_axis_tready$_SDFF_PP0_/D, all endpoints +0.0 ps at scan_lockup_chain15_0/D
+  setup margin scan_shift SS: flops +128.3 ps at u_tap/tap_tdo_en$_DFF_N_/SE, all endpoints +0.0 ps at scan_lockup_chain15_0/D
+
+The flop setup margin fell from revision 2's +32.3 ps to +7.4 to +14.7 ps,
+since the XOR taps load the macro input nets and the ECO stage repairs setup
+to 0 ps only.

@@ -48,7 +48,8 @@ run, so revision 3 is not signed off. The revision 2 column is the release
 
 | Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
 |---|---|---|---|---|
-| Setup, all four modes | closed at SS and FF | 0 ps worst at SS in every mode, sign-off slack check 78 of 78 | +32.3 ps at SS on flops and macro pins, 0 at the borrowing lockup latch | `signoff run` |
+| Setup, func, bist and scan_capture | closed at SS and FF | flops and macro pins +10.4 ps (func), +14.7 ps (bist), +7.4 ps (scan_capture) at SS, 0 at the borrowing lockup latch; sign-off slack check 78 of 78 | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
+| Setup, scan_shift at 100 MHz | closed at SS and FF | +128.3 ps at SS | +152.2 ps at SS | same |
 | Hold, all four modes | closed, at least +10 ps at FF | +11.8 ps at FF (func +12.0, bist +12.0, scan_capture and scan_shift +11.8), +33.1 ps at SS | +12.0 ps at FF | same |
 | Macro read data to the first flop, func at SS | reported | +197.9 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
 | Macro input pins, func at SS | reported | +16.0 ps, at a score macro's address | +165.8 ps | same |
@@ -60,6 +61,7 @@ run, so revision 3 is not signed off. The revision 2 column is the release
 | Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract compare not yet run on the final views | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 22.5 ps | 22.6 ps | `signoff run` |
 | Static IR drop | 2.4% at the workload power | 1.71% at 62.34 mW | 1.72% at 61.46 mW | same |
+| Scan-shift power against workload | shift below workload | 11.51 mW against 62.34 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
 | Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops, 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
 | Control outputs after reset | none unknown | 1 passed, 0 failed | the same | `scripts/reset_xcheck.sh` |
