@@ -142,6 +142,7 @@ files, gave::
   setup margin scan_capture SS: flops +7.4 ps at u_stream/s_axis_tready$_SDFF_PP0_/D, all endpoints +0.0 ps at scan_lockup_chain15_0/D
   setup margin scan_shift SS: flops +128.3 ps at u_tap/tap_tdo_en$_DFF_N_/SE, all endpoints +0.0 ps at scan_lockup_chain15_0/D
 
-The flop setup margin fell from revision 2's +32.3 ps to +7.4 to +14.7 ps,
-since the XOR taps load the macro input nets and the ECO stage repairs setup
-to 0 ps only.
+The flop setup margin fell from revision 2's +32.3 ps to +7.4 to +14.7 ps.
+The worst flop paths end at ``s_axis_tready`` and at a score macro's write
+data pin. Their cause was not analysed, and the ECO stage repairs setup to
+0 ps only.
