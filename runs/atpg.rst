@@ -106,8 +106,10 @@ view::
   pattern sim: 3321 patterns applied, 25611417 compares, 0 mismatches
   pattern sim: 1059717 tester cycles in 243.2 s, 4357 cycles per second
   pattern sim: 3321 patterns applied, 25611417 compares, 0 mismatches, from a random start
+  pattern sim: STIL pattern 1 mismatch, scan_out[0] expected 0, got 1, cycle 317 of load_unload segment 4
 
-Its fault injection had not ended when this record was written. An earlier
+The last line is the replay seen failing on a copy with one unload bit
+flipped. Its fault injection had not ended when this record was written. An earlier
 netlist of the development runs, the stitched placement of commit ``af0fc09``
 with the wrapper logic flat, went through the whole replay with the scripts
 of ``b9f7a8f``: 3,471 patterns and 26,768,217 compares from zero and from a
