@@ -31,9 +31,25 @@ file mkdir $views
 set start [clock seconds]
 
 # kit views
+# the kit's clock gate puts a condition on its falling-only arc, which then disables the default arc of a
+# gate held open, and the shift model lost the arcs of chains that start on an observation register.
+# sign-off reads the sequential views without that condition, and so do the models
 if {$view ne "layout"} {
+  set work [file join [file dirname $views] view_liberty]
+  file mkdir $work
   suppress_message STA 1212
   foreach lib [liberty_files $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set channel [open $lib]
+      set text [read $channel]
+      close $channel
+      if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        set lib [file join $work [file tail $lib]]
+        set channel [open $lib w]
+        puts -nonewline $channel $text
+        close $channel
+      }
+    }
     read_liberty $lib
   }
 }
