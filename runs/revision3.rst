@@ -146,3 +146,83 @@ The flop setup margin fell from revision 2's +32.3 ps to +7.4 to +14.7 ps.
 The worst flop paths end at ``s_axis_tready`` and at a score macro's write
 data pin. Their cause was not analysed, and the ECO stage repairs setup to
 0 ps only.
+
+Port register skew
+------------------
+
+The tree builder hangs every clock gate on the macro tree and balances a
+gated branch only coarsely. On the development run's routed database, read
+at SS with sign-off's parasitics and the ``scan_capture`` constraints, the
+registers on the ungated register tree averaged 502 ps, the two stream entry
+branches 455 ps, the key and query branches 470 to 480 ps, and the
+observation branches 577 to 614 ps. The earlier hook had left each
+observation gate on a register leaf, so each observation branch added a
+gate and two tree buffers to the leaf's arrival. The entry registers take
+the stream's data ports and the observation registers at a chain's head take
+a scan input, so both are port registers, and the check failed on them.
+
+The clock tree hook now moves every gate whose branch holds registers and no
+macro, twenty gates in all, to the net of the ungated tree whose arrival
+brings the branch's mean to that of the ungated registers. It takes only
+nets whose buffer stands within 60 um of the gate, since a gate at the end
+of 140 um of wire saw 240 ps of slew and moved its branch by 80 ps. It moves
+one gate at a time from fresh arrivals, because a gate's load and wire move
+the net that it joins, and stops after three passes. At the tree of commit
+``98a5018``, on placement parasitics at the slow corner, its report
+(``4_cts_gates.rpt``) reads:
+
+.. list-table:: Gated branches against the ungated registers, 533.6 ps
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Gates
+     - Registers each
+     - Mean before
+     - Mean after
+   * - stream entry, 2
+     - 296
+     - 497.1 and 497.4 ps
+     - 535.1 and 535.4 ps
+   * - stream key, 2
+     - 272
+     - 514.3 and 523.5 ps
+     - 514.4 and 551.6 ps
+   * - stream query, 4
+     - 288
+     - 515.0 to 524.5 ps
+     - 514.7 to 546.8 ps
+   * - score buffer observation, 8
+     - 16
+     - 883.2 to 920.7 ps
+     - 533.3 to 548.1 ps
+   * - histogram bank observation, 4
+     - 16
+     - 858.3 to 896.2 ps
+     - 527.7 to 549.7 ps
+
+The observation gates start on the macro tree here, as the tree builder
+leaves them, which is why their branches start some 350 ps late. Every
+branch ends within 19 ps of the ungated registers. The stage then read
+setup -0.2 ps at SS and hold +14.8 ps at FF, and global routing setup
+-14.1 ps (the run of ``5cdc472`` read -27.8 ps there), with no overflow.
+The hook also removes the 76 tree buffers that the moves leave without a
+load, now found after a path prefix as well, which the earlier hook missed
+once.
+
+Views of the development run
+----------------------------
+
+The hand-off views and their checks, ``make views`` on the development run's
+final database, failed four steps. The shift models at SS and FF had no
+setup arc of ``scan_in[18]``. Chain 18 starts on an observation register,
+whose gate ``scan_mode`` holds open, and OpenSTA passes no edge through the
+kit's clock gate in that state. The models now read the sequential views
+without the gate's arc condition, as sign-off and the path class and setup
+margin scripts do. The fault script of the views then failed because the
+planted slow model was rejected for that arc before its own difference was
+seen. The hand-off fault script expected the inverter planted in chain 7 to
+show as a complement after 308 cycles, which was revision 2's chain. Chain 7
+of revision 3 holds 317 flops and shifts the complement, so the inverter
+shows as the true value, and the expected line now takes either. With both
+changes the four steps passed on the same database, and the planted faults
+were each caught.
