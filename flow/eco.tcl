@@ -123,11 +123,27 @@ proc extract {spef} {
   }
 }
 
+# The kit's clock gate puts a condition on its falling-only arc, which then disables the default arc
+# of a gate held open, so a pass with scan_mode high would leave the observation registers unclocked.
+# Sign-off reads the sequential views without that condition, and so does the ECO stage.
 proc load_timing {database} {
   suppress_message STA 1212
   define_corners slow fast
+  set liberty [file join $::work eco_liberty]
+  file mkdir $liberty
   foreach {scene corner} {slow SS fast FF} {
     foreach lib [liberty_files $corner] {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+          set lib [file join $liberty [file tail $lib]]
+          set channel [open $lib w]
+          puts -nonewline $channel $text
+          close $channel
+        }
+      }
       read_liberty -corner $scene $lib
     }
   }
@@ -195,11 +211,9 @@ if {$phase eq "repair"} {
 
   # scan capture
   # The functional constraints hold scan_mode low, which leaves the observation registers and the
-  # scan side of the read multiplexers untimed. Setup is repaired once more with scan_mode high.
-  # OpenSTA passes no edge through a clock gate whose enable is held high, so hold is repaired with
-  # scan_mode and scan_en free instead, which clocks the observation registers as sign-off does. A
-  # path that this adds and that no mode has, from macro read data into the observation registers,
-  # is long and needs no hold buffer.
+  # scan side of the read multiplexers untimed. Setup is repaired once more with scan_mode high, and
+  # hold with scan_mode and scan_en free. A path that the second pass adds and that no mode has, from
+  # macro read data into the observation registers, is long and needs no hold buffer.
   step repair_scan_capture {
     set_case_analysis 1 [get_ports scan_mode]
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
