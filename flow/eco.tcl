@@ -58,6 +58,11 @@ set unchanged_file [file join $work 5_4_eco_unchanged.txt]
 # reroute took FF hold from the 10 ps that repair left down to 8.4 ps.
 set hold_margin [setting ECO_HOLD_MARGIN 13]
 set setup_margin 0
+
+# The observation groups gather macro pins from the whole of a macro's pin edge, and the reroute made
+# their paths 44 ps slower than repair had estimated them on global-route parasitics. Setup with
+# scan_mode high is repaired to 50 ps.
+set scan_capture_margin [setting ECO_SCAN_CAPTURE_MARGIN 50]
 set vt_limit 0.28
 
 # the flow's router settings
@@ -216,7 +221,7 @@ if {$phase eq "repair"} {
   # macro read data into the observation registers, is long and needs no hold buffer.
   step repair_scan_capture {
     set_case_analysis 1 [get_ports scan_mode]
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    repair_timing -setup -setup_margin $scan_capture_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -verbose
     unset_case_analysis [get_ports scan_mode]
     unset_case_analysis [get_ports scan_en]
