@@ -109,12 +109,80 @@ view::
   pattern sim: STIL pattern 1 mismatch, scan_out[0] expected 0, got 1, cycle 317 of load_unload segment 4
 
 The last line is the replay seen failing on a copy with one unload bit
-flipped. Its fault injection had not ended when this record was written. An earlier
+flipped. Its fault injection had not ended when this record was written,
+and the first release run's ran to its end (below). An earlier
 netlist of the development runs, the stitched placement of commit ``af0fc09``
 with the wrapper logic flat, went through the whole replay with the scripts
 of ``b9f7a8f``: 3,471 patterns and 26,768,217 compares from zero and from a
 random start without a mismatch, 120 of 120 sampled detected faults failing a
 compare and none of 40 undetectable ones, in 4,138 s at four threads.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
+The first release run of revision 3 (``make release`` in a fresh clone of
+``e15c610``, runs/release.rst) ran the same steps on its own final netlist,
+which its clock tree and ECO stage made differ from the development run's::
+
+  atpg model: 66232 cells, 466426 pin faults, 438832 in the capture model
+  atpg model: the three-valued pass marks 0 observed points unknown
+  atpg: compaction kept 3448 of 7269 patterns, 221 s
+  atpg: 466426 faults, 320625 collapsed, DT 378925, DC 60945, UT 4606, UB 5159, UR 1372, AU 15415, ND 4
+  atpg: test coverage 96.61%, fault coverage 94.31%, 3448 patterns
+  stil write: 3449 patterns, the chain test and 3448 ATPG patterns (3172 on clk, 263 on pclk, 13 on tck)
+  stil write: tester time 11108.96 us at 100 MHz shift
+  atpg: 258 s from the netlist to the STIL view
+  pattern sim: 3449 patterns applied, 26598551 compares, 0 mismatches
+  pattern sim: 3449 patterns applied, 26598551 compares, 0 mismatches, from a random start
+  pattern sim: 3449 patterns applied, 26598551 compares, 1 mismatches
+  pattern sim: 160 of 160 faults run in 1912 s, 120 failed a compare
+  pattern sim: PASS, 3449 patterns applied, 26598551 compares, 0 mismatches, 160 faults
+
+The third replay line is the copy with a flipped unload bit. In the fault
+injection each of the 95 DT and 25 DC faults of the sample failed a compare,
+and none of the 2 UT, 8 UB, 1 UR and 29 AU faults did. This is the first
+fault injection on a revision 3 netlist that ran to its end.
+
+.. list-table:: Test coverage by unit, first release run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Faults
+     - Test coverage
+     - Fault coverage
+   * - ``u_score_buffer``
+     - 63,514
+     - 80.25%
+     - 76.59%
+   * - ``u_radix``
+     - 50,672
+     - 93.63%
+     - 92.09%
+   * - ``u_tap``
+     - 6,400
+     - 94.14%
+     - 49.48%
+   * - top level
+     - 35,676
+     - 99.78%
+     - 92.56%
+   * - every other unit
+     - 310,164
+     - 100.00%
+     - 88.89% to 99.93%
+   * - all
+     - 466,426
+     - 96.61%
+     - 94.31%
+
+The UR faults are the same 1,372 in the same cones as in the development
+run, none in a wrapper. The AU faults fall into the same causes: 6,164 at
+macro pins and clocks, 5,440 on macro read data before the X-bounding, 1,710
+seen only at macro inputs, 1,894 where no test exists in the read
+multiplexers, the BIST compares, the input cones or the XOR groups, and 207
+at non-scan flops. The ECO stages run after it, on the same routed database,
+resized up to 421 cells, and their netlists were not taken through the ATPG.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~

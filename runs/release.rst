@@ -1,17 +1,106 @@
 Release 2.0
 ===========
 
-Release 2.0 is to be revision 3, and its release run, ``make release`` in one
-piece from a fresh clone with an empty build folder, has not been made. The
-development runs of revision 3 (runs/revision3.rst) built its layout from a
-fresh clone of ``5cdc472``, ran the ECO stage of ``f5d8195`` again on that
-routed database, and ran sign-off, the project's checks and ``make atpg`` at
-``0d03b91``. Their sign-off ended in SIGNOFF FAIL with 28 checks passed, on
-port register skew and on the record of revision 1's figures, so a layout
-change comes before the release run.
+Release 2.0 is to be revision 3, and it has not been made. Its first release
+run failed sign-off on setup in ``scan_capture``, and the fix has been shown
+only on a development run.
 
-CI, ``.ci/run`` in a fresh clone of ``17f8813`` with an empty HOME, returned 0
-after 973 s while the development run's sign-off shared the machine.
+First release run
+-----------------
+
+The run is ``make release`` in a fresh clone of commit ``e15c610`` with an
+empty build folder and eight threads. It started at 11:35:58 and ended at
+15:26:05, 3 h 50 min of wall time, and ``make`` returned 2 with one failed
+step, ``signoff run bonobo_idx --release``. It rebuilt revision 3 from synthesis to
+GDS with the ECO stage. Synthesis, floorplan and placement gave the same
+databases as the development run of ``5cdc472``, byte for byte by the flow's
+checksums, and the clock tree hook printed the same gate report as the
+development tree of ``98a5018`` (runs/revision3.rst).
+
+Sign-off under the release bars ended::
+
+  PASS  clocks       44 of 44 items passed, 900 s
+  FAIL  slack        77 of 78 items passed, 579 s
+  FAIL  record       13 of 18 items passed, 0 s
+  SIGNOFF FAIL bonobo_idx (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+
+  fail setup/scan_capture/SS: -0.11706 ns (at least 0), u_mbist/bist_active$_SDFFE_PP0P_/QN to u_score_buffer/u_bank[4].u_ram/observation[2]$_DFF_P_/D; 18 of 15222 endpoints miss, by 0.7188 ns in all
+
+The 18 endpoints are observation flops of score banks 4, 5 and 2. The path
+runs from the BIST select flop through its buffer tree, a bit of the input
+select and three XNOR cells with 145 to 157 ps of slew into the observation
+flop. The flow had never timed it. The ECO stage repairs ``scan_capture``
+setup with ``scan_mode`` high, and with the kit's clock gate view OpenSTA
+then passes no edge to the observation registers. In the development run the
+same class read +11.7 ps with those registers clocked about 100 ps late, and
+centring them on the register tree for the port skew limit took that time
+away. ``record``
+compares with the figures of revision 1 in ``runs/signoff.csv``.
+
+Everything else passed. Port register skew of ``core_clk`` at SS is 27.6 ps
+in func, 23.0 ps in bist and 27.9 ps in ``scan_capture`` against the 50 ps
+limit, where the development run had 47.6, 52.4 and 110.3 ps. Hold at FF is
++10.4 ps in every mode, clock-pin slew at TT 25.0 ps, static IR drop 1.70%,
+and the workload power 62.04 mW. The mutant draw caught 28 of 30 over all
+modules and 19 of 20 in control logic, and coverage reached 99.51% of lines
+and 98.86% of branches.
+
+The project's checks gave ``tap_tdo`` 0.263 ns at SS and 0.143 ns at FF, 24
+chains of 316 to 317 flops (0.32% spread) with 4 lockup latches, 24 of 24
+chains through the scan shift simulation, scan shift at 11.48 mW (0.185 of
+the workload), SLVT at 0.7% of cells, utilization 53.33% against its limit of
+53.4%, and the reset check passing. Setup margin on flops and macro pins at
+SS was +9.9 ps in func, +27.0 ps in bist, -117.1 ps in ``scan_capture`` and
++107.4 ps in ``scan_shift``. The path classes at SS were::
+
+  path classes func SS: macro read data +215.6 ps to u_radix/u_hist[2].u_regfile/bist_error$_SDFF_PP0_/D
+  path classes func SS: macro inputs +14.5 ps to u_score_buffer/u_bank[1].u_ram/u_macro/addr_in[6]
+  path classes scan_capture SS: into observation flops -117.1 ps to u_score_buffer/u_bank[4].u_ram/observation[2]$_DFF_P_/D
+  path classes scan_capture SS: from observation flops +121.2 ps to u_score_buffer/u_bank[4].u_ram/observation[4]$_DFF_P_/D
+
+Every view and view check passed, among them the shift models with their
+scan input arcs and the abstract compare with release 1.1 (``abstract
+compare: PASS``, outline and 510 pins). Both fault scripts caught every
+planted fault. The run wrote its view checksums, which are not recorded here,
+since the fix below changes the layout.
+
+The ATPG on the final netlist reached 96.61% test coverage and 94.31% fault
+coverage over 466,426 pin faults, with 3,448 patterns and 11.11 ms of tester
+time (runs/atpg.rst). The replay passed from zero and from a random start and
+failed on the copy with a flipped unload bit. The fault injection ran all
+160 sampled faults in 1,912 s. Each of the 95 DT and 25 DC faults failed a
+compare, none of the 2 UT, 8 UB, 1 UR and 29 AU faults did, and the
+self-check fault failed as it should.
+
+The fix
+-------
+
+Commit ``54837bf`` makes the ECO stage read the sequential views without the
+clock gate's arc condition, as sign-off does, so that its ``scan_mode`` pass
+clocks the observation registers. A development run took the release run's
+routed database (``5_3_routed.odb``, the same input that a release run of
+``54837bf`` builds) through the ECO stage of ``54837bf``, the final stage and
+sign-off. Its scan-capture setup pass started at -101.7 ps on 19 endpoints
+and ended at 0.0 ps on global-route parasitics with 11 cells moved to SLVT.
+Sign-off under the release bars, run from a second clone of ``54837bf`` on
+that database, ended in SIGNOFF FAIL with 28 checks passed, on ``slack`` and
+``record`` again::
+
+  fail setup/scan_capture/SS: -0.04386 ns (at least 0), u_mbist/bist_ram_wbit$_DFF_P_/QN to u_score_buffer/u_bank[4].u_ram/observation[0]$_DFF_P_/D; 7 of 15222 endpoints miss, by 0.1723 ns in all
+
+The reroute left the observation groups' paths 44 ps slower than repair had
+estimated them. Their XOR groups gather macro pins from the whole of a
+macro's pin edge, and on the worst path one XNOR output carries 17 fF at
+187 ps of slew. Every other slack item passed, hold at FF stayed at +10.4 ps,
+and port skew and power were as in the release run. Commit ``ace9ecd`` has
+the ECO stage repair setup with ``scan_mode`` high to 50 ps. Its development
+run on the same routed database had not ended when this record was written.
+
+CI
+--
+
+CI, ``.ci/run`` in a fresh clone of ``ace9ecd`` with an empty HOME, was
+running when this record was written.
 
 Release 1.2
 ===========

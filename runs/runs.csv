@@ -65,3 +65,6 @@ r3_eco_second,7731920,gds,0.0,0.0,12.4,0,0,,ECO with margins: FF hold +12.4 ps a
 r3_atpg_final_first,5cdc472,atpg,,,,,,,first final netlist: test coverage 96.52%; fault coverage 94.20% of 463234 faults; 3313 patterns in 10.67 ms
 r3_eco_third,f5d8195,gds,0.0,0.0,11.8,0,0,,ECO with a scan-mode hold pass (208 buffers); sign-off at 0d03b91: SIGNOFF FAIL (28 passed) on clocks port skew (110.3 ps in scan_capture; 52.4 ps in bist) and record; slack 78 of 78; IR 1.71%; 62.34 mW
 r3_atpg_final,0d03b91,atpg,,,,,,,final netlist: test coverage 96.53%; fault coverage 94.21% of 464066 faults; 3321 patterns in 10.70 ms; no UR fault in a wrapper
+r3_release_first,e15c610,signoff,-117.1,-718.8,10.4,0,0,8893,"first release run of revision 3: SIGNOFF FAIL (28 passed) on slack (scan_capture setup -117.1 ps at SS on 18 observation flops from bist_active) and record; clocks pass (port skew 27.6 ps func; 23.0 bist; 27.9 scan_capture at SS); every project; view and ATPG step passed; 3 h 50 min"
+r3_atpg_release_first,e15c610,atpg,,,,,,,"first release run netlist: test coverage 96.61%; fault coverage 94.31% of 466426 faults; 3449 patterns in 11.11 ms; replay 0 mismatches from zero and random start; injection 120 of 120 detected faults fail and 0 of 40 undetectable"
+r3_eco_fix_first,54837bf,signoff,-43.9,-172.3,10.4,0,0,8893,"ECO of 54837bf on the first release run's routed database: scan_capture setup pass sees the observation registers (-101.7 to 0.0 ps at global route; 11 VT swaps); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -43.9 ps at SS on 7 observation flops; record"

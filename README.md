@@ -25,8 +25,8 @@ aim, which is the reason for revision 3.
 
 ![Routed bonobo_idx, revision 3](runs/layout.png)
 
-The picture is the final database of revision 3 from its development run
-(runs/revision3.rst), drawn by `flow/picture.py` without filler. Grey blocks
+The picture is the final database of revision 3 from its first release run
+(runs/release.rst), drawn by `flow/picture.py` without filler. Grey blocks
 are the eight score SRAMs in mirrored pairs along the north edge and the four
 histogram banks at the north-east, with their pin channels in light blue.
 Cells are coloured by unit: the score buffer's logic and the wrappers (blue)
@@ -39,43 +39,47 @@ SRAMs.
 
 ## Targets and measured results
 
-The revision 3 column comes from its development run: layout built from a
-fresh clone of commit `5cdc472`, with the ECO stage of `f5d8195` run again on
-its routed database, then `signoff run --release`, the project's checks and
-`make atpg` at commit `0d03b91` (runs/revision3.rst). That is not a release
-run, so revision 3 is not signed off. The revision 2 column is the release
-1.2 run at `d8ccdc1` (runs/release.rst), given where the figure changed.
+The revision 3 column comes from the first release run of revision 3, `make
+release` in a fresh clone of commit `e15c610` with an empty build folder
+(runs/release.rst). It ended in SIGNOFF FAIL on setup in `scan_capture` and on
+the record, so revision 3 is not signed off. Where a row says "after the ECO
+fix", the figure comes from the development run of commit `54837bf`, which
+took that run's routed database through the corrected ECO stage and
+sign-off. The revision 2 column is the release 1.2 run at `d8ccdc1`, given
+where the figure changed.
 
 | Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
 |---|---|---|---|---|
-| Setup, func, bist and scan_capture | closed at SS and FF | flops and macro pins +10.4 ps (func), +14.7 ps (bist), +7.4 ps (scan_capture) at SS, 0 at the borrowing lockup latch; sign-off slack check 78 of 78 | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
-| Setup, scan_shift at 100 MHz | closed at SS and FF | +128.3 ps at SS | +152.2 ps at SS | same |
-| Hold, all four modes | closed, at least +10 ps at FF | +11.8 ps at FF (func +12.0, bist +12.0, scan_capture and scan_shift +11.8), +33.1 ps at SS | +12.0 ps at FF | same |
-| Macro read data to the first flop, func at SS | reported | +197.9 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
-| Macro input pins, func at SS | reported | +16.0 ps, at a score macro's address | +165.8 ps | same |
-| Into and out of the observation flops, scan_capture at SS | closed, no exception | +11.7 ps in, +146.6 ps out | none | same |
-| Port register skew, `core_clk` | at most 50 ps | 110.3 ps in scan_capture at SS (observation flops at chain heads), 52.4 ps in bist at SS, missed | 31.7 ps at SS | `signoff run` clocks |
+| Setup, func and bist | closed at SS and FF | closed; flops and macro pins +9.9 ps (func) and +27.0 ps (bist) at SS, 0 at the borrowing lockup latch | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
+| Setup, scan_capture | closed at SS and FF, no exception | missed at SS: -117.1 ps on 18 observation flops; -43.9 ps on 7 after the ECO fix; closed at TT and FF | closed | `signoff run` slack |
+| Setup, scan_shift at 100 MHz | closed at SS and FF | +107.4 ps at SS | +152.2 ps at SS | `scripts/setup_margin.tcl` |
+| Hold, all four modes | closed, at least +10 ps at FF | +10.4 ps at FF in every mode, +22.0 ps at SS; the same after the ECO fix | +12.0 ps at FF | `signoff run` slack |
+| Macro read data to the first flop, func at SS | reported | +215.6 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
+| Macro input pins, func at SS | reported | +14.5 ps, at a score macro's address | +165.8 ps | same |
+| Into and out of the observation flops, scan_capture at SS | closed, no exception | -117.1 ps in, +121.2 ps out | none | same |
+| Port register skew, `core_clk` | at most 50 ps | 27.6 ps (func), 23.0 ps (bist), 27.9 ps (scan_capture) at SS | 31.7 ps at SS | `signoff run` clocks |
 | Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | the same | bench in `signoff run` |
-| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 65,630 placed | 54,718 and 62,818 | `signoff run` |
+| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 66,220 placed | 54,718 and 62,818 | `signoff run` |
 | Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core | 52.01% | `scripts/utilization.tcl` |
-| Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract compare not yet run on the final views | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 22.5 ps | 22.6 ps | `signoff run` |
-| Static IR drop | 2.4% at the workload power | 1.71% at 62.34 mW | 1.72% at 61.46 mW | same |
-| Scan-shift power against workload | shift below workload | 11.51 mW against 62.34 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops, 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
+| Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract outline and 510 pins equal to release 1.1's | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 25.0 ps | 22.6 ps | `signoff run` |
+| Static IR drop | 2.4% at the workload power | 1.70% at 62.04 mW | 1.72% at 61.46 mW | same |
+| Scan-shift power against workload | shift below workload | 11.48 mW against 62.04 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
 | Control outputs after reset | none unknown | 1 passed, 0 failed | the same | `scripts/reset_xcheck.sh` |
-| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.259 ns at SS, 0.139 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
+| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.263 ns at SS, 0.143 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
 | Mutants, default draw | 85% of all, 70% in control | 93.3% and 95.0% | 100% and 100% | `signoff run` |
 | Mutants, seeds 1 to 6 | the same bars | seeds 3 and 5 pass, 1, 2, 4 and 6 miss the all-modules bar | every seed passes | runs/mutants.rst |
 | Coverage | 90% of lines and branches | 99.51% of lines, 98.86% of branches | 99.83% and 98.80% | `signoff run` |
 | DRC, LVS, equivalence, rtl match, gate simulation, routing | pass | pass | pass | same |
-| Stuck-at test coverage | at least 95% | 96.53% | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
-| Stuck-at fault coverage | reported | 94.21% of 464,066 pin faults (320,779 collapsed) | 87.97% of 440,680 | same |
+| Hand-off views and their checks | every view read back, every planted fault caught | pass, with the abstract compare | pass | `make signoff` views |
+| Stuck-at test coverage | at least 95% | 96.61% | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
+| Stuck-at fault coverage | reported | 94.31% of 466,426 pin faults (320,625 collapsed) | 87.97% of 440,680 | same |
 | Unknowns captured in scan | none | none, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
-| Scan patterns | reported with tester time | 3,321 (a chain test and 3,320 captures), 10.70 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
-| Pattern replay | every pattern passes on the final netlist | 3,321 of 3,321 from zero and from a random start, 25,611,417 compares, 0 mismatches; fault injection not finished | 2,715 of 2,715 | `scripts/pattern_sim.sh` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 passed): `clocks` on port skew, and `record`, whose figures are revision 1's | SIGNOFF PASS under `--release` (32 passed) | `signoff run --release` |
+| Scan patterns | reported with tester time | 3,449 (a chain test and 3,448 captures), 11.11 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
+| Pattern replay | every pattern passes on the final netlist | 3,449 of 3,449 from zero and from a random start, 26,598,551 compares, 0 mismatches; 120 of 120 sampled detected faults fail a compare and 0 of 40 undetectable ones | 2,715 of 2,715 | `scripts/pattern_sim.sh` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 passed): `slack` on scan_capture setup, and `record`, whose figures are revision 1's; the same after the ECO fix | SIGNOFF PASS under `--release` (32 passed) | `signoff run --release` |
 
 ## Exit criteria
 
@@ -96,12 +100,16 @@ run, so revision 3 is not signed off. The revision 2 column is the release
 | 1.2 | `d8ccdc1` | both revisions again, with revision 2's stuck-at patterns as a STIL view | `make release` in a fresh clone of `d8ccdc1` |
 | 2.0 | not yet made | revision 3, implemented again with the memory shadow test | `make release` in a fresh clone of its commit |
 
-Release 2.0 has no release run yet. Revision 3 was taken through the flow,
-sign-off, the views and the ATPG by the development runs that
-runs/revision3.rst records, and the table of targets gives their figures.
-The one-piece `make release` of revision 3 from a fresh clone, which takes
-about four hours on this machine, is still to be run, and until it ends in
-SIGNOFF PASS revision 3 is not signed off.
+Release 2.0 is not made. Its first release run, `make release` in one piece
+from a fresh clone of `e15c610` with an empty build folder, took 3 h 50 min
+and passed every project check, view check and ATPG step, and its sign-off
+under the release bars ended in SIGNOFF FAIL with 28 checks passed. Setup in
+`scan_capture` missed at SS by up to 117.1 ps on 18 observation flops, on
+paths from the BIST select through the input selects and the XOR groups that
+the ECO stage had not timed, and `record` still compares with revision 1's
+figures. The ECO fix of `54837bf` brought the miss to 43.9 ps on 7 flops, and
+`ace9ecd` repairs those paths with 50 ps of margin (runs/release.rst). The
+next release run needs that layout closed and its figures recorded first.
 
 ## Release 1.2
 
@@ -239,28 +247,25 @@ placed database.
 
 ## Status
 
-Revision 3 is not signed off: its release run (release 2.0) has not been
-made, and the sign-off of its development run ended in SIGNOFF FAIL with 28
-checks passed. Releases 1.0 to 1.2 stay signed off at their own commits. What
-the development runs of revision 3 leave open or weak:
+Revision 3 is not signed off. Its first release run (release 2.0) ended in
+SIGNOFF FAIL with 28 checks passed, and releases 1.0 to 1.2 stay signed off
+at their own commits. What revision 3 leaves open or weak:
 
-- Port register skew on `core_clk` misses the 50 ps limit: 110.3 ps in
-  `scan_capture` at SS, where observation flops stand at the heads of chains
-  fed from `scan_in`, and 52.4 ps in `bist` at SS. The observation gates hang
-  on register-tree leaves and add a gate and two buffers, about 90 ps, after
-  them. A clock tree change (the gates on an earlier tree level, or the
-  observation flops kept off the chain heads) and a new layout are needed.
+- Setup in `scan_capture` misses at SS: -117.1 ps on 18 observation flops in
+  the release run, and -43.9 ps on 7 after the ECO stage of `54837bf` began to
+  time them. The paths run from the BIST select and write-bit flops through a
+  wrapper's input select and the XOR tree of one observation group, which
+  gathers macro pins from the whole pin edge. `ace9ecd` repairs them to 50 ps
+  before the reroute, and its run has not been judged.
 - Sign-off's `record` check fails because `runs/signoff.csv` holds revision
-  1's figures (cells, cell area, wire length, endpoints). The release run of
-  revision 3 records its own with `--record`.
-- The clock tree hook removes loadless tree buffers by name, and one delay
-  buffer whose name carries a net path stayed in the layout without a load.
-- The replay of revision 3's final pattern set passed from zero and from a
-  random start, but its fault injection had not ended when these records were
-  written (runs/atpg.rst).
-- The abstract compare, the view checks and the view checksums have not run on
-  revision 3's final views, and its hand-off views were not written as a set.
-
+  1's figures (cells, cell area, wire length, endpoints). It must be written
+  with `--record` from a run of the closed layout before the release run.
+- The clock tree hook cannot time the observation registers in `scan_mode`,
+  since it works on the flow's own views of the clock gate, through which the
+  timer passes no edge while the gate is held open. The ECO stage reads the
+  sequential views as sign-off does and is the first stage to see them.
+- The release run's view checksums are not recorded, since the fix changes
+  the layout.
 - Mutant draws on revision 3: the default draw, which binds at a release,
   passes both bars, as do seeds 3 and 5, while seeds 1, 2, 4 and 6 miss a bar
   (runs/mutants.rst).
@@ -270,10 +275,6 @@ the development runs of revision 3 leave open or weak:
   that the shared register sources cannot separate, the TAP's faults while it
   is held in reset during capture, and the four open-clock faults of the
   lockup latches (runs/atpg.rst).
-- The flow's timer passes no clock edge through a clock gate held open, so the
-  clock tree stage cannot time the observation registers in `scan_mode`. The
-  ECO stage repairs their hold with `scan_mode` and `scan_en` free, and
-  sign-off's timing is the judge of their setup.
 - The bench's memory shadow run checks the new logic at RTL only, through
   hierarchical probes, and no run drives `scan_mode` at the ports of a
   netlist apart from the ATPG replay. A bank mask pin stuck at 0 is not run,
