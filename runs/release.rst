@@ -99,8 +99,10 @@ run on the same routed database had not ended when this record was written.
 CI
 --
 
-CI, ``.ci/run`` in a fresh clone of ``ace9ecd`` with an empty HOME, was
-running when this record was written.
+CI, ``.ci/run`` in a fresh clone of ``ace9ecd`` with an empty HOME, returned
+0 after 653 s, from 15:33:42 to 15:44:35, while a development run shared the
+machine. There was no ``../shared/lock`` beside that clone, so its lock check
+was not applicable.
 
 Release 1.2
 ===========
