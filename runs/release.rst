@@ -94,7 +94,17 @@ macro's pin edge, and on the worst path one XNOR output carries 17 fF at
 187 ps of slew. Every other slack item passed, hold at FF stayed at +10.4 ps,
 and port skew and power were as in the release run. Commit ``ace9ecd`` has
 the ECO stage repair setup with ``scan_mode`` high to 50 ps. Its development
-run on the same routed database had not ended when this record was written.
+run on the same routed database resized 431 cells (414 of them to another
+Vt, SLVT at 1.3%) and added 8 buffers in that pass, and left three endpoints
+under the margin. Sign-off under the release bars ended in SIGNOFF FAIL with
+28 checks passed, on ``slack`` and ``record``::
+
+  fail setup/scan_capture/SS: -0.017101 ns (at least 0), u_mbist/bist_ram_wbit$_DFF_P_/QN to u_score_buffer/u_bank[4].u_ram/observation[0]$_DFF_P_/D; 3 of 15222 endpoints miss, by 0.02986 ns in all
+
+The three are observation flops 0, 4 and 6 of score bank 4, the ones that
+repair could not bring to its margin. Hold at FF rose to +12.4 ps in every
+mode, and the workload power is 62.11 mW. The layout is not closed, so its
+figures were not recorded.
 
 CI
 --

@@ -68,3 +68,4 @@ r3_atpg_final,0d03b91,atpg,,,,,,,final netlist: test coverage 96.53%; fault cove
 r3_release_first,e15c610,signoff,-117.1,-718.8,10.4,0,0,8893,"first release run of revision 3: SIGNOFF FAIL (28 passed) on slack (scan_capture setup -117.1 ps at SS on 18 observation flops from bist_active) and record; clocks pass (port skew 27.6 ps func; 23.0 bist; 27.9 scan_capture at SS); every project; view and ATPG step passed; 3 h 50 min"
 r3_atpg_release_first,e15c610,atpg,,,,,,,"first release run netlist: test coverage 96.61%; fault coverage 94.31% of 466426 faults; 3449 patterns in 11.11 ms; replay 0 mismatches from zero and random start; injection 120 of 120 detected faults fail and 0 of 40 undetectable"
 r3_eco_fix_first,54837bf,signoff,-43.9,-172.3,10.4,0,0,8893,"ECO of 54837bf on the first release run's routed database: scan_capture setup pass sees the observation registers (-101.7 to 0.0 ps at global route; 11 VT swaps); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -43.9 ps at SS on 7 observation flops; record"
+r3_eco_fix_second,ace9ecd,signoff,-17.1,-29.9,12.4,0,0,8895,"ECO of ace9ecd on the first release run's routed database: scan-capture setup repaired to 50 ps (431 resized; 8 buffers; SLVT 1.3%); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -17.1 ps at SS on 3 observation flops of score bank 4; FF hold +12.4 ps; record"

@@ -51,7 +51,7 @@ where the figure changed.
 | Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
 |---|---|---|---|---|
 | Setup, func and bist | closed at SS and FF | closed; flops and macro pins +9.9 ps (func) and +27.0 ps (bist) at SS, 0 at the borrowing lockup latch | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
-| Setup, scan_capture | closed at SS and FF, no exception | missed at SS: -117.1 ps on 18 observation flops; -43.9 ps on 7 after the ECO fix; closed at TT and FF | closed | `signoff run` slack |
+| Setup, scan_capture | closed at SS and FF, no exception | missed at SS: -117.1 ps on 18 observation flops; -43.9 ps on 7 after the ECO fix, -17.1 ps on 3 with the 50 ps margin of `ace9ecd`; closed at TT and FF | closed | `signoff run` slack |
 | Setup, scan_shift at 100 MHz | closed at SS and FF | +107.4 ps at SS | +152.2 ps at SS | `scripts/setup_margin.tcl` |
 | Hold, all four modes | closed, at least +10 ps at FF | +10.4 ps at FF in every mode, +22.0 ps at SS; the same after the ECO fix | +12.0 ps at FF | `signoff run` slack |
 | Macro read data to the first flop, func at SS | reported | +215.6 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
@@ -108,8 +108,9 @@ under the release bars ended in SIGNOFF FAIL with 28 checks passed. Setup in
 paths from the BIST select through the input selects and the XOR groups that
 the ECO stage had not timed, and `record` still compares with revision 1's
 figures. The ECO fix of `54837bf` brought the miss to 43.9 ps on 7 flops, and
-`ace9ecd` repairs those paths with 50 ps of margin (runs/release.rst). The
-next release run needs that layout closed and its figures recorded first.
+`ace9ecd`, which repairs those paths with 50 ps of margin, to 17.1 ps on 3
+(runs/release.rst). The next release run needs that layout closed and its
+figures recorded first.
 
 ## Release 1.2
 
@@ -255,8 +256,11 @@ at their own commits. What revision 3 leaves open or weak:
   the release run, and -43.9 ps on 7 after the ECO stage of `54837bf` began to
   time them. The paths run from the BIST select and write-bit flops through a
   wrapper's input select and the XOR tree of one observation group, which
-  gathers macro pins from the whole pin edge. `ace9ecd` repairs them to 50 ps
-  before the reroute, and its run has not been judged.
+  gathers macro pins from the whole pin edge. With `ace9ecd`, which repairs
+  them to 50 ps before the reroute, sign-off read -17.1 ps on 3 flops of
+  score bank 4, which repair could not bring to its margin. Those groups need
+  a structural fix, such as a buffer on the BIST select per group or a
+  shorter XOR tree.
 - Sign-off's `record` check fails because `runs/signoff.csv` holds revision
   1's figures (cells, cell area, wire length, endpoints). It must be written
   with `--record` from a run of the closed layout before the release run.
