@@ -147,12 +147,22 @@ $(SCAN_RESULTS)/5_3_routed.odb: $(SCAN_RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
 	mv $(SCAN_RESULTS)/5_route.odb $@
 
 # ECO on the routed database
+# A round that leaves scan-capture setup short asks for another from its own routed database.
 $(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
-	for phase in repair route report; do \
-	  ECO_PHASE=$$phase ROUTED_DB=$< ECO_DB=$@ FLOW_SDC=$(abspath $(SDC)) REPORTS=$(SCAN_REPORTS) \
-	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)' \
-	    $(OPENROAD) -log $(SCAN_LOGS)/5_4_eco_$$phase.log flow/eco.tcl || exit 1; \
-	done
+	rm -f $@ $(SCAN_RESULTS)/5_4_eco_again.txt $(SCAN_RESULTS)/5_4_eco_round1.odb
+	start=$<; \
+	for round in 1 2; do \
+	  for phase in repair route report; do \
+	    ECO_ROUND=$$round ECO_ROUNDS=2 ECO_PHASE=$$phase ROUTED_DB=$$start ECO_DB=$@ \
+	      FLOW_SDC=$(abspath $(SDC)) REPORTS=$(SCAN_REPORTS) \
+	      RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE)' \
+	      $(OPENROAD) -log $(SCAN_LOGS)/5_4_eco_$${round}_$$phase.log flow/eco.tcl || exit 1; \
+	  done; \
+	  [ -f $(SCAN_RESULTS)/5_4_eco_again.txt ] || break; \
+	  mv $(SCAN_RESULTS)/5_4_eco_routed.odb $(SCAN_RESULTS)/5_4_eco_round1.odb; \
+	  start=$(SCAN_RESULTS)/5_4_eco_round1.odb; \
+	done; \
+	test -f $@
 
 # fill, final report and GDS
 $(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb $(STAMPS)/final.md5

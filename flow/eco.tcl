@@ -52,6 +52,14 @@ set repaired_db [file join $work 5_4_eco_repaired.odb]
 set rerouted_db [file join $work 5_4_eco_routed.odb]
 set before_file [file join $work 5_4_eco_before.txt]
 set unchanged_file [file join $work 5_4_eco_unchanged.txt]
+set again_file [file join $work 5_4_eco_again.txt]
+
+# A second round starts from the first round's routed database when scan-capture setup at the slow
+# corner ends under 5 ps. Its repair then works from extracted parasitics on the paths that the first
+# reroute lengthened.
+set round [setting ECO_ROUND 1]
+set last_round [setting ECO_ROUNDS 2]
+set scan_capture_floor 5
 
 # Hold is repaired to 13 ps at every corner, so that it stays above 10 ps after the reroute. Flat
 # top-level timing reads hold inside a block 4 to 6 ps worse than the block alone, and revision 3's
@@ -170,7 +178,7 @@ proc destroy_wires {nets} {
 }
 
 if {$phase eq "repair"} {
-  file delete $repaired_db $rerouted_db $before_file $unchanged_file
+  file delete $repaired_db $rerouted_db $before_file $unchanged_file $again_file
   step load {
     load_timing $routed_db
   }
@@ -436,6 +444,25 @@ if {$slews_after > $slews_before || $caps_after > $caps_before} {
 }
 if {[llength $worse] > 0} {
   fail "worse after the ECO: [join $worse {, }]"
+}
+
+# scan capture after the reroute
+source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
+unset_case_analysis $bist_select
+set_case_analysis 1 [get_ports scan_mode]
+set scan_capture_after [sta::worst_slack -scene slow -max]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis $select_low $bist_select
+if {![string is double -strict $scan_capture_after]} {
+  fail "no scan-capture setup slack after round $round"
+}
+puts [format "eco after round %d: scan-capture setup wns %.1f ps at slow" $round $scan_capture_after]
+if {$scan_capture_after < $scan_capture_floor && $round < $last_round} {
+  set channel [open $again_file w]
+  puts $channel [format "round %d: scan-capture setup %.1f ps" $round $scan_capture_after]
+  close $channel
+  puts "eco: round $round left scan-capture setup under $scan_capture_floor ps, another round follows"
+  exit 0
 }
 
 file copy -force $rerouted_db $eco_db
