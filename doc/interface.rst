@@ -370,7 +370,9 @@ Port readiness
      - a beat leaves the buffer
 
 A request already begun is always completed before a BIST run, since the port
-closes only between requests. In every other case the skid buffer may take up
+closes only between requests. A surplus lies between requests, so a BIST run
+may start during it, and its remaining beats are discarded after the run. In
+every other case the skid buffer may take up
 to two beats while a previous request is still selecting, and they wait in the
 buffer. A beat taken in the cycles
 between ``rst_n`` falling and ``s_axis_tready`` falling is lost with the rest
@@ -486,7 +488,8 @@ ignores the rest.
      - a BIST run is in progress
    * - 3
      - score_valid
-     - SCORE_DATA holds the key of the token in SCORE_INDEX
+     - set from the completion of a fetch to the next SCORE_INDEX write or
+       APB reset. A later request does not change SCORE_DATA.
    * - 4
      - core_ready
      - the core is out of reset and holds a configuration
@@ -570,6 +573,8 @@ IDCODE. Registers shift bit 0 first.
      - 1
      - Capture-DR loads the level of the BIST request. Update-DR with 1
        raises the request if none is pending, and with 0 does nothing.
+       Test-Logic-Reset, reached by ``trst_n`` or by ``tap_tms``, sets the
+       request to 0.
    * - 4'b1001
      - BIST_RESULT
      - 120
@@ -718,13 +723,16 @@ reset.
      - APB registers return to their reset values, and flags and counters
        are cleared. The reset values of K and LENGTH are then sent to the
        core. A request in progress is not affected, and keeps the values it
-       sampled. A score window fetch in flight is dropped. The BIST registers
-       show the core's held results again within 16 ``pclk`` cycles.
+       sampled. A score window fetch in flight is dropped, and
+       STATUS.score_valid reads 0 until the next fetch completes. The BIST
+       registers show the core's held results again within 16 ``pclk``
+       cycles.
    * - ``trst_n``
      - 1 ``tck`` cycle, or any time with ``tck`` stopped
      - The TAP controller goes to Test-Logic-Reset, the instruction register
        to IDCODE and the BIST request to 0, all asynchronously. A BIST run in
-       progress completes, and its results stay readable.
+       progress completes, and its results stay readable. A run that has not
+       started within 3 ``clk`` cycles of ``trst_n`` falling is withdrawn.
 
 ``trst_n`` must be low at power-up, since the TAP flops are otherwise
 undefined and the BIST request flop could start a run in normal operation.
