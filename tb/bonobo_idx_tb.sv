@@ -2028,6 +2028,55 @@ module bonobo_idx_tb;
     trst_n = 1'b1;
   endtask
 
+  // tap_tdo_en under trst_n with tck stopped
+  integer tdo_enable_reset_samples = 0;
+  integer tdo_enable_reset_highs = 0;
+
+  initial
+    forever begin
+      @(posedge pclk);
+      if (!trst_n && !tck_enable) begin
+        tdo_enable_reset_samples = tdo_enable_reset_samples + 1;
+        if (tap_tdo_en !== 1'b0)
+          tdo_enable_reset_highs = tdo_enable_reset_highs + 1;
+      end
+    end
+
+  task automatic check_tdo_enable_reset();
+    tap_reset_by_tms();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+
+    // stop tck low in Shift-DR, after the falling edge that enabled tdo
+    @(negedge tck);
+    tck_enable = 1'b0;
+    #(TAP_PERIOD);
+    if (tap_tdo_en !== 1'b1)
+      fail("tap_tdo_en low in Shift-DR after its falling edge");
+
+    tap_tms = 1'b1;
+    trst_n = 1'b0;
+    #(2.0);
+    if (tap_tdo_en !== 1'b0)
+      fail("tap_tdo_en high 2 ns after trst_n fell in Shift-DR with tck stopped");
+    #(3.0 * TAP_PERIOD);
+    if (tap_tdo_en !== 1'b0)
+      fail("tap_tdo_en high with trst_n low and tck stopped");
+    trst_n = 1'b1;
+    #(2.0 * TAP_PERIOD);
+    if (tap_tdo_en !== 1'b0)
+      fail("tap_tdo_en high after trst_n rose with tck stopped");
+
+    tck_enable = 1'b1;
+    repeat (3)
+      tap_move(1'b1);
+    if (tap_tdo_en !== 1'b0)
+      fail("tap_tdo_en high in Test-Logic-Reset with tck running");
+    tap_move(1'b0);
+    tap_check_idcode("after trst_n in Shift-DR with tck stopped");
+  endtask
+
   task automatic run_resets();
     integer request;
     integer value;
@@ -2277,6 +2326,7 @@ module bonobo_idx_tb;
       queue_probe(2048, 7);
       wait_requests(4000);
     end
+    check_tdo_enable_reset();
   endtask
 
   task automatic run_config();
@@ -2591,6 +2641,64 @@ module bonobo_idx_tb;
       window_check(t);
   endtask
 
+  // power-up with trst_n low and tck stopped, as the run begins
+  task automatic check_tdo_enable_power_up();
+    if (tdo_enable_reset_samples == 0)
+      fail("tap_tdo_en never sampled with trst_n low and tck stopped");
+    else if (tdo_enable_reset_highs > 0)
+      fail($sformatf("tap_tdo_en not low in %0d of %0d pclk cycles with trst_n low and tck stopped",
+                     tdo_enable_reset_highs, tdo_enable_reset_samples));
+  endtask
+
+  // update on the falling edge of tck, with tck stopped right after it
+  task automatic check_update_falling_edge();
+    bit tdo;
+    bit tdo_enable;
+    integer cycles;
+
+    // BIST_START with 1
+    tap_load_ir(IR_BIST_START);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b1, 1'b1, tdo, tdo_enable);
+    tap_move(1'b1);
+    @(negedge tck);
+    tck_enable = 1'b0;
+    cycles = 0;
+    while (s_axis_tready && cycles < 400) begin
+      core_cycles(1);
+      cycles = cycles + 1;
+    end
+    if (s_axis_tready)
+      fail("no BIST run within 400 cycles of the falling edge in Update-DR, with tck stopped after it");
+    else
+      wait_status(STATUS_BIST_RUNNING, STATUS_BIST_RUNNING, "BIST running with tck stopped in Update-DR", 100);
+
+    // tck restarts on a rising edge, which takes tms low to Run-Test/Idle
+    tap_tms = 1'b0;
+    tck_enable = 1'b1;
+    tap_move(1'b0);
+    bist_wait(400);
+    check_bist_results(-1, 0);
+
+    // BYPASS through Update-IR
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, IR_BYPASS[i], tdo, tdo_enable);
+    tap_move(1'b1);
+    @(negedge tck);
+    tck_enable = 1'b0;
+    #(3.0 * TAP_PERIOD);
+    tap_tms = 1'b0;
+    tck_enable = 1'b1;
+    tap_move(1'b0);
+    tap_check_bypass("loaded with tck stopped after the falling edge in Update-IR");
+  endtask
+
   task automatic run_bist();
     integer request;
     logic [31:0] data;
@@ -2827,6 +2935,8 @@ module bonobo_idx_tb;
       wait_status(STATUS_CONFIG_PENDING | STATUS_CORE_READY, STATUS_CORE_READY, "core ready after rst_n", 200);
     end
     check_bist_cleared("after rst_n across a capture");
+    check_tdo_enable_power_up();
+    check_update_falling_edge();
   endtask
 
   // a stuck cell in a score macro and a write mask pin stuck at 1 in a bank, each optional

@@ -62,34 +62,49 @@ module reset_xcheck_tb;
 
   wire [14:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tkeep, apb_pready, apb_pslverr, tap_tdo_en, scan_out[0]};
   integer errors = 0;
-  integer cycle;
 
-  // resets asserted from unknown, at their minimum lengths
+  task look(input integer cycles, input [8*40-1:0] phase);
+    integer cycle;
+    integer unknown;
+    begin
+      unknown = 0;
+      for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+        @(posedge clk);
+        if (^control === 1'bx) begin
+          unknown = unknown + 1;
+          if (unknown <= 3)
+            $display("unknown control output %0s at %0t: tready %b tvalid %b tlast %b tkeep %b pready %b pslverr %b tdo_en %b scan_out0 %b",
+                     phase, $time, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tkeep, apb_pready, apb_pslverr, tap_tdo_en, scan_out[0]);
+        end
+      end
+      if (unknown > 3)
+        $display("unknown control output %0s in %0d of %0d cycles", phase, unknown, cycles);
+      errors = errors + unknown;
+    end
+  endtask
+
+  // resets asserted from unknown at their minimum lengths, with tck stopped
   initial begin
     #2;
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
-    #40;
-    trst_n = 1'b1;
-    #1;
+    #41;
     presetn = 1'b1;
     #20;
     rst_n = 1'b1;
-
-    // tck starts only now: tdo_en leaves x on its first falling edge
-    tck_running = 1'b1;
     #50;
 
-    for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
-      @(posedge clk);
-      if (^control === 1'bx) begin
-        errors = errors + 1;
-        if (errors <= 10)
-          $display("unknown control output at %0t: tready %b tvalid %b tlast %b tkeep %b pready %b pslverr %b tdo_en %b scan_out0 %b",
-                   $time, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tkeep, apb_pready, apb_pslverr, tap_tdo_en, scan_out[0]);
-      end
-    end
+    // trst_n held low, as in functional operation
+    look(400, "with trst_n low and tck stopped");
+
+    trst_n = 1'b1;
+    #20;
+    look(200, "after trst_n rose with tck stopped");
+
+    tck_running = 1'b1;
+    #50;
+    look(400, "with tck running");
 
     if (s_axis_tready !== 1'b1) begin
       errors = errors + 1;
