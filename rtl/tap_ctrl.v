@@ -83,9 +83,7 @@ module tap_ctrl (
     end
 
     // instruction register
-    // the instruction and the bist request change on the rising edge that leaves Update-IR or
-    // Update-DR, half a cycle after the standard's falling edge, so no TDO value differs
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (~trst_n)
             instruction <= IDCODE;
         else if (state == TEST_LOGIC_RESET)
@@ -149,7 +147,7 @@ module tap_ctrl (
     end
 
     // bist request, held until the acknowledge is seen
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (~trst_n)
             request <= 1'b0;
         else if ((state == TEST_LOGIC_RESET) | ack_sync)
@@ -196,7 +194,13 @@ module tap_ctrl (
 
     always @(negedge tck) begin
         tap_tdo <= shift_out;
-        tap_tdo_en <= (state == SHIFT_DR) | (state == SHIFT_IR);
+    end
+
+    always @(negedge tck or negedge trst_n) begin
+        if (~trst_n)
+            tap_tdo_en <= 1'b0;
+        else
+            tap_tdo_en <= (state == SHIFT_DR) | (state == SHIFT_IR);
     end
 
 endmodule

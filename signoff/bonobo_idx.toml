@@ -90,7 +90,7 @@ reason = "the synchronizers are as in func, and in scan mode their outputs are h
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP controller, its instruction register and the BIST request flop asynchronously, so a reset with TCK stopped takes effect; these flops are test control, and TRST is released with TCK stopped or TMS high, which holds Test-Logic-Reset"
+reason = "IEEE 1149.1 clears the TAP controller, its instruction register, the BIST request flop and the TDO enable flop asynchronously, so a reset with TCK stopped takes effect; these flops are test control, and TRST is released with TCK stopped or TMS high, which holds Test-Logic-Reset"
 
 [[crossing]]
 scheme = "synchroniser"
