@@ -517,7 +517,7 @@ added state.
 ASAP7 scan flops have only an inverted output and the lockup latches do not
 invert, so a chain with an odd number of flops delivers the complement of its
 data. Each lockup latch is clocked by the launching domain. The chain that
-starts with the two TDO flops, which are clocked on the falling edge of
+starts with the ``tap_tdo`` flop, which is clocked on the falling edge of
 ``tck``, captures its ``scan_in`` bit at the falling edge of the cycle in
 which it is driven, and so delivers its first bit one cycle early. The scan
 chain view gives each chain's length, domains in shift order, lockup latches,

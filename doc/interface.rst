@@ -723,8 +723,9 @@ reset.
    * - ``trst_n``
      - 1 ``tck`` cycle, or any time with ``tck`` stopped
      - The TAP controller goes to Test-Logic-Reset, the instruction register
-       to IDCODE and the BIST request to 0, all asynchronously. A BIST run in
-       progress completes, and its results stay readable.
+       to IDCODE, the BIST request to 0 and ``tap_tdo_en`` low, all
+       asynchronously. A BIST run in progress completes, and its results
+       stay readable.
 
 ``trst_n`` must be low at power-up, since the TAP flops are otherwise
 undefined and the BIST request flop could start a run in normal operation.

@@ -360,12 +360,15 @@ are then distributed as pipelined synchronous resets (``reset_sync``). In
 ``scan_mode`` the synchronized resets are held inactive so that capture tests
 the logic.
 
-The TAP controller, its instruction register and the TAP's BIST request flop
-are cleared asynchronously by ``trst_n`` (``DFFASRHQNx1_ASAP7_75t_R``) as
-IEEE 1149.1 requires, so that a reset with TCK stopped takes effect and no
-BIST can start from a power-up state. These flops are test control, stay off
-the scan chains and are listed by the scan step. The rest of the TAP domain
-resets synchronously from a synchronized ``trst_n``.
+The TAP controller, its instruction register, the TAP's BIST request flop and
+the ``tap_tdo_en`` flop are cleared asynchronously by ``trst_n``
+(``DFFASRHQNx1_ASAP7_75t_R``) as IEEE 1149.1 requires, so that a reset with
+TCK stopped takes effect and no BIST can start from a power-up state. The
+instruction register, the request and ``tap_tdo_en`` change on the falling
+edge of TCK, and since ASAP7 has no falling-edge flop with an asynchronous
+clear, they are clocked through an inverter on TCK. These flops are test
+control, stay off the scan chains and are listed by the scan step. The rest of
+the TAP domain resets synchronously from a synchronized ``trst_n``.
 
 The crossings follow three patterns. The configuration crosses from APB to the
 core by a request and acknowledge handshake, and the core samples it at the

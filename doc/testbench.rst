@@ -165,6 +165,8 @@ placed by the macro models from the same plusargs.
        stay low for 300 cycles, since no configuration can reach the core.
        ``rst_n`` in each of 40 ``clk`` cycles after a K write, and
        ``presetn`` alone and with ``rst_n`` at 14 points of the transfer.
+       ``trst_n`` in Shift-DR with ``tck`` stopped after the falling edge
+       that raised ``tap_tdo_en``, which must fall and stay low.
      - 4, 5, 12, 14
    * - ``+test=config``
      - PSLVERR with no change for K and LENGTH outside 1 to 8,192, for
@@ -200,6 +202,10 @@ placed by the macro models from the same plusargs.
        APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
        alone after a run. BIST_RESULT captured across a core reset that
        follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros.
+       ``tap_tdo_en`` low throughout the power-up with ``trst_n`` low and
+       ``tck`` stopped. A run starts with ``tck`` stopped right after the
+       falling edge in Update-DR of BIST_START with 1, and BYPASS loaded with
+       ``tck`` stopped after the falling edge in Update-IR is selected.
      - 2, 4, 5, 12
    * - ``+test=bist_fault``
      - A stuck cell in score macro 5 and write mask pin 31 of bank 1
