@@ -730,9 +730,10 @@ reset.
    * - ``trst_n``
      - 1 ``tck`` cycle, or any time with ``tck`` stopped
      - The TAP controller goes to Test-Logic-Reset, the instruction register
-       to IDCODE and the BIST request to 0, all asynchronously. A BIST run in
-       progress completes, and its results stay readable. A run that has not
-       started within 3 ``clk`` cycles of ``trst_n`` falling is withdrawn.
+       to IDCODE, the BIST request to 0 and ``tap_tdo_en`` low, all
+       asynchronously. A BIST run in progress completes, and its results
+       stay readable. A run that has not started within 3 ``clk`` cycles of
+       ``trst_n`` falling is withdrawn.
 
 ``trst_n`` must be low at power-up, since the TAP flops are otherwise
 undefined and the BIST request flop could start a run in normal operation.
