@@ -1,6 +1,7 @@
 module apb_regs (
     input  wire        pclk,
     input  wire        preset,
+    input  wire        preset_next,
     input  wire        apb_psel,
     input  wire        apb_penable,
     input  wire        apb_pwrite,
@@ -187,7 +188,8 @@ module apb_regs (
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
         end else begin
-            apb_pready <= respond;
+            // no access may complete at the edge where the reset first acts
+            apb_pready <= respond & ~preset_next;
             if (respond) begin
                 apb_prdata <= (apb_pwrite | access_error) ? 32'd0 : read_data;
                 apb_pslverr <= access_error;
@@ -409,7 +411,9 @@ module apb_regs (
 
     // score window, core side
     wire window_start = fetch_request_sync & ~window_request & ~window_answer & ~window_done;
+    wire window_finish = window_request & window_done & fetch_request_sync;
 
+    // a request that the APB side withdraws, as an APB reset does, is dropped unanswered
     always @(posedge clk) begin
         if (reset) begin
             window_request <= 1'b0;
@@ -417,10 +421,10 @@ module apb_regs (
         end else begin
             if (window_start)
                 window_request <= 1'b1;
-            else if (window_done)
+            else if (window_done | ~fetch_request_sync)
                 window_request <= 1'b0;
 
-            if (window_request & window_done)
+            if (window_finish)
                 window_answer <= 1'b1;
             else if (~fetch_request_sync)
                 window_answer <= 1'b0;
@@ -430,7 +434,7 @@ module apb_regs (
     always @(posedge clk) begin
         if (window_start & ~reset)
             window_token <= fetch_token;
-        if (window_request & window_done & ~reset)
+        if (window_finish & ~reset)
             window_result <= window_data;
     end
 

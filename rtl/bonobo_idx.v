@@ -42,6 +42,7 @@ module bonobo_idx #(
     // resets
     wire core_reset;
     wire apb_reset;
+    wire apb_reset_next;
 
     // stream input
     wire                       port_enable;
@@ -148,14 +149,16 @@ module bonobo_idx #(
         .clk        (clk),
         .reset_n_in (rst_n),
         .scan_mode  (scan_mode),
-        .reset      (core_reset)
+        .reset      (core_reset),
+        .reset_next ()
     );
 
     reset_sync u_apb_reset_sync (
         .clk        (pclk),
         .reset_n_in (presetn),
         .scan_mode  (scan_mode),
-        .reset      (apb_reset)
+        .reset      (apb_reset),
+        .reset_next (apb_reset_next)
     );
 
     stream_in #(
@@ -358,6 +361,7 @@ module bonobo_idx #(
     apb_regs u_apb (
         .pclk               (pclk),
         .preset             (apb_reset),
+        .preset_next        (apb_reset_next),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
         .apb_pwrite         (apb_pwrite),

@@ -2,7 +2,8 @@ module reset_sync (
     input  wire clk,
     input  wire reset_n_in,
     input  wire scan_mode,
-    output wire reset
+    output wire reset,
+    output wire reset_next
 );
 
     reg sync_first;
@@ -24,5 +25,6 @@ module reset_sync (
 
     // hold the reset off in scan mode so that capture exercises the logic
     assign reset = reset_late & ~scan_mode;
+    assign reset_next = reset_early & ~scan_mode;
 
 endmodule
