@@ -2028,6 +2028,61 @@ module bonobo_idx_tb;
     trst_n = 1'b1;
   endtask
 
+  // a K write whose access phase ends at each edge from before presetn falls to
+  // after the synchronized reset ends, at two phases of the fall
+  task automatic apb_write_across_reset();
+    localparam integer WINDOW_CYCLES = 6;
+    real fall;
+    real rise;
+    real completed;
+    integer value;
+    integer expected;
+    logic [31:0] data;
+    bit error;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int position = 0; position < 12; position++) begin
+        value = 26 + position + 16 * phase;
+        @(posedge pclk);
+        fork
+          begin
+            #(2.0 * APB_PERIOD + 2.5 + 5.0 * phase);
+            presetn = 1'b0;
+            fall = $realtime;
+            repeat (APB_RESET_CYCLES)
+              @(posedge pclk);
+            #(APB_PERIOD / 4.0);
+            presetn = 1'b1;
+            rise = $realtime;
+          end
+          begin
+            // edge 1 after the fall comes 3 periods after the start, and the setup phase ends at edge position - 1
+            #((position + 0.5) * APB_PERIOD - 1.0);
+            apb_waits_allowed = 1'b1;
+            apb_access(1'b1, ADDR_K, value, data, error);
+            completed = apb_complete_time;
+            if (error)
+              fail($sformatf("K write at edge %0d of presetn: pslverr", position));
+          end
+        join
+        clear_counters_expected();
+
+        // undone before the reset acts, or held until it is over
+        expected = (completed < rise) ? 2048 : value;
+        if (completed > fall && completed < rise && completed - fall > WINDOW_CYCLES * APB_PERIOD)
+          fail($sformatf("K write completed %0.1f ns after presetn fell", completed - fall));
+        apb_waits_allowed = 1'b1;
+        apb_read(ADDR_K, data);
+        if (data != expected)
+          fail($sformatf("K write of %0d completing %0.1f ns after presetn fell and %0.1f ns after it rose: K reads %0d, expected %0d",
+                         value, completed - fall, completed - rise, data, expected));
+        apb_k = expected;
+        wait_status(STATUS_CONFIG_PENDING | STATUS_CORE_READY, STATUS_CORE_READY, "configuration after a write across presetn", 200);
+        queue_probe(expected, 8192);
+        wait_requests(4000);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     integer request;
     integer value;
@@ -2277,6 +2332,8 @@ module bonobo_idx_tb;
       queue_probe(2048, 7);
       wait_requests(4000);
     end
+
+    apb_write_across_reset();
   endtask
 
   task automatic run_config();
@@ -2411,6 +2468,40 @@ module bonobo_idx_tb;
       fail($sformatf("read-only register 0x%03h changed from 0x%0h to 0x%0h on a write", address, previous, after));
   endtask
 
+  // a fetch dropped by presetn during a request, and a new index written while the request runs
+  task automatic window_fetch_across_reset();
+    integer request;
+    integer dropped;
+    integer token;
+    logic [31:0] key;
+    for (int delay = 2; delay <= 5; delay++) begin
+      configure(3, 400);
+      build_query(PROFILE_SPREAD);
+      build_keys(PROFILE_SPREAD, 400);
+      request = request_total;
+      queue_request(3, 400, 400, 400);
+      wait_taken(request, 2000);
+      core_cycles(200);
+      dropped = random_below(200);
+      token = random_between(200, 399);
+      apb_write(ADDR_SCORE_INDEX, dropped);
+      repeat (delay)
+        @(posedge pclk);
+      pulse_apb_reset(APB_RESET_CYCLES);
+      repeat (8)
+        @(posedge pclk);
+      apb_write(ADDR_SCORE_INDEX, token);
+      if (request_done[request])
+        fail("bench: the request finished before the index write after presetn");
+      wait_requests(20000);
+      wait_status(STATUS_SCORE_VALID, STATUS_SCORE_VALID, "fetch after presetn", 40);
+      apb_read(ADDR_SCORE_DATA, key);
+      if (key != stored_key[token])
+        fail($sformatf("score window after presetn dropped token %0d: token %0d got %08h, expected %08h",
+                       dropped, token, key, stored_key[token]));
+    end
+  endtask
+
   task automatic run_window();
     integer request;
     logic [31:0] status;
@@ -2471,6 +2562,8 @@ module bonobo_idx_tb;
     apb_read(ADDR_SCORE_DATA, key);
     if (key != stored_key[11])
       fail($sformatf("score window after two writes: got %08h, expected the key of token 11 %08h", key, stored_key[11]));
+
+    window_fetch_across_reset();
   endtask
 
   logic [319:0] numerics_beats [0:MAX_TOKENS+7];
