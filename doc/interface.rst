@@ -715,7 +715,10 @@ reset.
        counters, K, LENGTH and SCORE_DATA are kept.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - APB registers return to their reset values, and flags and counters
+     - ``presetn`` takes effect within 6 ``pclk`` cycles of its fall. An
+       access that completes before then is undone by the reset, and later
+       ones wait with ``apb_pready`` low until the reset is over. APB
+       registers return to their reset values, and flags and counters
        are cleared. The reset values of K and LENGTH are then sent to the
        core. A request in progress is not affected, and keeps the values it
        sampled. A score window fetch in flight is dropped. The BIST registers
@@ -806,7 +809,9 @@ must accept both.
      - ``m_axis_tvalid`` falls and the request is lost without
        ``m_axis_tlast``. It is not counted as completed.
    * - APB access during an APB reset
-     - ``apb_pready`` is low and the access waits until the reset is over.
+     - An access that completes within 6 ``pclk`` cycles of the fall of
+       ``presetn`` is undone by the reset. A later one waits with
+       ``apb_pready`` low until the reset is over, and then takes effect.
    * - TAP access during a core reset
      - The TAP works. BIST_RESULT captures zeros, and a BIST_START waits for
        the core.
