@@ -206,8 +206,10 @@ module seq_ctrl (
     // buffer reads for the passes and the compaction
     assign sweep_issue = issuing & ((state == PASS) | ((state == COMPACT) & read_ready));
     assign final_word = sweep_issue & (next_word == last_token[12:2]);
+    // a fetch waits behind a pending bist request, so that the fetch and the run
+    // never take the macros in the same cycle
     assign window_issue = (state == IDLE) & window_request & ~window_done & ~window_busy
-                          & ~input_pending & ~req_start & ~bist_active;
+                          & ~input_pending & ~req_start & ~bist_active & ~(bist_request & ~bist_ack);
 
     always @(posedge clk) begin
         if (reset) begin
