@@ -43,6 +43,7 @@ module bonobo_idx #(
     wire core_reset;
     wire apb_reset;
     wire apb_reset_next;
+    wire count_reset;
 
     // stream input
     wire                       port_enable;
@@ -159,6 +160,14 @@ module bonobo_idx #(
         .scan_mode  (scan_mode),
         .reset      (apb_reset),
         .reset_next (apb_reset_next)
+    );
+
+    reset_sync u_count_reset_sync (
+        .clk        (clk),
+        .reset_n_in (presetn),
+        .scan_mode  (scan_mode),
+        .reset      (count_reset),
+        .reset_next ()
     );
 
     stream_in #(
@@ -372,6 +381,7 @@ module bonobo_idx #(
         .apb_pslverr        (apb_pslverr),
         .clk                (clk),
         .reset              (core_reset),
+        .count_reset        (count_reset),
         .cfg_k              (cfg_k),
         .cfg_length         (cfg_length),
         .cfg_valid          (cfg_valid),
