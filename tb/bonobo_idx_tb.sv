@@ -2596,7 +2596,7 @@ module bonobo_idx_tb;
     logic [31:0] data;
     logic [127:0] captured;
     real reset_delays [4] = '{2.0, 8.0, 14.0, 26.0};
-    watchdog_ns = 160000.0;
+    watchdog_ns = 300000.0;
 
     // slice without tck
     power_up(1'b0, 1'b0);
@@ -2827,6 +2827,114 @@ module bonobo_idx_tb;
       wait_status(STATUS_CONFIG_PENDING | STATUS_CORE_READY, STATUS_CORE_READY, "core ready after rst_n", 200);
     end
     check_bist_cleared("after rst_n across a capture");
+    window_bist();
+  endtask
+
+  // score window against a bist run
+
+  // The first read with score_valid set decides. A fetch served before the run shows the
+  // key of its token, and one served after the run and the bank clear shows zero.
+  task automatic window_bist_expect(input integer token, input logic [31:0] key_before, input bit before_allowed,
+                                    input string what);
+    logic [31:0] status;
+    logic [31:0] key;
+    bit running_seen;
+    bit after_run;
+    integer reads;
+    running_seen = 1'b0;
+    reads = 0;
+    apb_read(ADDR_STATUS, status);
+    while (!status[3] && reads < 400) begin
+      running_seen = running_seen | status[2];
+      apb_read(ADDR_STATUS, status);
+      reads = reads + 1;
+    end
+    if (!status[3])
+      stop_run($sformatf("timeout: score window fetch of token %0d %s never completed", token, what));
+    after_run = running_seen && !status[2];
+    apb_read(ADDR_SCORE_DATA, key);
+    if (after_run && key != 32'h0)
+      fail($sformatf("score window token %0d %s: got %08h after the BIST run, expected 00000000", token, what, key));
+    if (!after_run && !before_allowed)
+      fail($sformatf("score window token %0d %s: served with %08h before the BIST run and the bank clear were over",
+                     token, what, key));
+    else if (!after_run && key != key_before)
+      fail($sformatf("score window token %0d %s: got %08h before the BIST run ended, expected its key %08h",
+                     token, what, key, key_before));
+  endtask
+
+  // Two requests of 52 keys go back to back, so the second one's query beats wait in the skid
+  // buffer. The last index beat is held until the fetch and the BIST request have reached the
+  // core, so that both wait for the slice to fall idle.
+  task automatic window_bist_queued(input integer token, input bit index_first);
+    integer request;
+    logic [31:0] key_before;
+    string what;
+    what = index_first ? "written before BIST_START" : "written after BIST_START";
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 52);
+    request = request_total;
+    sink_hold_last = 1'b1;
+    queue_request(18, 52, 52, 52);
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 52);
+    queue_request(18, 52, 52, 52);
+    key_before = stored_key[token];
+
+    wait_taken(request, 2000);
+    core_cycles(150);
+    if (index_first)
+      apb_write(ADDR_SCORE_INDEX, token);
+    bist_start();
+    if (!index_first)
+      apb_write(ADDR_SCORE_INDEX, token);
+    core_cycles(20);
+    if (request_done[request + 1])
+      fail($sformatf("bench: the requests ended before the fetch %s reached the core", what));
+    sink_hold_last = 1'b0;
+
+    window_bist_expect(token, key_before, index_first, what);
+    bist_wait(400);
+    wait_requests(4000);
+    check_bist_results(-1, 0);
+  endtask
+
+  // On an idle slice, SCORE_INDEX is written at a fixed pclk edge while tck restarts
+  // delay ns after it, so the Update-DR of BIST_START moves across the write in 1 ns steps.
+  task automatic window_bist_idle(input integer token, input integer delay);
+    logic [127:0] captured;
+    build_query(PROFILE_SPREAD);
+    build_keys(PROFILE_SPREAD, 40);
+    queue_request(10, 40, 40, 40);
+    wait_requests(4000);
+
+    tck_enable = 1'b0;
+    #(2.0 * TAP_PERIOD);
+    @(posedge pclk);
+    fork
+      begin
+        #(1.0 * delay);
+        tck_enable = 1'b1;
+        tap_shift(1'b0, 1, 128'h1, captured);
+      end
+      begin
+        #(10.0 * APB_PERIOD);
+        apb_write(ADDR_SCORE_INDEX, token);
+      end
+    join
+
+    window_bist_expect(token, stored_key[token], 1'b1, $sformatf("written near Update-DR, tck %0d ns later", delay));
+    bist_wait(400);
+  endtask
+
+  task automatic window_bist();
+    configure(18, 52);
+    window_bist_queued(10, 1'b0);
+    window_bist_queued(3, 1'b1);
+    configure(10, 40);
+    tap_load_ir(IR_BIST_START);
+    for (int delay = 0; delay < 30; delay++)
+      window_bist_idle((7 * delay) % 36, delay);
   endtask
 
   // a stuck cell in a score macro and a write mask pin stuck at 1 in a bank, each optional
