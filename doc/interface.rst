@@ -768,7 +768,10 @@ must accept both.
    * - Score window fetch against a BIST run
      - A fetch being served completes before BIST takes the macros. A fetch
        requested while BIST is pending or running is served after the run and
-       the bank clear, and returns 0x00000000.
+       the bank clear, and returns 0x00000000. So is a fetch that still waits
+       behind a request when the BIST request reaches the core. For a
+       SCORE_INDEX write near the Update-DR of BIST_START either outcome can
+       occur (free).
    * - Score window fetch against a core reset
      - The fetch is served after the core is idle again, and its key is not
        specified.

@@ -199,7 +199,11 @@ placed by the macro models from the same plusargs.
        in closes the port for the run and the bank clear. Results from TAP and
        APB. Keys read zero after the run. ``trst_n`` alone and ``rst_n``
        alone after a run. BIST_RESULT captured across a core reset that
-       follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros.
+       follows a run, 13 to 37 ns after ``rst_n`` falls, reads zeros. A score
+       window fetch written before or after BIST_START while the run waits
+       behind two requests, and one written near the Update-DR of BIST_START
+       on an idle slice, with ``tck`` restarted in 1 ns steps over 30 ns. Each
+       shows the key of its token before the run or zero after it.
      - 2, 4, 5, 12
    * - ``+test=bist_fault``
      - A stuck cell in score macro 5 and write mask pin 31 of bank 1
