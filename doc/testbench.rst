@@ -205,7 +205,11 @@ placed by the macro models from the same plusargs.
        ``tap_tdo_en`` low throughout the power-up with ``trst_n`` low and
        ``tck`` stopped. A run starts with ``tck`` stopped right after the
        falling edge in Update-DR of BIST_START with 1, and BYPASS loaded with
-       ``tck`` stopped after the falling edge in Update-IR is selected.
+       ``tck`` stopped after the falling edge in Update-IR is selected. A score
+       window fetch written before or after BIST_START while the run waits
+       behind two requests, and one written near the Update-DR of BIST_START
+       on an idle slice, with ``tck`` restarted in 1 ns steps over 30 ns. Each
+       shows the key of its token before the run or zero after it.
      - 2, 4, 5, 12
    * - ``+test=bist_fault``
      - A stuck cell in score macro 5 and write mask pin 31 of bank 1
