@@ -11,6 +11,7 @@ module apb_regs (
     output reg         apb_pslverr,
     input  wire        clk,
     input  wire        reset,
+    input  wire        count_reset,
     output wire [13:0] cfg_k,
     output wire [13:0] cfg_length,
     output reg         cfg_valid,
@@ -263,8 +264,10 @@ module apb_regs (
     wire snapshot_launch = events_waiting & ~snapshot_request & ~snapshot_acknowledge_sync;
     wire early_event = ev_request_done & done_early;
 
+    // the pending counts and the snapshot request follow presetn, not rst_n,
+    // so that a core reset loses no event that has already been counted
     always @(posedge clk) begin
-        if (reset) begin
+        if (count_reset) begin
             pending_requests <= 8'd0;
             pending_surplus <= 8'd0;
             pending_scale <= 8'd0;
@@ -297,7 +300,7 @@ module apb_regs (
 
     // snapshot to apb, four-phase
     always @(posedge clk) begin
-        if (reset)
+        if (count_reset)
             snapshot_request <= 1'b0;
         else if (snapshot_launch)
             snapshot_request <= 1'b1;
@@ -306,7 +309,7 @@ module apb_regs (
     end
 
     always @(posedge clk) begin
-        if (snapshot_launch & ~reset) begin
+        if (snapshot_launch & ~count_reset) begin
             snapshot_requests <= pending_requests;
             snapshot_surplus <= pending_surplus;
             snapshot_scale <= pending_scale;

@@ -42,6 +42,7 @@ module bonobo_idx #(
     // resets
     wire core_reset;
     wire apb_reset;
+    wire count_reset;
 
     // stream input
     wire                       port_enable;
@@ -156,6 +157,13 @@ module bonobo_idx #(
         .reset_n_in (presetn),
         .scan_mode  (scan_mode),
         .reset      (apb_reset)
+    );
+
+    reset_sync u_count_reset_sync (
+        .clk        (clk),
+        .reset_n_in (presetn),
+        .scan_mode  (scan_mode),
+        .reset      (count_reset)
     );
 
     stream_in #(
@@ -368,6 +376,7 @@ module bonobo_idx #(
         .apb_pslverr        (apb_pslverr),
         .clk                (clk),
         .reset              (core_reset),
+        .count_reset        (count_reset),
         .cfg_k              (cfg_k),
         .cfg_length         (cfg_length),
         .cfg_valid          (cfg_valid),

@@ -321,11 +321,8 @@ module compactor (
             m_axis_tdata <= beat_data;
     end
 
-    always @(posedge clk) begin
-        if (reset)
-            done <= 1'b0;
-        else
-            done <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
-    end
+    // no reset, so that a last beat taken at the edge where the core reset acts still counts
+    always @(posedge clk)
+        done <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
 endmodule

@@ -20,7 +20,7 @@ module seq_ctrl (
     input  wire         score_last,
     input  wire         score_early,
 
-    output reg          ev_request_done,
+    output wire         ev_request_done,
     output reg  [13:0]  done_length,
     output reg          done_early,
 
@@ -179,13 +179,11 @@ module seq_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (reset)
-            ev_request_done <= 1'b0;
-        else
-            ev_request_done <= (state == COMPACT_DRAIN) & output_finished & clear_finished & ~read_enable & ~read_busy;
+    // a request is done at the handshake of its last index beat, ahead of the bank clear
+    assign ev_request_done = compact_done;
+
+    always @(posedge clk)
         done_length <= {1'b0, last_token} + 14'd1;
-    end
 
     // completion of the compaction and of the parallel clear
     always @(posedge clk) begin
