@@ -173,8 +173,9 @@ tester source.
        fall.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - ``pclk`` runs during the reset. It passes the same synchronizer and
-       pipeline in the APB domain.
+     - ``pclk`` and ``clk`` run during the reset. It passes the same
+       synchronizer and pipeline in the APB domain, and a second one in the
+       core domain that clears the counts on their way to APB.
    * - ``trst_n``
      - 1 ``tck`` cycle, or any time with ``tck`` stopped
      - Clears the TAP controller, its instruction register and the BIST

@@ -494,10 +494,11 @@ ignores the rest.
      - flag_any
      - any FLAGS bit is set
 
-A request is completed, and counted in REQUEST_COUNT and LAST_LENGTH, at the
-handshake of its index beat with ``m_axis_tlast``. Flags and counts reach APB
-as held data qualified by a synchronized flag, so each shows its event within
-16 ``pclk`` cycles. A write of 1 to a FLAGS bit clears it, and a write of 0
+A request is completed, and counted in REQUEST_COUNT, LAST_LENGTH and
+FLAGS.early_last, at the handshake of its index beat with ``m_axis_tlast``.
+The other events of a beat count when the framing takes the beat from the
+skid buffer. Flags and counts reach APB as held data qualified by a
+synchronized flag, so each shows its event within 16 ``pclk`` cycles. A write of 1 to a FLAGS bit clears it, and a write of 0
 leaves it. Counters are cleared only by an APB reset. STATUS.flag_any is the
 OR of the five FLAGS bits, with no delay of its own. It falls with the write
 that clears the last set bit, and reads 0 after an APB reset.
@@ -712,12 +713,23 @@ reset.
        stream in progress stops without ``m_axis_tlast``. After the reset the
        banks are cleared (64 cycles) and the configuration is requested from
        APB, and ``s_axis_tready`` rises when both are done. APB flags,
-       counters, K, LENGTH and SCORE_DATA are kept.
+       counters, K, LENGTH and SCORE_DATA are kept, and so is every count
+       still on its way to APB. A completion counts once its ``m_axis_tlast``
+       beat is taken, even if the bank clear is still running. A beat's
+       events count once the framing has taken it from the skid buffer.
+       Beats still in the buffer when the reset takes effect are lost with
+       their events, and whether a beat taken after ``rst_n`` falls counts
+       its events is free. For a beat that waited in the skid buffer, the
+       event is the framing taking it, once the request before it has
+       completed and its bank clear is over.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - APB registers return to their reset values, and flags and counters
-       are cleared. The reset values of K and LENGTH are then sent to the
-       core. A request in progress is not affected, and keeps the values it
+       are cleared, together with the counts still on their way from the
+       core, so ``clk`` must run as well. No event before ``presetn`` rises
+       counts, and every event more than 6 ``clk`` cycles after the rise
+       does. The reset values of K and LENGTH are then sent to the core. A
+       request in progress is not affected, and keeps the values it
        sampled. A score window fetch in flight is dropped. The BIST registers
        show the core's held results again within 16 ``pclk`` cycles.
    * - ``trst_n``

@@ -356,9 +356,11 @@ The three clocks are mutually asynchronous in function. Setup uncertainty is
 3% of the period and hold uncertainty 8 ps. Control state has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and
 ``presetn`` each pass through a two-flop synchronizer of their own domain and
-are then distributed as pipelined synchronous resets (``reset_sync``). In
-``scan_mode`` the synchronized resets are held inactive so that capture tests
-the logic.
+are then distributed as pipelined synchronous resets (``reset_sync``).
+``presetn`` also passes a second one in the core domain, which clears the
+core's side of the count snapshot, so a core reset alone keeps the counts
+that are on their way to APB. In ``scan_mode`` the synchronized resets are
+held inactive so that capture tests the logic.
 
 The TAP controller, its instruction register and the TAP's BIST request flop
 are cleared asynchronously by ``trst_n`` (``DFFASRHQNx1_ASAP7_75t_R``) as

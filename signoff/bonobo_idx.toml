@@ -79,7 +79,7 @@ reason = "token indices are 13 bits wide and zero-extended into each 16-bit fiel
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset enters a two-flop synchronizer of its own domain and is then distributed as a synchronous reset"
+reason = "each reset enters a two-flop synchronizer of its own domain and is then distributed as a synchronous reset; presetn also enters one in the clk domain, which clears the core side of the count snapshot"
 
 [[crossing]]
 scheme = "reset"
