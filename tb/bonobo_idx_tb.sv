@@ -2028,6 +2028,70 @@ module bonobo_idx_tb;
     trst_n = 1'b1;
   endtask
 
+  // rst_n a given number of cycles after the last handshake that the bench has counted
+  task automatic reset_after_handshake(input integer offset);
+    core_cycles(offset - 1);
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+  endtask
+
+  integer counts_lost = 0;
+
+  task automatic check_counts_kept(input string what, input integer offset);
+    integer errors_before;
+    errors_before = error_count;
+    check_counters();
+    if (error_count != errors_before) begin
+      counts_lost = counts_lost + 1;
+      $display("counts lost: %s with rst_n %0d cycles later", what, offset);
+      adopt_counters();
+    end
+  endtask
+
+  task automatic report_counts_lost(input string what, input integer cases);
+    if (counts_lost > 0)
+      fail($sformatf("%0d of %0d cases lost %s across rst_n", counts_lost, cases, what));
+    counts_lost = 0;
+  endtask
+
+  // completions whose last index beat is taken shortly before rst_n
+  task automatic reset_after_completions();
+    integer request;
+    integer keys;
+    configure(2, 4);
+    for (int offset = 8; offset <= 60; offset += 4) begin
+      if (expected_flags != 32'h0)
+        clear_flags(expected_flags, "clearing before a completion");
+      keys = 1 + (offset / 4) % 2;
+      build_query(PROFILE_SPREAD);
+      build_keys(PROFILE_SPREAD, keys);
+      request = request_total;
+      queue_request(2, 4, keys, keys);
+      while (!request_done[request])
+        @(posedge clk);
+      reset_after_handshake(offset);
+      check_counts_kept("completion", offset);
+    end
+    report_counts_lost("a completion", 14);
+  endtask
+
+  // frame errors taken shortly before rst_n
+  task automatic reset_after_frame_errors();
+    for (int offset = 8; offset <= 60; offset += 4) begin
+      if (expected_flags != 32'h0)
+        clear_flags(expected_flags, "clearing before frame errors");
+      for (int s = 0; s < 8; s++)
+        push_beat(make_beat(1'b0, {1'b0, 16'h0, 16'h7F7F}, {next_random(), next_random(), next_random(), next_random()}), 0, 0);
+      expected_frame_errors = expected_frame_errors + 8;
+      expected_flags = expected_flags | FLAG_FRAME_ERROR;
+      while (source_beats.size() > 0)
+        @(posedge clk);
+      reset_after_handshake(offset);
+      check_counts_kept("frame errors", offset);
+    end
+    report_counts_lost("frame errors", 14);
+  endtask
+
   task automatic run_resets();
     integer request;
     integer value;
@@ -2277,6 +2341,10 @@ module bonobo_idx_tb;
       queue_probe(2048, 7);
       wait_requests(4000);
     end
+
+    // counts taken shortly before rst_n
+    reset_after_completions();
+    reset_after_frame_errors();
   endtask
 
   task automatic run_config();
