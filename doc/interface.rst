@@ -501,7 +501,10 @@ A request is completed, and counted in REQUEST_COUNT, LAST_LENGTH and
 FLAGS.early_last, at the handshake of its index beat with ``m_axis_tlast``.
 The other events of a beat count when the framing takes the beat from the
 skid buffer. Flags and counts reach APB as held data qualified by a
-synchronized flag, so each shows its event within 16 ``pclk`` cycles. A write of 1 to a FLAGS bit clears it, and a write of 0
+synchronized flag, so each shows its event within 16 ``pclk`` cycles. For a
+beat that waited in the skid buffer, the event is the framing taking it, once
+the request before it has completed and its bank clear is over. A write of 1
+to a FLAGS bit clears it, and a write of 0
 leaves it. Counters are cleared only by an APB reset. STATUS.flag_any is the
 OR of the five FLAGS bits, with no delay of its own. It falls with the write
 that clears the last set bit, and reads 0 after an APB reset.
@@ -724,9 +727,7 @@ reset.
        events count once the framing has taken it from the skid buffer.
        Beats still in the buffer when the reset takes effect are lost with
        their events, and whether a beat taken after ``rst_n`` falls counts
-       its events is free. For a beat that waited in the skid buffer, the
-       event is the framing taking it, once the request before it has
-       completed and its bank clear is over.
+       its events is free.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - ``presetn`` takes effect within 6 ``pclk`` cycles of its fall. An
