@@ -1,0 +1,108 @@
+Revision 3 RTL mends
+====================
+
+Six faults in the RTL of revision 3, each visible at the ports with legal
+input, were mended after the first release run, and the four-state reset
+check was made to look at the state that hid one of them. Each mend has a
+bench check that failed on the RTL of ``2005eb7`` and passes on the mended
+RTL. The mended RTL is that of commit ``210e476``, and no later commit
+changes the RTL, the constraints or the flow. The layout was built again from
+synthesis in one implementation run, recorded below.
+
+Mends and their checks
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Behaviour before
+     - Cause
+     - Mend
+     - Bench check
+   * - An APB write whose access phase ended at the first edge after a
+       minimum ``presetn`` was acknowledged and then lost to the reset
+     - ``apb_pready`` was registered from the setup phase one edge before
+       the synchronized reset first acted
+     - the APB reset synchronizer gives the edge before the reset acts, and
+       ``apb_pready`` is held low from it (``3a18631``)
+     - ``+test=resets``: a K write swept over edges 0 to 11 around a 4-cycle
+       ``presetn`` at two phases of the fall, with K read back and used by a
+       probe request (``594f661``)
+   * - ``tap_tdo_en`` stayed high, or unknown from power-up, with ``trst_n``
+       low and ``tck`` stopped
+     - its falling-edge flop had no ``trst_n`` clear
+     - the flop is cleared by ``trst_n`` (``2d9491d``)
+     - ``+test=resets`` and ``+test=bist``: Shift-DR, ``tck`` stopped,
+       ``trst_n`` low; and a power-up with ``trst_n`` low and ``tck`` stopped
+       (``4d09401``)
+   * - A core reset up to 64 ``clk`` cycles after a completion, or after
+       frame errors, lost their counts
+     - the core's pending counts and snapshot request were cleared by the
+       core reset, and a completion counted only after the bank clear
+     - the pending counts follow ``presetn`` through a synchronizer in the
+       ``clk`` domain, and a completion counts at its ``m_axis_tlast``
+       handshake (``23c6a11``)
+     - ``+test=resets``: ``rst_n`` 8 to 60 cycles after an early-ended
+       request with k = 2, and after eight frame errors (``eadb9d8``)
+   * - A score fetch waiting when a BIST run started returned another
+       token's key
+     - the window read and the run start could be issued in the same cycle
+     - a fetch is not issued while a BIST request is pending (``aa4bdbb``)
+     - ``+test=bist``: fetches before and after BIST_START behind two
+       requests, and near Update-DR on an idle slice over 30 ns of ``tck``
+       offsets (``bd17429``)
+   * - BIST_START acted on the rising edge of ``tck`` that leaves Update-DR,
+       so no run started with ``tck`` stopped after the update
+     - the request and the instruction register updated on the rising edge
+     - both update on the falling edge in Update-DR and Update-IR
+       (``2d9491d``)
+     - ``+test=bist``: ``tck`` stopped right after the falling edge in
+       Update-DR, and BYPASS loaded the same way in Update-IR (``4d09401``)
+   * - After an APB reset that dropped a waiting fetch, the next fetch
+       showed the dropped token's key
+     - the core side kept the dropped request and answered any later one
+       with it
+     - the core side withdraws its request when the synchronized APB request
+       falls, and answers only while it stands (``3a18631``)
+     - ``+test=window``: four rounds with ``presetn`` 2 to 5 ``pclk`` cycles
+       after a SCORE_INDEX write during a 400-key request (``594f661``)
+
+The failing output of each check on the RTL before its mend, and its passing
+output after, is in the commit message of the check or the mend. With all
+checks merged, ``signoff run --only design,bench,coverage,mutants`` at commit
+``b75ff68`` passed the bench in 17 of 17 items, with the twelve runs taking
+12.6 s together, reached 99.5% of lines and 98.9% of branches, and caught 28
+of 30 mutants over all modules and 19 of 20 in control logic. The two
+survivors over all modules, a write data bit of a bank's observation group
+and the select of a bank's read multiplexer held at 0, are the scan-side
+survivors listed in runs/mutants.rst. A draw on the mended RTL without the
+counting checks left a lost reset of the surplus event in the stream input
+alive, and the counting checks catch it. A draw on the APB mend alone left
+the ``scan_mode`` gate of the new reset-ahead signal alive, since no run makes
+an APB access with ``scan_mode`` high during ``presetn``. It belongs with the
+``scan_mode`` gate of the synchronized APB reset in that record.
+
+The Update-IR check cannot fail on either RTL, since no port shows the
+instruction between the falling edge and the next rising edge, and the
+power-up check of ``tap_tdo_en`` fails only from a random start, as in the
+gate simulations. The queued fetch case holds the last index beat until the
+fetch and the BIST request have both reached the core, which makes the race
+happen every time.
+
+Reset check
+-----------
+
+``scripts/reset_xcheck.sh`` had released the resets and started ``tck``
+before it looked at the control outputs, so it never saw ``tap_tdo_en``
+unknown with ``tck`` stopped. It now starts from an unknown state with
+``trst_n`` low and ``tck`` stopped, looks at every control output after the
+resets with ``trst_n`` held low and after ``trst_n`` rises, and only then
+starts ``tck`` and looks again. On the RTL of ``2005eb7`` it printed::
+
+  unknown control output with trst_n low and tck stopped in 400 of 400 cycles
+  unknown control output after trst_n rose with tck stopped in 200 of 200 cycles
+  0 passed, 1 failed
+
+and on the mended RTL ``1 passed, 0 failed``. The check drives no traffic on
+APB or the key stream.
