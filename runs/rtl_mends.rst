@@ -72,8 +72,9 @@ The failing output of each check on the RTL before its mend, and its passing
 output after, is in the commit message of the check or the mend. With all
 checks merged, ``signoff run --only design,bench,coverage,mutants`` at commit
 ``b75ff68`` passed the bench in 17 of 17 items, with the twelve runs taking
-12.6 s together, reached 99.5% of lines and 98.9% of branches, and caught 28
-of 30 mutants over all modules and 19 of 20 in control logic. The two
+12.6 s together. By the bench alone, which binds at a release, it reached
+99.5% of lines and 98.9% of branches and caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic. The two
 survivors over all modules, a write data bit of a bank's observation group
 and the select of a bank's read multiplexer held at 0, are the scan-side
 survivors listed in runs/mutants.rst. A draw on the mended RTL without the

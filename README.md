@@ -23,6 +23,16 @@ Revision 2, releases 1.1 and 1.2, was an ECO on the release 1.0 layout, and
 release 1.2 measured its stuck-at test coverage at 91.42%, short of the 95%
 aim, which is the reason for revision 3.
 
+The RTL of revision 3 is commit `210e476`. It mends six faults that its first
+release run left, each seen at the ports with legal input: an APB write at
+the end of an APB reset that was acknowledged and lost, `tap_tdo_en` left
+high or unknown under `trst_n` with `tck` stopped, counts lost to a core
+reset shortly after their events, a score fetch against a starting BIST run,
+BIST_START acting on the rising edge that leaves Update-DR, and a fetch dropped
+by an APB reset that answered the next one (runs/rtl_mends.rst). The layout
+figures below are of the RTL before these mends, and the mended RTL has not
+yet been taken to sign-off.
+
 ![Routed bonobo_idx, revision 3](runs/layout.png)
 
 The picture is the final database of revision 3 from its first release run
@@ -41,8 +51,12 @@ SRAMs.
 
 The revision 3 column comes from the first release run of revision 3, `make
 release` in a fresh clone of commit `e15c610` with an empty build folder
-(runs/release.rst). It ended in SIGNOFF FAIL on setup in `scan_capture` and on
-the record, so revision 3 is not signed off. Where a row says "after the ECO
+(runs/release.rst), whose RTL is that of revision 3 before the mends. It ended
+in SIGNOFF FAIL on setup in `scan_capture` and on the record, so revision 3 is
+not signed off. The rows for coverage, the default mutant draw, the selection
+time and the reset check give the mended RTL, from `signoff run --only
+design,bench,coverage,mutants` at `b75ff68` and `scripts/reset_xcheck.sh` at
+`84accda`, and the utilization row gives both. Where a row says "after the ECO
 fix", the figure comes from the development run of commit `54837bf`, which
 took that run's routed database through the corrected ECO stage and
 sign-off. The revision 2 column is the release 1.2 run at `d8ccdc1`, given
@@ -60,18 +74,18 @@ where the figure changed.
 | Port register skew, `core_clk` | at most 50 ps | 27.6 ps (func), 23.0 ps (bist), 27.9 ps (scan_capture) at SS | 31.7 ps at SS | `signoff run` clocks |
 | Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | the same | bench in `signoff run` |
 | Standard cells | about 50,000 (size check) | 58,192 after synthesis, 66,220 placed | 54,718 and 62,818 | `signoff run` |
-| Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core | 52.01% | `scripts/utilization.tcl` |
+| Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core, 53.39% with the mended RTL (implementation run of `210e476`) | 52.01% | `scripts/utilization.tcl` |
 | Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract outline and 510 pins equal to release 1.1's | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 25.0 ps | 22.6 ps | `signoff run` |
 | Static IR drop | 2.4% at the workload power | 1.70% at 62.04 mW | 1.72% at 61.46 mW | same |
 | Scan-shift power against workload | shift below workload | 11.48 mW against 62.04 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
 | Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
-| Control outputs after reset | none unknown | 1 passed, 0 failed | the same | `scripts/reset_xcheck.sh` |
+| Control outputs after reset | none unknown | mended RTL: 1 passed, 0 failed, looking with `trst_n` held low and `tck` stopped, after `trst_n` rises with `tck` stopped, and with `tck` running; the RTL before the mends fails with `tap_tdo_en` unknown | the same | `scripts/reset_xcheck.sh` |
 | `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.263 ns at SS, 0.143 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
-| Mutants, default draw | 85% of all, 70% in control | 93.3% and 95.0% | 100% and 100% | `signoff run` |
+| Mutants, default draw | 85% of all, 70% in control | 93.3% and 95.0% by the bench alone, on the mended RTL | 100% and 100% | `signoff run` |
 | Mutants, seeds 1 to 6 | the same bars | seeds 3 and 5 pass, 1, 2, 4 and 6 miss the all-modules bar | every seed passes | runs/mutants.rst |
-| Coverage | 90% of lines and branches | 99.51% of lines, 98.86% of branches | 99.83% and 98.80% | `signoff run` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the bench alone, on the mended RTL | 99.83% and 98.80% | `signoff run` |
 | DRC, LVS, equivalence, rtl match, gate simulation, routing | pass | pass | pass | same |
 | Hand-off views and their checks | every view read back, every planted fault caught | pass, with the abstract compare | pass | `make signoff` views |
 | Stuck-at test coverage | at least 95% | 96.61% | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
@@ -172,8 +186,11 @@ fixed. One change followed, commit `74cacbb`, for a failing sign-off report:
 the rtl check of the second layout could not match 101 registers, because
 synthesis had merged the block sums' partial rows into memory words. The
 release 1.2 ATPG record then gave the reason to reopen it for revision 3,
-whose RTL is commit `af0fc09` with the select modules of `5cdc472`. A later
-RTL change needs a reason from a report, a review or a failing test. CI runs
+whose RTL is commit `af0fc09` with the select modules of `5cdc472`. Six
+faults seen at the ports after its first release run reopened it, and the
+mended RTL is commit `210e476`, each mend with a bench check that fails
+without it (runs/rtl_mends.rst). A later RTL change needs a reason from a
+report, a review or a failing test. CI runs
 coverage with the bench and the mutants.
 
 ## Building
