@@ -82,7 +82,11 @@ counting checks left a lost reset of the surplus event in the stream input
 alive, and the counting checks catch it. A draw on the APB mend alone left
 the ``scan_mode`` gate of the new reset-ahead signal alive, since no run makes
 an APB access with ``scan_mode`` high during ``presetn``. It belongs with the
-``scan_mode`` gate of the synchronized APB reset in that record.
+``scan_mode`` gate of the synchronized APB reset in that record. A check that
+raises ``scan_mode`` during ``presetn`` in ``+test=resets`` was written and
+left out of the bench: with ``scan_mode`` driven, Verilator keeps the scan
+logic, and the twelve runs took about 54 s on a loaded machine against the
+bench's budget of 40 s.
 
 The Update-IR check cannot fail on either RTL, since no port shows the
 instruction between the falling edge and the next rising edge, and the

@@ -265,19 +265,47 @@ placed database.
 
 ## Status
 
-Revision 3 is not signed off. Its first release run (release 2.0) ended in
-SIGNOFF FAIL with 28 checks passed, and releases 1.0 to 1.2 stay signed off
-at their own commits. What revision 3 leaves open or weak:
+Revision 3 is not signed off, and release 2.0 is not made. Its RTL was
+mended after its first release run, and the mended RTL has not yet been
+taken through sign-off. Releases 1.0 to 1.2 stay signed off at their own
+commits. What revision 3 leaves open or weak:
 
-- Setup in `scan_capture` misses at SS: -117.1 ps on 18 observation flops in
-  the release run, and -43.9 ps on 7 after the ECO stage of `54837bf` began to
-  time them. The paths run from the BIST select and write-bit flops through a
-  wrapper's input select and the XOR tree of one observation group, which
-  gathers macro pins from the whole pin edge. With `ace9ecd`, which repairs
-  them to 50 ps before the reroute, sign-off read -17.1 ps on 3 flops of
-  score bank 4, which repair could not bring to its margin. Those groups need
-  a structural fix, such as a buffer on the BIST select per group or a
-  shorter XOR tree.
+- The mended RTL of `210e476` has no sign-off verdict. IMPLSTATE
+- Setup in `scan_capture` misses at SS on the layout of the RTL before the
+  mends: -117.1 ps on 18 observation flops in the release run, and -43.9 ps
+  on 7 after the ECO stage of `54837bf` began to time them. The paths run
+  from the BIST select and write-bit flops through a wrapper's input select
+  and the XOR tree of one observation group, which gathers macro pins from
+  the whole pin edge. With `ace9ecd`, which repairs them to 50 ps before the
+  reroute, sign-off read -17.1 ps on 3 flops of score bank 4. On that
+  layout's routed database, built again from the same inputs by a development
+  run of `af7de6a`, the worst path before repair, -101.7 ps, launches from
+  `bist_active` with a late clock of 501.6 ps and captures with an early clock
+  of 435.6 ps, of which clock reconvergence gives back only 6.6 ps, because
+  the observation gate hangs on a tree net that shares little of the launch
+  flop's clock path. The 5% derates on some 500 ps of latency cost about 60 ps
+  there. The ECO stage of `af7de6a` adds a second round from extracted
+  parasitics when a round leaves this setup under 5 ps. Its check was run
+  once, on that routed database before repair, where it read -101.7 ps and
+  asked for a second round, and no run has yet taken one. A later capture
+  clock for the observation gates, or a gate placement that shares more of
+  the BIST flops' clock path, would attack the cause.
+- The TAP's instruction register, BIST request and `tap_tdo_en` now change
+  on the falling edge of `tck` with an asynchronous clear, through an
+  inverter on `tck`, since ASAP7 has no such falling-edge flop. `tap_tdo`
+  keeps no reset and is unknown until the first falling edge of `tck`, which
+  the interface specification allows while `tap_tdo_en` is low.
+- Bench checks of the mends with a limit: the Update-IR check cannot fail,
+  since no port shows the instruction before the next rising edge. The
+  power-up check of `tap_tdo_en` fails only from a random start, as in the
+  gate simulations. The queued fetch case holds the last index beat to make
+  its race certain. No run exercises a fetch held by a BIST request whose
+  acknowledge stands while `tck` is stopped. The reset check drives no
+  traffic on APB or the key stream.
+- After an APB reset the core side of the score window withdraws its request
+  when the synchronized APB request falls. This is safe because an APB reset
+  holds that request low for at least 5 `pclk` cycles, far longer than a
+  window read.
 - Sign-off's `record` check fails because `runs/signoff.csv` holds revision
   1's figures (cells, cell area, wire length, endpoints). It must be written
   with `--record` from a run of the closed layout before the release run.
