@@ -111,3 +111,46 @@ starts ``tck`` and looks again. On the RTL of ``2005eb7`` it printed::
 
 and on the mended RTL ``1 passed, 0 failed``. The check drives no traffic on
 APB or the key stream.
+
+Implementation run of the mended RTL
+------------------------------------
+
+The run is ``make signoff`` in a fresh clone of ``210e476`` with an empty
+build folder and eight threads, started at 03:43:51. Its stages up to the
+ECO stage finished as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to detailed placement
+     - 04:05:19
+     - utilization at the floorplan 53.39% against the limit of 53.4%
+   * - scan stitching and clock tree
+     - 04:24:14
+     - 20 gated register branches moved onto the register tree, whose mean
+       is 568.3 ps; setup met at SS and FF, hold +33.2 ps at SS and
+       +15.0 ps at FF
+   * - global route
+     - 04:44:24
+     - no overflow, 616,512 um of wire; setup met, hold +37.1 ps at SS and
+       +13.1 ps at FF
+   * - detailed route
+     - 06:05:04
+     - 0 violations after 80 min, at a peak of 27.9 GB
+   * - ECO repair, first round
+     - 06:13
+     - 145 cells sized and 369 added, SLVT 0.9% of cells
+
+Before repair, with extracted parasitics, the functional constraints met
+setup at both corners with hold at +35.1 ps at SS and +4.7 ps at FF, and 40
+nets over the slew limit. With ``scan_mode`` high, 14 observation flops of
+score banks 4, 1 and 5 missed setup at SS, by up to 79.2 ps. The worst path
+runs from ``bist_ram_wbit`` through the BIST write data's buffers, the input
+select and four XNOR cells into ``observation[13]`` of bank 4, with launch and
+capture clocks 7.5 ps apart after reconvergence, so the loss there is in the
+data path. The scan-capture pass of the ECO repair took that path from
+-79.2 ps to its margin on global-route parasitics.
