@@ -131,19 +131,19 @@ ECO stage finished as follows.
      - utilization at the floorplan 53.39% against the limit of 53.4%
    * - scan stitching and clock tree
      - 04:24:14
-     - 20 gated register branches moved onto the register tree, whose mean
-       is 568.3 ps; setup met at SS and FF, hold +33.2 ps at SS and
-       +15.0 ps at FF
+     - the 20 gated register branches moved onto the register tree in 31
+       moves, around its mean of 568.3 ps. Setup met at SS and FF, hold
+       +33.2 ps at SS and +15.0 ps at FF
    * - global route
      - 04:44:24
-     - no overflow, 616,512 um of wire; setup met, hold +37.1 ps at SS and
+     - no overflow, 616,512 um of wire. Setup met, hold +37.1 ps at SS and
        +13.1 ps at FF
    * - detailed route
      - 06:05:04
      - 0 violations after 80 min, at a peak of 27.9 GB
    * - ECO repair, first round
-     - 06:13
-     - 145 cells sized and 369 added, SLVT 0.9% of cells
+     - 06:11:11
+     - 145 cells sized and 369 added, SLVT at 0.9% of cells
 
 Before repair, with extracted parasitics, the functional constraints met
 setup at both corners with hold at +35.1 ps at SS and +4.7 ps at FF, and 40
