@@ -270,7 +270,13 @@ mended after its first release run, and the mended RTL has not yet been
 taken through sign-off. Releases 1.0 to 1.2 stay signed off at their own
 commits. What revision 3 leaves open or weak:
 
-- The mended RTL of `210e476` has no sign-off verdict. IMPLSTATE
+- The mended RTL of `210e476` has no sign-off verdict. Its implementation
+  run, `make signoff` in a fresh clone with an empty build folder, reached a
+  routed database without violations in 2 h 21 min, with functional setup met
+  and hold at +4.7 ps at FF before the ECO stage, and `scan_capture` setup at
+  -79.2 ps at SS on 14 observation flops. It ended in the first ECO reroute,
+  with no final database (runs/rtl_mends.rst). The run must be made again in
+  one piece, then recorded with `--record`, before the release run.
 - Setup in `scan_capture` misses at SS on the layout of the RTL before the
   mends: -117.1 ps on 18 observation flops in the release run, and -43.9 ps
   on 7 after the ECO stage of `54837bf` began to time them. The paths run
