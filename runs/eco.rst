@@ -34,6 +34,13 @@ cannot run, when the router leaves a violation, when a slack ends negative or
 a negative total grows, or when slew and capacitance misses grow. A slack
 left under its margin is reported.
 
+The report session also times setup at SS with ``scan_mode`` high and the
+BIST select free. When that slack is under 5 ps after the first round, it
+writes ``5_4_eco_again.txt`` instead of ``5_route.odb``, and ``make eco`` runs
+a second round, all three sessions again, from the first round's routed
+database, whose repair then starts from extracted parasitics. The second
+round's result is taken whatever that slack, and sign-off judges it.
+
 Run on the clean rebuild
 ------------------------
 
@@ -131,3 +138,14 @@ The stage failed as it should on a missing database (``eco: FAIL, cannot read
 /tmp/missing.odb``) and on an unknown session name, with exit code 1. Its
 router-violation and worse-after checks have not been seen failing on a real
 database.
+
+The second-round check ran once, as a report session on the routed database
+of a development run of ``af7de6a`` given as the first round's result, with
+the worse-after check left out in a copy of the script outside the
+repository. It printed::
+
+  eco after round 1: scan-capture setup wns -101.7 ps at slow
+  eco: round 1 left scan-capture setup under 5 ps, another round follows
+
+and wrote ``5_4_eco_again.txt`` with exit code 0. No run has yet taken a
+second round.

@@ -214,7 +214,7 @@ results repeat.
 | `make place` | placed database `build/bonobo_idx/placed.odb` |
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
 | `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
-| `make eco` | the ECO stage on the routed database (`flow/eco.tcl`, runs/eco.rst) |
+| `make eco` | the ECO stage on the routed database, in a second round when the first leaves `scan_capture` setup short (`flow/eco.tcl`, runs/eco.rst) |
 | `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
 | `make signoff` | rebuilds the layout, runs `signoff run`, the project's checks, the hand-off views with their checks and the abstract compare with release 1.1, the ATPG and the pattern replay, and fails at the end if any step failed |
 | `make release` | the same with `signoff run --release` |
