@@ -10,16 +10,18 @@ views as the scenes slow and fast, the routed database and
 ``constraints/func.sdc`` with the clock tree built. It extracts the layout
 with OpenRCX and the platform's rules, as the flow's final report does,
 reads the SPEF for each scene and reports setup and hold. It then repairs max
-slew and capacitance, setup at SS and hold at both corners to a margin of
-10 ps, with the BIST select freed and a second hold pass with ``scan_en``
-timed, as after the clock tree. Setup repair tries Vt and size first, with
+slew and capacitance with a fifth of margin, setup at SS, and hold at both
+corners to a margin of 13 ps, with the BIST select freed. A pass with
+``scan_mode`` high repairs setup to 50 ps and hold with ``scan_mode`` and
+``scan_en`` free, and a last hold pass times ``scan_en``, as after the clock
+tree. Setup repair tries Vt and size first, with
 pin swapping, gate cloning and buffer removal left out. The barred cells stay
 barred and the SLVT share is held to 28%. If nothing changed, the routed
 database is copied unchanged and the later sessions do nothing.
 
 Flat top-level timing reads hold inside a block 4 to 6 ps worse than the
 block alone, so the block keeps a margin of 10 ps where its own extraction
-allows.
+allows, and repair aims 3 ps above it for the reroute.
 
 When repair changes a cell, the fillers go, the new and resized cells are
 legalized with every other cell locked, and the nets on their pins are routed
