@@ -504,10 +504,10 @@ skid buffer. Flags and counts reach APB as held data qualified by a
 synchronized flag, so each shows its event within 16 ``pclk`` cycles. For a
 beat that waited in the skid buffer, the event is the framing taking it, once
 the request before it has completed and its bank clear is over. A write of 1
-to a FLAGS bit clears it, and a write of 0
-leaves it. Counters are cleared only by an APB reset. STATUS.flag_any is the
-OR of the five FLAGS bits, with no delay of its own. It falls with the write
-that clears the last set bit, and reads 0 after an APB reset.
+to a FLAGS bit clears it, and a write of 0 leaves it. Counters are cleared
+only by an APB reset. STATUS.flag_any is the OR of the five FLAGS bits, with
+no delay of its own. It falls with the write that clears the last set bit,
+and reads 0 after an APB reset.
 
 Configuration
 -------------
