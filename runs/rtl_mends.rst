@@ -154,3 +154,9 @@ select and four XNOR cells into ``observation[13]`` of bank 4, with launch and
 capture clocks 7.5 ps apart after reconvergence, so the loss there is in the
 data path. The scan-capture pass of the ECO repair took that path from
 -79.2 ps to its margin on global-route parasitics.
+
+The run's synthesized netlist went through sign-off's gate simulation with
+the bench of ``b176c77``, which has every check of the mends
+(``signoff run --only gatesim``). All twelve runs passed on it from three
+random starts and from all ones. The half on the final netlist could not run
+without a final database, and the check reported that as an error.
