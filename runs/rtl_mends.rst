@@ -128,7 +128,8 @@ ECO stage finished as follows.
      - Result
    * - synthesis to detailed placement
      - 04:05:19
-     - utilization at the floorplan 53.39% against the limit of 53.4%
+     - 58,137 cells after synthesis by sign-off's size check, utilization
+       at the floorplan 53.39% against the limit of 53.4%
    * - scan stitching and clock tree
      - 04:24:14
      - the 20 gated register branches moved onto the register tree in 31

@@ -56,7 +56,8 @@ in SIGNOFF FAIL on setup in `scan_capture` and on the record, so revision 3 is
 not signed off. The rows for coverage, the default mutant draw, the selection
 time and the reset check give the mended RTL, from `signoff run --only
 design,bench,coverage,mutants` at `b75ff68` and `scripts/reset_xcheck.sh` at
-`84accda`, and the utilization row gives both. Where a row says "after the ECO
+`84accda`, and the rows for utilization and cell count give both, the mended
+RTL's from its implementation run at `210e476`. Where a row says "after the ECO
 fix", the figure comes from the development run of commit `54837bf`, which
 took that run's routed database through the corrected ECO stage and
 sign-off. The revision 2 column is the release 1.2 run at `d8ccdc1`, given
@@ -73,7 +74,7 @@ where the figure changed.
 | Into and out of the observation flops, scan_capture at SS | closed, no exception | -117.1 ps in, +121.2 ps out | none | same |
 | Port register skew, `core_clk` | at most 50 ps | 27.6 ps (func), 23.0 ps (bist), 27.9 ps (scan_capture) at SS | 31.7 ps at SS | `signoff run` clocks |
 | Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | the same | bench in `signoff run` |
-| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 66,220 placed | 54,718 and 62,818 | `signoff run` |
+| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 66,220 placed; 58,137 after synthesis with the mended RTL | 54,718 and 62,818 | `signoff run` |
 | Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core, 53.39% with the mended RTL (implementation run of `210e476`) | 52.01% | `scripts/utilization.tcl` |
 | Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract outline and 510 pins equal to release 1.1's | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 25.0 ps | 22.6 ps | `signoff run` |
