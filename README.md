@@ -124,8 +124,9 @@ paths from the BIST select through the input selects and the XOR groups that
 the ECO stage had not timed, and `record` still compares with revision 1's
 figures. The ECO fix of `54837bf` brought the miss to 43.9 ps on 7 flops, and
 `ace9ecd`, which repairs those paths with 50 ps of margin, to 17.1 ps on 3
-(runs/release.rst). The next release run needs that layout closed and its
-figures recorded first.
+(runs/release.rst). The RTL has since been mended at `210e476`, so release
+2.0 will be the mended RTL, and its release run needs that RTL's layout
+closed and its figures recorded first.
 
 ## Release 1.2
 
