@@ -145,6 +145,11 @@ ECO stage finished as follows.
    * - ECO repair, first round
      - 06:11:11
      - 145 cells sized and 369 added, SLVT at 0.9% of cells
+   * - ECO reroute and report, first round
+     - 07:30
+     - 0 router violations. Functional setup met at SS and FF, hold +34.7 ps
+       at SS and +12.3 ps at FF, no slew or capacitance miss.
+       ``scan_capture`` setup -27.6 ps at SS, so a second round started
 
 Before repair, with extracted parasitics, the functional constraints met
 setup at both corners with hold at +35.1 ps at SS and +4.7 ps at FF, and 40
@@ -161,3 +166,8 @@ the bench of ``b176c77``, which has every check of the mends
 (``signoff run --only gatesim``). All twelve runs passed on it from three
 random starts and from all ones. The half on the final netlist could not run
 without a final database, and the check reported that as an error.
+
+The first round's reroute took back about 78 ps of the 50 ps margin that
+repair had reached on global-route parasitics. The run was stopped in the
+second round's repair, so it has no final database, sign-off verdict, views
+or ATPG.

@@ -70,4 +70,4 @@ r3_atpg_release_first,e15c610,atpg,,,,,,,"first release run netlist: test covera
 r3_eco_fix_first,54837bf,signoff,-43.9,-172.3,10.4,0,0,8893,"ECO of 54837bf on the first release run's routed database: scan_capture setup pass sees the observation registers (-101.7 to 0.0 ps at global route; 11 VT swaps); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -43.9 ps at SS on 7 observation flops; record"
 r3_eco_fix_second,ace9ecd,signoff,-17.1,-29.9,12.4,0,0,8895,"ECO of ace9ecd on the first release run's routed database: scan-capture setup repaired to 50 ps (431 resized; 8 buffers; SLVT 1.3%); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -17.1 ps at SS on 3 observation flops of score bank 4; FF hold +12.4 ps; record"
 r3_rebuild_eco_rounds,af7de6a,route,,,,,0,,"development run rebuilding the first release run's layout to its routed database; scan-capture setup before repair -101.7 ps at SS (launch late clock 501.6 ps; capture early clock 435.6 ps; reconvergence credit 6.6 ps); the second-round check ran on that database and asked for a second round; the ECO reroute was stopped to free memory for the next run"
-r3_mended_route,210e476,route,0.0,0.0,4.7,0,0,,"implementation run of the mended RTL (make signoff; fresh clone; 8 threads) to the routed database in 2 h 21 min: utilization 53.39%; route 0 violations; func setup met and hold +35.1 ps SS and +4.7 ps FF before the ECO stage; scan-capture setup -79.2 ps at SS on 14 observation flops of banks 4; 1 and 5; first ECO repair 145 sized and 369 added; SLVT 0.9%"
+r3_mended_route,210e476,route,0.0,0.0,4.7,0,0,,"implementation run of the mended RTL (make signoff; fresh clone; 8 threads) to the routed database in 2 h 21 min: utilization 53.39%; route 0 violations; func setup met and hold +35.1 ps SS and +4.7 ps FF before the ECO stage; scan-capture setup -79.2 ps at SS on 14 observation flops of banks 4; 1 and 5; first ECO round 145 sized and 369 added; SLVT 0.9%; after its reroute 0 violations; hold +12.3 ps FF; scan-capture -27.6 ps at SS; stopped in the second round"

@@ -276,8 +276,10 @@ commits. What revision 3 leaves open or weak:
   run, `make signoff` in a fresh clone with an empty build folder, reached a
   routed database without violations in 2 h 21 min, with functional setup met
   and hold at +4.7 ps at FF before the ECO stage, and `scan_capture` setup at
-  -79.2 ps at SS on 14 observation flops. It ended in the first ECO reroute,
-  with no final database (runs/rtl_mends.rst). The run must be made again in
+  -79.2 ps at SS on 14 observation flops. The first ECO round, repaired to
+  50 ps, came out of its reroute clean with hold at +12.3 ps at FF and
+  `scan_capture` setup at -27.6 ps, and the run was stopped in the second
+  round, with no final database (runs/rtl_mends.rst). The run must be made again in
   one piece, then recorded with `--record`, before the release run.
 - Setup in `scan_capture` misses at SS on the layout of the RTL before the
   mends: -117.1 ps on 18 observation flops in the release run, and -43.9 ps
