@@ -208,6 +208,53 @@ if {$phase eq "repair"} {
   source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
   unset_case_analysis $bist_select
 
+  # observation clock delay
+  # A wrapper's observation registers capture only in scan mode, from macro pins spread along its
+  # edge, and their paths start at the BIST registers, whose clock comes off a deeper branch than the
+  # wrapper's gated one. Repair alone took the worst of them from -79 to -28 ps after the reroute. A
+  # wrapper whose observation registers miss the scan-capture margin on extracted parasitics gets up
+  # to four tree buffers behind its clock gate, one at a time. The hold passes below then repair the
+  # scan inputs of those registers, which the later clock makes shorter.
+  step observe_delay {
+    set_case_analysis 1 [get_ports scan_mode]
+    set observe_cells [get_cells -hierarchical *observation*]
+    set groups [dict create]
+    foreach cell $observe_cells {
+      regsub {/observation.*} [get_full_name $cell] {} group
+      dict lappend groups $group $cell
+    }
+    set delayed 0
+    dict for {group cells} $groups {
+      set iterm [[sta::sta_to_db_inst [lindex $cells 0]] findITerm CLK]
+      while 1 {
+        set clock_net [$iterm getNet]
+        set driver [[$clock_net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          break
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+          error "no clock gate found ahead of $group"
+        }
+      }
+      for {set count 0} {1} {incr count} {
+        set slack [tcl::mathfunc::min {*}[lmap cell $cells {
+          get_property [get_pins -of_objects $cell -filter "name == D"] slack_max
+        }]]
+        if {$slack >= $scan_capture_margin || $count == 4} {
+          break
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$clock_net getName]] \
+          -buffer_name observe_delay -net_name observe_delay
+        incr delayed
+      }
+      puts [format "eco: %s observation clock %d buffers later, worst scan-capture setup %.1f ps" \
+        $group $count $slack]
+    }
+    puts "eco: $delayed observation clock buffers"
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+
   # Repair sees global-route parasitics, and the reroute lengthens some nets. Revision 3's BIST select
   # in one score wrapper left repair under its slew limit and came out of the reroute at 383 ps
   # against 320, so slew and capacitance are repaired with a fifth of margin.
@@ -451,12 +498,20 @@ source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
 unset_case_analysis $bist_select
 set_case_analysis 1 [get_ports scan_mode]
 set scan_capture_after [sta::worst_slack -scene slow -max]
+
+# shift hold, with scan_en free as in the repair
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set scan_hold_after [sta::worst_slack -scene fast -min]
+set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis $select_low $bist_select
-if {![string is double -strict $scan_capture_after]} {
-  fail "no scan-capture setup slack after round $round"
+if {![string is double -strict $scan_capture_after] || ![string is double -strict $scan_hold_after]} {
+  fail "no scan-capture slack after round $round"
 }
 puts [format "eco after round %d: scan-capture setup wns %.1f ps at slow" $round $scan_capture_after]
+puts [format "eco after round %d: hold wns %.1f ps at fast with scan_mode high and scan_en free" \
+  $round $scan_hold_after]
 if {$scan_capture_after < $scan_capture_floor && $round < $last_round} {
   set channel [open $again_file w]
   puts $channel [format "round %d: scan-capture setup %.1f ps" $round $scan_capture_after]
