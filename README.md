@@ -264,6 +264,7 @@ placed database.
 | `signoff/` | the sign-off configuration, the specification's limits, the abstract reference and the open items |
 | `doc/` | specification, interface, design review, testbench and integration notes |
 | `runs/` | run records and the layout picture |
+| `eco/` | the revision 2 ECO files, kept as they run at release 1.2's commit `d8ccdc1` and read by no build or CI step |
 
 ## Status
 
