@@ -55,8 +55,8 @@ set unchanged_file [file join $work 5_4_eco_unchanged.txt]
 set again_file [file join $work 5_4_eco_again.txt]
 
 # A second round starts from the first round's routed database when scan-capture setup at the slow
-# corner ends under 5 ps. Its repair then works from extracted parasitics on the paths that the first
-# reroute lengthened.
+# corner ends under 5 ps, or functional timing ends worse than before the ECO. Its repair then works
+# from extracted parasitics on the paths that the first reroute lengthened.
 set round [setting ECO_ROUND 1]
 set last_round [setting ECO_ROUNDS 2]
 set scan_capture_floor 5
@@ -65,7 +65,11 @@ set scan_capture_floor 5
 # top-level timing reads hold inside a block 4 to 6 ps worse than the block alone, and revision 3's
 # reroute took FF hold from the 10 ps that repair left down to 8.4 ps.
 set hold_margin [setting ECO_HOLD_MARGIN 13]
-set setup_margin 0
+
+# The full reroute moves slacks by a few picoseconds both ways. The mended RTL's first round left a
+# clock gate's enable, met before the ECO, at -4.4 ps, so functional setup is repaired to 10 ps and
+# hold repair keeps that much setup.
+set setup_margin 10
 
 # The observation groups gather macro pins from the whole of a macro's pin edge, and the reroute made
 # their paths 44 ps slower than repair had estimated them on global-route parasitics. Setup with
@@ -215,6 +219,9 @@ if {$phase eq "repair"} {
   # wrapper whose observation registers miss the scan-capture margin on extracted parasitics gets up
   # to four tree buffers behind its clock gate, one at a time. The hold passes below then repair the
   # scan inputs of those registers, which the later clock makes shorter.
+  # A buffer is added only while the group's data inputs keep 15 ps of hold above the margin, about
+  # one BUFx12 at FF. Hold buffers on those inputs sit on the long capture paths too, and in the
+  # first try of this step four of them cost bank 5 110 ps of setup after the reroute.
   step observe_delay {
     set_case_analysis 1 [get_ports scan_mode]
     set observe_cells [get_cells -hierarchical *observation*]
@@ -237,19 +244,19 @@ if {$phase eq "repair"} {
           error "no clock gate found ahead of $group"
         }
       }
+      set data_pins [lmap cell $cells {get_pins -of_objects $cell -filter "name == D"}]
       for {set count 0} {1} {incr count} {
-        set slack [tcl::mathfunc::min {*}[lmap cell $cells {
-          get_property [get_pins -of_objects $cell -filter "name == D"] slack_max
-        }]]
-        if {$slack >= $scan_capture_margin || $count == 4} {
+        set slack [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_max}]]
+        set hold [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_min}]]
+        if {$slack >= $scan_capture_margin || $count == 4 || $hold < $hold_margin + 15} {
           break
         }
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$clock_net getName]] \
           -buffer_name observe_delay -net_name observe_delay
         incr delayed
       }
-      puts [format "eco: %s observation clock %d buffers later, worst scan-capture setup %.1f ps" \
-        $group $count $slack]
+      puts [format "eco: %s observation clock %d buffers later, scan-capture setup %.1f ps, hold %.1f ps" \
+        $group $count $slack $hold]
     }
     puts "eco: $delayed observation clock buffers"
     set_case_analysis 0 [get_ports scan_mode]
@@ -489,9 +496,6 @@ lassign [dict get $after drv] slews_after caps_after
 if {$slews_after > $slews_before || $caps_after > $caps_before} {
   lappend worse "slew or capacitance"
 }
-if {[llength $worse] > 0} {
-  fail "worse after the ECO: [join $worse {, }]"
-}
 
 # scan capture after the reroute
 source [file join $::env(CONSTRAINTS_DIR) bist_select.tcl]
@@ -512,12 +516,24 @@ if {![string is double -strict $scan_capture_after] || ![string is double -stric
 puts [format "eco after round %d: scan-capture setup wns %.1f ps at slow" $round $scan_capture_after]
 puts [format "eco after round %d: hold wns %.1f ps at fast with scan_mode high and scan_en free" \
   $round $scan_hold_after]
-if {$scan_capture_after < $scan_capture_floor && $round < $last_round} {
-  set channel [open $again_file w]
-  puts $channel [format "round %d: scan-capture setup %.1f ps" $round $scan_capture_after]
-  close $channel
-  puts "eco: round $round left scan-capture setup under $scan_capture_floor ps, another round follows"
-  exit 0
+
+# A round that leaves functional timing worse, or scan-capture setup short, is followed by another
+# while rounds remain. The last round fails on the first and leaves the second to sign-off.
+set reasons $worse
+if {$scan_capture_after < $scan_capture_floor} {
+  lappend reasons [format "scan-capture setup %.1f ps" $scan_capture_after]
+}
+if {[llength $reasons] > 0} {
+  if {$round < $last_round} {
+    set channel [open $again_file w]
+    puts $channel "round $round: [join $reasons {, }]"
+    close $channel
+    puts "eco: round $round left [join $reasons {, }], another round follows"
+    exit 0
+  }
+  if {[llength $worse] > 0} {
+    fail "worse after the ECO: [join $worse {, }]"
+  }
 }
 
 file copy -force $rerouted_db $eco_db
