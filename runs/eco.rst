@@ -138,8 +138,9 @@ The written database equals its input byte for byte (``cmp``).
 
 The stage failed as it should on a missing database (``eco: FAIL, cannot read
 /tmp/missing.odb``) and on an unknown session name, with exit code 1. Its
-router-violation and worse-after checks have not been seen failing on a real
-database.
+router-violation check has not been seen failing on a real database. The
+worse-after check failed the first round of ``7a2116f`` below, with
+``eco: FAIL, worse after the ECO: slow setup``.
 
 The second-round check ran once, as a report session on the routed database
 of a development run of ``af7de6a`` given as the first round's result, with
@@ -151,3 +152,40 @@ repository. It printed::
 
 and wrote ``5_4_eco_again.txt`` with exit code 0. No run has yet taken a
 second round.
+
+Observation clock delay
+-----------------------
+
+The mended RTL's routed database (implementation run of ``210e476``) missed
+scan-capture setup at SS by 79.2 ps on bank 4's observation registers, and
+the first round, repaired to 50 ps, left -27.6 ps after its reroute. Those
+paths start at ``bist_ram_wbit``, whose clock leaves the tree at a leaf of
+the fifth level, while a wrapper's observation gate hangs on the third, so
+the capture clock is the earlier one. ``7a2116f`` puts up to four BUFx12
+behind the clock gate of each wrapper that misses the 50 ps margin on
+extracted parasitics, one at a time, ahead of repair. One buffer gained about
+21 ps at SS.
+
+``make signoff`` at ``7a2116f``, over the build folder of that implementation
+run, reran the ECO stage alone. Its first round gave banks 1, 4 and 5 four
+buffers, banks 0 two and banks 2 and 6 one, and repaired the rest::
+
+  eco after slow: setup wns -4.4 ps, tns -4.4 ps, hold wns 35.4 ps, tns 0.0 ps
+  eco after fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 11.2 ps, tns 0.0 ps
+  eco: FAIL, worse after the ECO: slow setup
+
+The functional miss was the clock-gating check of bank 1's write gate, from
+``write_pending`` through an AND3x1 with a 269 ps slew, which functional
+repair at a margin of 0 had left just above zero. With ``scan_mode`` high,
+bank 4 now met by 39.5 ps, but ``observation[2]`` of bank 5 missed by
+39.3 ps. Its path had gained four hold buffers, one of them 157.7 ps on a
+long wire. On the routed database's parasitics, bank 5's observation inputs
+had 25.4 ps of FF hold before the delay and -30.5 ps after four buffers, so
+hold repair had put its buffers on the long capture paths that share those
+inputs.
+
+``fe29bf9`` adds a buffer only while the group's observation inputs keep
+15 ps of FF hold above the 13 ps margin, about one BUFx12 at FF, repairs
+functional setup to 10 ps and keeps that much in the hold passes, and lets a
+round that leaves functional timing worse ask for a second round, as a short
+scan-capture setup already did.
