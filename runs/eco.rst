@@ -189,3 +189,25 @@ inputs.
 functional setup to 10 ps and keeps that much in the hold passes, and lets a
 round that leaves functional timing worse ask for a second round, as a short
 scan-capture setup already did.
+
+``make signoff`` at ``fe29bf9``, over the same build folder from 09:30:08,
+reran the ECO stage. Its first round delayed bank 4 and bank 1 by three
+buffers, bank 0 by two and banks 2 and 6 by one, and left bank 5 with none,
+since its inputs' FF hold was 25.4 ps. Scan-capture setup before repair was
+then -17.9 ps at bank 4 and -11.8 ps at bank 5. Repair sized 112 cells and
+added 435, and the reroute ended with 0 violations after 75 min::
+
+  eco after slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 35.8 ps, tns 0.0 ps
+  eco after fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 11.5 ps, tns 0.0 ps
+  eco after round 1: scan-capture setup wns 0.0 ps at slow
+  eco after round 1: hold wns 4.9 ps at fast with scan_mode high and scan_en free
+  eco: round 1 left scan-capture setup 0.0 ps, another round follows
+
+The 0.0 ps is the borrowing lockup latch ``scan_lockup_chain15_0``, whose
+setup slack is 0 by definition, so the floor check asks for the second round
+whenever the flops meet it. On the flops, the first round's database read
++5.0 ps at ``observation[0]`` of bank 4 with the stage's own extraction, so
+the second round had work to do in any case. The check was left as it is,
+since changing it changes the stage's result. The second round gave bank 4
+one more buffer (+24.8 ps, FF hold 20.7 ps) and repaired from extracted
+parasitics.
