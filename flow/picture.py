@@ -61,7 +61,9 @@ for blockage in block.getBlockages():
     fill(blockage.getBBox(), BLOCKAGE)
 
 # cells by top-level unit
-units = {}
+# Colours go to the units in name order, so that an ECO, which changes the order of the instances,
+# keeps them.
+cells = []
 macros = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -76,8 +78,12 @@ for inst in block.getInsts():
     # the tree builder names its buffers after the nets they drive, slashes included, so only a name
     # that starts with a unit's instance counts as inside it
     unit = re.split(r"[/.]", name)[0] if name.startswith("u_") and "/" in name else "top"
-    if unit not in units:
-        units[unit] = PALETTE[len(units) % len(PALETTE)] if unit != "top" else OTHER
+    cells.append((inst, unit))
+
+names = sorted({unit for inst, unit in cells if unit != "top"})
+units = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(names)}
+units["top"] = OTHER
+for inst, unit in cells:
     fill(inst.getBBox(), units[unit])
 
 # macros with their pin edge
