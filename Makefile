@@ -69,6 +69,7 @@ $(eval $(call stamp,cts,$(FLOW_COMMON) flow/cts_setup.tcl flow/cts_repair.tcl fl
 $(eval $(call stamp,global_route,$(FLOW_COMMON) flow/grt_setup.tcl flow/grt_report.tcl flow/free_bist_select.tcl))
 $(eval $(call stamp,route,$(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(FLOW_COMMON) flow/eco.tcl flow/free_bist_select.tcl))
+$(eval $(call stamp,observe_vt,flow/observe_vt.tcl))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final_timing.tcl))
 
 synth: $(BUILD)/synth.v
@@ -148,7 +149,7 @@ $(SCAN_RESULTS)/5_3_routed.odb: $(SCAN_RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
 
 # ECO on the routed database
 # A round that leaves scan-capture setup short asks for another from its own routed database.
-$(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
+$(SCAN_RESULTS)/5_4_eco.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
 	rm -f $@ $(SCAN_RESULTS)/5_4_eco_again.txt $(SCAN_RESULTS)/5_4_eco_round1.odb
 	start=$<; \
 	for round in 1 2; do \
@@ -163,6 +164,10 @@ $(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_3_routed.odb $(STAMPS)/eco.md5
 	  start=$(SCAN_RESULTS)/5_4_eco_round1.odb; \
 	done; \
 	test -f $@
+
+# observation clock buffers to SLVT on the ECO stage's database
+$(SCAN_RESULTS)/5_route.odb: $(SCAN_RESULTS)/5_4_eco.odb $(STAMPS)/observe_vt.md5
+	ECO_DB=$< ROUTE_DB=$@ $(OPENROAD) -log $(SCAN_LOGS)/5_5_observe_vt.log flow/observe_vt.tcl
 
 # fill, final report and GDS
 $(SCAN_RESULTS)/6_final.odb: $(SCAN_RESULTS)/5_route.odb $(STAMPS)/final.md5
