@@ -211,3 +211,19 @@ the second round had work to do in any case. The check was left as it is,
 since changing it changes the stage's result. The second round gave bank 4
 one more buffer (+24.8 ps, FF hold 20.7 ps) and repaired from extracted
 parasitics.
+
+The second round sized 20 cells and added 55, and its reroute ended with 0
+violations::
+
+  eco after slow: setup wns 0.0 ps, tns 0.0 ps, hold wns 34.9 ps, tns 0.0 ps
+  eco after fast: setup wns 0.0 ps, tns 0.0 ps, hold wns 10.7 ps, tns 0.0 ps
+  eco after round 2: scan-capture setup wns 0.0 ps at slow
+  eco after round 2: hold wns 11.9 ps at fast with scan_mode high and scan_en free
+
+Sign-off then read scan-capture setup on the observation registers at
++37.4 ps at SS and passed every slack item, and failed only port skew in
+``scan_capture``, where bank 0's observation registers came 0.9 ps over the
+50 ps limit (runs/rtl_mends.rst). ``flow/observe_vt.tcl`` (``fe415e9``), a
+stage of its own between the ECO stage and the final stage, swaps the
+observation clock delay buffers to their SLVT twin, which has the same
+outline and pins, so no wire changes. It swapped 11 buffers on this layout.

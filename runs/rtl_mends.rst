@@ -117,7 +117,7 @@ Implementation run of the mended RTL
 
 The run is ``make signoff`` in a fresh clone of ``210e476`` with an empty
 build folder and eight threads, started at 03:43:51. Its stages up to the
-ECO stage finished as follows.
+ECO stage, and the later runs of that stage below, finished as follows.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,35 @@ ECO stage finished as follows.
      - 0 router violations. Functional setup met at SS and FF, hold +34.7 ps
        at SS and +12.3 ps at FF, no slew or capacitance miss.
        ``scan_capture`` setup -27.6 ps at SS, so a second round started
+   * - ECO stage of ``7a2116f``
+     - 09:24:39
+     - failed after its first round, with functional setup at -4.4 ps at SS
+       (runs/eco.rst)
+   * - ECO stage of ``fe29bf9``, first round
+     - 10:53
+     - observation clocks of banks 4 and 1 three BUFx12 later, bank 0 two,
+       banks 2 and 6 one. 112 cells sized and 435 added, 0 router
+       violations. Functional setup met, hold +35.8 ps at SS and +11.5 ps at
+       FF, scan-capture setup +5.0 ps on flops
+   * - ECO stage of ``fe29bf9``, second round
+     - 12:14
+     - bank 4 one more buffer, 20 cells sized and 55 added, 0 router
+       violations. Functional setup met, hold +34.9 ps at SS and +10.7 ps at
+       FF, no slew or capacitance miss
+   * - final database and GDS
+     - 12:20
+     - ``build/bonobo_idx/final.odb`` and ``final.gds``
+   * - ``signoff run --record``
+     - 12:40:58
+     - SIGNOFF FAIL, 28 passed, failed ``clocks`` on port skew in
+       ``scan_capture`` at SS (below)
+   * - observation clock buffers to SLVT (``fe415e9``), final database and
+       GDS
+     - 12:52:06
+     - 11 BUFx12 swapped, no wire changed
+   * - ``signoff run --record`` again
+     - 13:13:56
+     - SIGNOFF PASS, 29 passed
 
 Before repair, with extracted parasitics, the functional constraints met
 setup at both corners with hold at +35.1 ps at SS and +4.7 ps at FF, and 40
@@ -168,6 +197,86 @@ random starts and from all ones. The half on the final netlist could not run
 without a final database, and the check reported that as an error.
 
 The first round's reroute took back about 78 ps of the 50 ps margin that
-repair had reached on global-route parasitics. The run was stopped in the
-second round's repair, so it has no final database, sign-off verdict, views
-or ATPG.
+repair had reached on global-route parasitics, and that run was stopped in
+its second round. The ECO stage then changed twice (runs/eco.rst).
+``7a2116f`` delays the observation clock of each wrapper that misses the
+scan-capture margin by up to four BUFx12 behind its clock gate, since those
+paths start at BIST registers on a deeper branch of the tree. ``fe29bf9``
+stops that delay while the group's inputs keep 15 ps of FF hold over the
+margin, repairs functional setup to 10 ps, and lets a round that leaves
+functional timing worse ask for a second. Each ran as ``make signoff`` in a
+fresh clone of its commit with the implementation run's build folder, where
+the content stamps reran the ECO stage and what follows it and nothing
+before.
+
+
+Sign-off of the mended layout
+-----------------------------
+
+The final database of ``fe29bf9`` was signed off from the project's checkout
+with the build folder of the implementation run,
+``signoff run signoff/bonobo_idx.toml --record -j 15``. The ``make signoff``
+of ``fe29bf9`` had started its own sign-off run and was stopped for this
+one, since the two read the same build folder. The run took 1,193 s and
+ended::
+
+  FAIL  clocks       43 of 44 items passed, 1177 s
+          fail port_skew/scan_capture/SS/core_clk: 0.050873 ns (at most 0.05), u_score_buffer/u_bank[0].u_ram/observation[1]$_DFF_P_/CLK at 0.5584, mean 0.5075; 2 of 774 port registers over
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL bonobo_idx (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, among them ``slack`` with 78 of 78 items, that
+is setup and hold in func, bist, ``scan_capture`` and ``scan_shift`` at SS,
+TT and FF, with the worst hold at +10.7 ps. In ``scan_capture`` 774 registers
+count as port registers, against 770 in func, and the latest of them was
+``observation[1]`` of bank 0, whose clock runs through two BUFx12 behind its
+gate, 0.9 ps over the limit at SS. ``fe415e9``
+swaps every observation clock delay buffer to its SLVT twin in a stage of its
+own after the ECO stage. On sign-off's SS parasitics that moved bank 0's
+observation clock about 6 ps earlier. ``make final`` then ran that stage and
+the final stage alone, and sign-off ran again on the new final database.
+
+The second run, ``signoff run signoff/bonobo_idx.toml --record -j 12`` on
+the final database of ``fe415e9``, took 1,284 s and ended::
+
+  PASS  slack        78 of 78 items passed, 774 s
+  PASS  clocks       44 of 44 items passed, 1274 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS bonobo_idx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Port skew of ``core_clk`` at SS is 22.0 ps in func, 22.9 ps in bist and
+45.1 ps in ``scan_capture``, at the same observation register of bank 0.
+Hold at FF is +10.7 ps in func, +12.7 ps in bist and +11.9 ps in
+``scan_capture`` and ``scan_shift``, clock-pin slew at TT 29.8 ps, static IR
+drop 1.70% at 61.96 mW, and the figures went to ``runs/signoff.csv``. The
+bench passed 17 of 17 items, coverage by the bench alone was 99.5% of lines
+and 98.9% of branches, and the mutant draw caught 93.3% over all modules and
+95.0% in control by the bench alone, with the two listed scan-side
+survivors.
+
+The project's checks ran on the same database and parasitics, each with the
+command line of ``make signoff``, and all passed. The setup margin lines are
+cut after their first endpoint::
+
+  tap_tdo clock-to-pin SS 0.246 ns
+  tap_tdo clock-to-pin FF 0.128 ns
+  scan report: 24 chains of 316 to 317 flops, spread 0.32%, 7603 scan flops
+  scan shift: 24 passed, 0 failed
+  vt share: /work/main/build/bonobo_idx/final.odb, 66783 cells, LVT 24071, RVT 42096, SLVT 616 (0.9%, limit 28%)
+  shift power: scan shift 11.50 mW, cells 5.65, macros 5.85 by Liberty
+  shift power: scan shift at 0.186 of the workload, cells alone at 0.229
+  setup margin func SS: flops +33.1 ps at u_lane[1].u_score_lane/u_block_low/g_partial[2].row[4]$_DFF_P_/D
+  setup margin bist SS: flops +16.8 ps at u_score_buffer/u_bank[4].u_ram/u_macro/wd_in[93]
+  setup margin scan_capture SS: flops +29.5 ps at u_score_buffer/u_bank[1].u_ram/observation[2]$_DFF_P_/D
+  setup margin scan_shift SS: flops +49.9 ps at u_tap/tap_tdo$_DFF_N_/SE
+  path classes func SS: macro read data +188.1 ps to u_radix/u_hist[2].u_regfile/bist_error$_SDFF_PP0_/D
+  path classes func SS: macro inputs +85.6 ps to u_score_buffer/u_bank[1].u_ram/u_macro/addr_in[6]
+  path classes scan_capture SS: into observation flops +29.5 ps to u_score_buffer/u_bank[1].u_ram/observation[2]$_DFF_P_/D
+  path classes scan_capture SS: from observation flops +179.5 ps to u_score_buffer/u_bank[5].u_ram/bist_error$_SDFF_PP0_/D
+
+Utilization (53.39%) and the reset check (1 passed, 0 failed) depend on the
+netlist and the RTL alone and passed on this build folder before the SLVT
+stage. The hand-off views, the ATPG and the pattern replay were not run on
+this layout. A run of the views started after the first sign-off run and was
+stopped when the SLVT stage changed the layout.
+

@@ -71,3 +71,7 @@ r3_eco_fix_first,54837bf,signoff,-43.9,-172.3,10.4,0,0,8893,"ECO of 54837bf on t
 r3_eco_fix_second,ace9ecd,signoff,-17.1,-29.9,12.4,0,0,8895,"ECO of ace9ecd on the first release run's routed database: scan-capture setup repaired to 50 ps (431 resized; 8 buffers; SLVT 1.3%); sign-off: SIGNOFF FAIL (28 passed); scan_capture setup -17.1 ps at SS on 3 observation flops of score bank 4; FF hold +12.4 ps; record"
 r3_rebuild_eco_rounds,af7de6a,route,,,,,0,,"development run rebuilding the first release run's layout to its routed database; scan-capture setup before repair -101.7 ps at SS (launch late clock 501.6 ps; capture early clock 435.6 ps; reconvergence credit 6.6 ps); the second-round check ran on that database and asked for a second round; the ECO reroute was stopped to free memory for the next run"
 r3_mended_route,210e476,route,0.0,0.0,4.7,0,0,,"implementation run of the mended RTL (make signoff; fresh clone; 8 threads) to the routed database in 2 h 21 min: utilization 53.39%; route 0 violations; func setup met and hold +35.1 ps SS and +4.7 ps FF before the ECO stage; scan-capture setup -79.2 ps at SS on 14 observation flops of banks 4; 1 and 5; first ECO round 145 sized and 369 added; SLVT 0.9%; after its reroute 0 violations; hold +12.3 ps FF; scan-capture -27.6 ps at SS; stopped in the second round"
+r3_mended_eco_observe_first,7a2116f,eco,-4.4,-4.4,11.2,,0,,"ECO stage of 7a2116f on the mended RTL's routed database: observation clocks of banks 1; 4 and 5 four BUFx12 later; bank 0 two; banks 2 and 6 one; after the reroute func setup -4.4 ps at SS on bank 1's clock gate enable and scan-capture -39.3 ps at bank 5 observation[2] behind four hold buffers; the stage failed"
+r3_mended_eco,fe29bf9,final,0.0,0.0,10.7,,0,,"ECO stage of fe29bf9 over the implementation run's build folder: round 1 observation clocks of banks 4 and 1 three BUFx12 later; bank 0 two; banks 2 and 6 one; 112 sized; 435 added; func met; hold +11.5 ps FF; scan-capture +5.0 ps on flops; the floor check read the lockup latch's 0.0 and asked for round 2; round 2 one more buffer on bank 4; 20 sized; 55 added; hold +34.9 ps SS and +10.7 ps FF; final database at 12:20"
+r3_mended_signoff_first,fe29bf9,signoff,0,,10.7,,0,8956.1,"signoff run --record on the final layout of fe29bf9: SIGNOFF FAIL (28 passed); clocks: port skew in scan_capture at SS 50.9 ps at bank 0 observation[1] against 50; slack 78 of 78"
+r3_mended_signoff,fe415e9,signoff,0,,10.7,,0,8956.1,"observation clock delay buffers to SLVT (11; no wire changed) on the fe29bf9 ECO database; signoff run --record: SIGNOFF PASS (29 passed); slack 78 of 78; port skew core_clk at SS 22.0 ps func; 22.9 ps bist; 45.1 ps scan_capture; hold FF +10.7 ps func; +12.7 bist; +11.9 scan_capture and scan_shift; scan-capture setup +29.5 ps at SS; IR 1.70% at 61.96 mW; wire 501,594 um; project checks passed; views and ATPG not run"

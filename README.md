@@ -30,71 +30,69 @@ high or unknown under `trst_n` with `tck` stopped, counts lost to a core
 reset shortly after their events, a score fetch against a starting BIST run,
 BIST_START acting on the rising edge that leaves Update-DR, and a fetch dropped
 by an APB reset that answered the next one (runs/rtl_mends.rst). The layout
-figures below are of the RTL before these mends, and the mended RTL has not
-yet been taken to sign-off.
+and the figures below are of the mended RTL, from its implementation run.
 
 ![Routed bonobo_idx, revision 3](runs/layout.png)
 
-The picture is the final database of revision 3 from its first release run
-(runs/release.rst), drawn by `flow/picture.py` without filler. Grey blocks
-are the eight score SRAMs in mirrored pairs along the north edge and the four
-histogram banks at the north-east, with their pin channels in light blue.
-Cells are coloured by unit: the score buffer's logic and the wrappers (blue)
-under the SRAMs and in their channels, the two score lanes (magenta and
-yellow) with the stream input's key copies (olive) over the key pins on the
-south edge, the head sum (teal) and radix search (purple) in the east, the
-compactor (red) at the south-east over the index pins, and APB (green), TAP
-(cyan), BIST (dark red) and the sequencer (brown) between the lanes and the
+The picture is the final database of the mended RTL from its implementation
+run (runs/rtl_mends.rst), drawn by `flow/picture.py` without filler. Grey
+blocks are the eight score SRAMs in mirrored pairs along the north edge and
+the four histogram banks at the north-east, with their pin channels in light
+blue. Cells are coloured by unit: the score buffer's logic and the wrappers
+(teal) under the SRAMs and in their channels, the two score lanes (cyan and
+magenta) with the stream input's key copies (maroon) over the key pins on the
+south edge, the head sum (purple) and radix search (pink) in the east, the
+compactor (yellow) at the south-east over the index pins, and APB (red), TAP
+(olive), BIST (lime) and the sequencer (brown) between the lanes and the
 SRAMs.
 
 ## Targets and measured results
 
-The revision 3 column comes from the first release run of revision 3, `make
-release` in a fresh clone of commit `e15c610` with an empty build folder
-(runs/release.rst), whose RTL is that of revision 3 before the mends. It ended
-in SIGNOFF FAIL on setup in `scan_capture` and on the record, so revision 3 is
-not signed off. The rows for coverage, the default mutant draw, the selection
-time and the reset check give the mended RTL, from `signoff run --only
-design,bench,coverage,mutants` at `b75ff68` and `scripts/reset_xcheck.sh` at
-`84accda`, and the rows for utilization and cell count give both, the mended
-RTL's from its implementation run at `210e476`. Where a row says "after the ECO
-fix", the figure comes from the development run of commit `54837bf`, which
-took that run's routed database through the corrected ECO stage and
-sign-off. The revision 2 column is the release 1.2 run at `d8ccdc1`, given
-where the figure changed.
+The revision 3 column is the mended RTL of `210e476` and its layout. The
+layout was built by `make signoff` in a fresh clone of `210e476` with an empty
+build folder up to the routed database, then by the ECO stage of `fe29bf9` and
+the stage of `fe415e9` that swaps the observation clock buffers to SLVT, each
+run over that build folder from a checkout of its commit, where the content
+stamps reran only what had changed (runs/rtl_mends.rst). The sign-off figures
+come from `signoff run --record` on that final layout at `fe415e9`, and the
+project's checks ran on it one by one, as `make signoff` runs them. The
+hand-off views, the ATPG and the pattern replay have not been run on it, and
+their rows give the first release run of revision 3 at `e15c610`, whose RTL is
+that of revision 3 before the mends (runs/release.rst). The revision 2 column
+is the release 1.2 run at `d8ccdc1`, given where the figure changed.
 
 | Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
 |---|---|---|---|---|
-| Setup, func and bist | closed at SS and FF | closed; flops and macro pins +9.9 ps (func) and +27.0 ps (bist) at SS, 0 at the borrowing lockup latch | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
-| Setup, scan_capture | closed at SS and FF, no exception | missed at SS: -117.1 ps on 18 observation flops; -43.9 ps on 7 after the ECO fix, -17.1 ps on 3 with the 50 ps margin of `ace9ecd`; closed at TT and FF | closed | `signoff run` slack |
-| Setup, scan_shift at 100 MHz | closed at SS and FF | +107.4 ps at SS | +152.2 ps at SS | `scripts/setup_margin.tcl` |
-| Hold, all four modes | closed, at least +10 ps at FF | +10.4 ps at FF in every mode, +22.0 ps at SS; the same after the ECO fix | +12.0 ps at FF | `signoff run` slack |
-| Macro read data to the first flop, func at SS | reported | +215.6 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
-| Macro input pins, func at SS | reported | +14.5 ps, at a score macro's address | +165.8 ps | same |
-| Into and out of the observation flops, scan_capture at SS | closed, no exception | -117.1 ps in, +121.2 ps out | none | same |
-| Port register skew, `core_clk` | at most 50 ps | 27.6 ps (func), 23.0 ps (bist), 27.9 ps (scan_capture) at SS | 31.7 ps at SS | `signoff run` clocks |
+| Setup, func and bist | closed at SS and FF | closed; flops and macro pins +33.1 ps (func) and +16.8 ps (bist) at SS, 0 at the borrowing lockup latch | +32.3 ps at SS on flops and macro pins | `scripts/setup_margin.tcl` and `signoff run` |
+| Setup, scan_capture | closed at SS and FF, no exception | closed; +29.5 ps at SS, at an observation flop of score bank 1 | closed | `signoff run` slack, `scripts/setup_margin.tcl` |
+| Setup, scan_shift at 100 MHz | closed at SS and FF | +49.9 ps at SS, a half-cycle path from `scan_en` to the scan enable of the falling-edge `tap_tdo` flop | +152.2 ps at SS | `scripts/setup_margin.tcl` |
+| Hold, all four modes | closed, at least +10 ps at FF | +10.7 ps at FF in func, +12.7 ps in bist, +11.9 ps in scan_capture and scan_shift, +27.6 ps at SS | +12.0 ps at FF | `signoff run` slack |
+| Macro read data to the first flop, func at SS | reported | +188.1 ps, to a bank's `bist_error` | +351.3 ps | `scripts/path_classes.tcl` |
+| Macro input pins, func at SS | reported | +85.6 ps, at a score macro's address | +165.8 ps | same |
+| Into and out of the observation flops, scan_capture at SS | closed, no exception | +29.5 ps in, +179.5 ps out | none | same |
+| Port register skew, `core_clk` | at most 50 ps | 22.0 ps (func), 22.9 ps (bist), 45.1 ps (scan_capture) at SS | 31.7 ps at SS | `signoff run` clocks |
 | Selection time, 8,192 tokens, k = 2,048 | at most 12,000 cycles | 8,548 cycles (workload), 8,541 (second score set) | the same | bench in `signoff run` |
-| Standard cells | about 50,000 (size check) | 58,192 after synthesis, 66,220 placed; 58,137 after synthesis with the mended RTL | 54,718 and 62,818 | `signoff run` |
-| Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.33% on the kept core, 53.39% with the mended RTL (implementation run of `210e476`) | 52.01% | `scripts/utilization.tcl` |
+| Standard cells | about 50,000 (size check) | 58,137 after synthesis, 66,783 in the final database | 54,718 and 62,818 | `signoff run`, `scripts/vt_share.tcl` |
+| Utilization at the floorplan | 52% at RTL freeze, at most 53.4% for revision 3 | 53.39% on the kept core | 52.01% | `scripts/utilization.tcl` |
 | Outline | 1.5:1, long edge south, at most 38,600 um2, abstract equal to release 1.1 | 236.25 x 156.06 um core, 38,583 um2 die; abstract outline and 510 pins equal to release 1.1's | the same | `signoff run` goals, `scripts/abstract_compare.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 25.0 ps | 22.6 ps | `signoff run` |
-| Static IR drop | 2.4% at the workload power | 1.70% at 62.04 mW | 1.72% at 61.46 mW | same |
-| Scan-shift power against workload | shift below workload | 11.48 mW against 62.04 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,601 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_chain_view.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 22.6 ps | `signoff run` |
+| Static IR drop | 2.4% at the workload power | 1.70% at 61.96 mW | 1.72% at 61.46 mW | same |
+| Scan-shift power against workload | shift below workload | 11.50 mW against 61.96 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,603 scan flops; lockup latches from the first release run: 4 | 307 to 308 flops | `scripts/scan_report.tcl`, `scripts/scan_chain_view.tcl` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
-| Control outputs after reset | none unknown | mended RTL: 1 passed, 0 failed, looking with `trst_n` held low and `tck` stopped, after `trst_n` rises with `tck` stopped, and with `tck` running; the RTL before the mends fails with `tap_tdo_en` unknown | the same | `scripts/reset_xcheck.sh` |
-| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.263 ns at SS, 0.143 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
+| Control outputs after reset | none unknown | 1 passed, 0 failed, looking with `trst_n` held low and `tck` stopped, after `trst_n` rises with `tck` stopped, and with `tck` running; the RTL before the mends fails with `tap_tdo_en` unknown | the same | `scripts/reset_xcheck.sh` |
+| `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.246 ns at SS, 0.128 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
 | Mutants, default draw | 85% of all, 70% in control | 93.3% and 95.0% by the bench alone, on the mended RTL | 100% and 100% | `signoff run` |
 | Mutants, seeds 1 to 6 | the same bars | seeds 3 and 5 pass, 1, 2, 4 and 6 miss the all-modules bar | every seed passes | runs/mutants.rst |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the bench alone, on the mended RTL | 99.83% and 98.80% | `signoff run` |
 | DRC, LVS, equivalence, rtl match, gate simulation, routing | pass | pass | pass | same |
-| Hand-off views and their checks | every view read back, every planted fault caught | pass, with the abstract compare | pass | `make signoff` views |
-| Stuck-at test coverage | at least 95% | 96.61% | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
-| Stuck-at fault coverage | reported | 94.31% of 466,426 pin faults (320,625 collapsed) | 87.97% of 440,680 | same |
-| Unknowns captured in scan | none | none, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
-| Scan patterns | reported with tester time | 3,449 (a chain test and 3,448 captures), 11.11 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
-| Pattern replay | every pattern passes on the final netlist | 3,449 of 3,449 from zero and from a random start, 26,598,551 compares, 0 mismatches; 120 of 120 sampled detected faults fail a compare and 0 of 40 undetectable ones | 2,715 of 2,715 | `scripts/pattern_sim.sh` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (28 passed): `slack` on scan_capture setup, and `record`, whose figures are revision 1's; the same after the ECO fix | SIGNOFF PASS under `--release` (32 passed) | `signoff run --release` |
+| Hand-off views and their checks | every view read back, every planted fault caught | not run on the mended layout; pass, with the abstract compare, in the first release run | pass | `make signoff` views |
+| Stuck-at test coverage | at least 95% | not run on the mended layout; 96.61% in the first release run | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
+| Stuck-at fault coverage | reported | not run on the mended layout; 94.31% of 466,426 pin faults (320,625 collapsed) in the first release run | 87.97% of 440,680 | same |
+| Unknowns captured in scan | none | not run on the mended layout; none in the first release run, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
+| Scan patterns | reported with tester time | not run on the mended layout; 3,449 in the first release run (a chain test and 3,448 captures), 11.11 ms at 100 MHz shift | 2,715, 8.50 ms | same, `scripts/stil_write.py` |
+| Pattern replay | every pattern passes on the final netlist | not run on the mended layout; in the first release run 3,449 of 3,449 from zero and from a random start, 0 mismatches, and 120 of 120 sampled detected faults failed a compare | 2,715 of 2,715 | `scripts/pattern_sim.sh` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), without the release bars | SIGNOFF PASS under `--release` (32 passed) | `signoff run --record`; release bars not yet run |
 
 ## Exit criteria
 
@@ -125,8 +123,10 @@ the ECO stage had not timed, and `record` still compares with revision 1's
 figures. The ECO fix of `54837bf` brought the miss to 43.9 ps on 7 flops, and
 `ace9ecd`, which repairs those paths with 50 ps of margin, to 17.1 ps on 3
 (runs/release.rst). The RTL has since been mended at `210e476`, so release
-2.0 will be the mended RTL, and its release run needs that RTL's layout
-closed and its figures recorded first.
+2.0 will be the mended RTL. Its layout, built with the flow of `fe415e9`,
+ended in SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`.
+Its release run, `make release` in one piece from a fresh clone, has not been
+made.
 
 ## Release 1.2
 
@@ -216,7 +216,7 @@ results repeat.
 | `make place` | placed database `build/bonobo_idx/placed.odb` |
 | `make check` | the project's checks of the placed design (constraints, macros, supplies, floorplan and scan targets, utilization, Vt share) |
 | `make stitch`, `make cts`, `make global_route`, `make route` | scan chains, clock tree and routing, each with its database |
-| `make eco` | the ECO stage on the routed database, in a second round when the first leaves `scan_capture` setup short (`flow/eco.tcl`, runs/eco.rst) |
+| `make eco` | the ECO stage on the routed database, in a second round when the first leaves `scan_capture` setup short or functional timing worse, then its observation clock buffers swapped to SLVT (`flow/eco.tcl`, `flow/observe_vt.tcl`, runs/eco.rst) |
 | `make final` | final database and GDS, `build/bonobo_idx/final.odb` and `final.gds` |
 | `make signoff` | rebuilds the layout, runs `signoff run`, the project's checks, the hand-off views with their checks and the abstract compare with release 1.1, the ATPG and the pattern replay, and fails at the end if any step failed |
 | `make release` | the same with `signoff run --release` |
@@ -268,39 +268,30 @@ placed database.
 
 ## Status
 
-Revision 3 is not signed off, and release 2.0 is not made. Its RTL was
-mended after its first release run, and the mended RTL has not yet been
-taken through sign-off. Releases 1.0 to 1.2 stay signed off at their own
-commits. What revision 3 leaves open or weak:
+The mended RTL of revision 3 ended in SIGNOFF PASS on its own layout
+(runs/rtl_mends.rst). Release 2.0 is not made: its release run has not been
+run, and neither have the hand-off views, the ATPG and the pattern replay on
+this layout. Releases 1.0 to 1.2 stay signed off at their own commits. What
+revision 3 leaves open or weak:
 
-- The mended RTL of `210e476` has no sign-off verdict. Its implementation
-  run, `make signoff` in a fresh clone with an empty build folder, reached a
-  routed database without violations in 2 h 21 min, with functional setup met
-  and hold at +4.7 ps at FF before the ECO stage, and `scan_capture` setup at
-  -79.2 ps at SS on 14 observation flops. The first ECO round, repaired to
-  50 ps, came out of its reroute clean with hold at +12.3 ps at FF and
-  `scan_capture` setup at -27.6 ps, and the run was stopped in the second
-  round, with no final database (runs/rtl_mends.rst). The run must be made again in
-  one piece, then recorded with `--record`, before the release run.
-- Setup in `scan_capture` misses at SS on the layout of the RTL before the
-  mends: -117.1 ps on 18 observation flops in the release run, and -43.9 ps
-  on 7 after the ECO stage of `54837bf` began to time them. The paths run
-  from the BIST select and write-bit flops through a wrapper's input select
-  and the XOR tree of one observation group, which gathers macro pins from
-  the whole pin edge. With `ace9ecd`, which repairs them to 50 ps before the
-  reroute, sign-off read -17.1 ps on 3 flops of score bank 4. On that
-  layout's routed database, built again from the same inputs by a development
-  run of `af7de6a`, the worst path before repair, -101.7 ps, launches from
-  `bist_active` with a late clock of 501.6 ps and captures with an early clock
-  of 435.6 ps, of which clock reconvergence gives back only 6.6 ps, because
-  the observation gate hangs on a tree net that shares little of the launch
-  flop's clock path. The 5% derates on some 500 ps of latency cost about 60 ps
-  there. The ECO stage of `af7de6a` adds a second round from extracted
-  parasitics when a round leaves this setup under 5 ps. Its check was run
-  once, on that routed database before repair, where it read -101.7 ps and
-  asked for a second round, and no run has yet taken one. A later capture
-  clock for the observation gates, or a gate placement that shares more of
-  the BIST flops' clock path, would attack the cause.
+- The layout was not built in one piece. `make signoff` in a fresh clone of
+  `210e476` with an empty build folder built it to the routed database, and
+  the ECO stage of `fe29bf9` and the SLVT stage of `fe415e9` ran later over
+  that build folder from checkouts of their commits. A rebuild from an empty
+  build folder at a later commit has not been run, and release 2.0 needs one,
+  as `make release` in a fresh clone.
+- Scan-capture setup rests on later observation clocks. The ECO stage puts
+  BUFx12 behind the clock gates of the wrappers whose observation registers
+  miss its 50 ps margin, as long as their inputs keep 15 ps of FF hold over
+  the hold margin, and a later stage swaps those buffers to SLVT to keep bank
+  0's observation registers inside the port skew limit (runs/eco.rst).
+- The ECO stage's check for a second round reads scan-capture setup over all
+  endpoints, where the borrowing lockup latch always stands at 0, so every
+  run takes both rounds, about 85 min each at eight threads. Changing it
+  changes the stage's result, so it waits for the next layout change.
+- FF hold ends at +10.7 ps, above the 10 ps target but under the ECO stage's
+  13 ps repair margin, since each full reroute moves hold by a few
+  picoseconds.
 - The TAP's instruction register, BIST request and `tap_tdo_en` now change
   on the falling edge of `tck` with an asynchronous clear, through an
   inverter on `tck`, since ASAP7 has no such falling-edge flop. `tap_tdo`
@@ -317,15 +308,14 @@ commits. What revision 3 leaves open or weak:
   when the synchronized APB request falls. This is safe because an APB reset
   holds that request low for at least 5 `pclk` cycles, far longer than a
   window read.
-- Sign-off's `record` check fails because `runs/signoff.csv` holds revision
-  1's figures (cells, cell area, wire length, endpoints). It must be written
-  with `--record` from a run of the closed layout before the release run.
+- `runs/signoff.csv` holds the figures of the mended layout's sign-off run,
+  written with `--record`, so later runs of the same layout compare with them.
 - The clock tree hook cannot time the observation registers in `scan_mode`,
   since it works on the flow's own views of the clock gate, through which the
   timer passes no edge while the gate is held open. The ECO stage reads the
   sequential views as sign-off does and is the first stage to see them.
-- The release run's view checksums are not recorded, since the fix changes
-  the layout.
+- No view checksums of revision 3 are recorded, since no release run of its
+  final layout has been made.
 - Mutant draws on revision 3: the default draw, which binds at a release,
   passes both bars, as do seeds 3 and 5, while seeds 1, 2, 4 and 6 miss a bar
   (runs/mutants.rst).
