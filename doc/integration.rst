@@ -510,10 +510,10 @@ Scan test
 The block has 24 scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
 in placement order and ending at the west edge. The TAP controller, its
 instruction register and its BIST request flop are off the chains. Revision 3
-has 7,601 scan flops, 211 more than revision 2, so each chain holds 316 or 317
+has 7,603 scan flops, 213 more than revision 2, so each chain holds 316 or 317
 (the "Bonobo-IDX specification", section Test). The new flops are the
-observation registers of the twelve memory wrappers and the bank BIST's
-added state.
+observation registers of the twelve memory wrappers, the bank BIST's added
+state and the flops that the mends of the revision 3 RTL added.
 
 ASAP7 scan flops have only an inverted output and the lockup latches do not
 invert, so a chain with an odd number of flops delivers the complement of its

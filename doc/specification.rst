@@ -422,7 +422,7 @@ Scan
 
 Full scan replaces every flop with a scan flop, except the TAP flops listed
 above. The flops are stitched in placement order into 24 chains whose lengths
-differ by at most 1%. Revision 3 has 7,601 scan flops, so a chain holds 316
+differ by at most 1%. Revision 3 has 7,603 scan flops, so a chain holds 316
 or 317 and the spread allows 3 flops. A chain that passes from one clock domain to another
 does so through a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the
 launching domain. The chains start and end at the west edge, and none ends on
@@ -455,6 +455,10 @@ observed the functional inputs instead of the pins. The register has its own clo
 ``scan_mode`` with the test enable on ``scan_en``, so in functional and BIST
 operation it neither clocks nor toggles, while in scan it shifts and captures
 on ``core_clk`` like any other flop. The twelve registers add 192 scan flops.
+Their capture paths start at the BIST registers, whose clock leaves the tree
+below the level of the observation gates, so the layout delays the gated
+clock of score banks 0, 1, 2, 4 and 6 by one to four SLVT BUFx12 behind the
+gate.
 
 A net that reaches several macro pins of one wrapper would cancel in a group
 that holds an even number of its pins. The grouping therefore gives every such
