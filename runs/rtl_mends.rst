@@ -276,7 +276,11 @@ cut after their first endpoint::
 
 Utilization (53.39%) and the reset check (1 passed, 0 failed) depend on the
 netlist and the RTL alone and passed on this build folder before the SLVT
-stage. The hand-off views, the ATPG and the pattern replay were not run on
-this layout. A run of the views started after the first sign-off run and was
-stopped when the SLVT stage changed the layout.
+stage. ``make views`` then wrote the hand-off views of this layout and
+passed every view check, with the abstract equal to release 1.1's outline and
+510 pins, both fault scripts catching every planted fault, and 24 chains of
+316 to 317 flops with 4 lockup latches in the scan chain view. A run of the
+views started after the first sign-off run had been stopped when the SLVT
+stage changed the layout. The ATPG and the pattern replay were not run on
+this layout.
 

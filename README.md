@@ -55,10 +55,11 @@ the stage of `fe415e9` that swaps the observation clock buffers to SLVT, each
 run over that build folder from a checkout of its commit, where the content
 stamps reran only what had changed (runs/rtl_mends.rst). The sign-off figures
 come from `signoff run --record` on that final layout at `fe415e9`, and the
-project's checks ran on it one by one, as `make signoff` runs them. The
-hand-off views, the ATPG and the pattern replay have not been run on it, and
-their rows give the first release run of revision 3 at `e15c610`, whose RTL is
-that of revision 3 before the mends (runs/release.rst). The revision 2 column
+project's checks ran on it one by one, as `make signoff` runs them, and
+`make views` wrote and checked the hand-off views. The ATPG and the pattern
+replay have not been run on it, and their rows give the first release run of
+revision 3 at `e15c610`, whose RTL is that of revision 3 before the mends
+(runs/release.rst). The revision 2 column
 is the release 1.2 run at `d8ccdc1`, given where the figure changed.
 
 | Target | Specification | Revision 3 | Revision 2, release 1.2 | Run |
@@ -78,7 +79,7 @@ is the release 1.2 run at `d8ccdc1`, given where the figure changed.
 | Clock-pin slew at TT | at most 60 ps | 29.8 ps | 22.6 ps | `signoff run` |
 | Static IR drop | 2.4% at the workload power | 1.70% at 61.96 mW | 1.72% at 61.46 mW | same |
 | Scan-shift power against workload | shift below workload | 11.50 mW against 61.96 mW | 10.82 mW against 61.46 mW | `scripts/shift_power.sh` |
-| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,603 scan flops; lockup latches from the first release run: 4 | 307 to 308 flops | `scripts/scan_report.tcl`, `scripts/scan_chain_view.tcl` |
+| Scan chains | 24, spread at most 1%, lockup latch at each domain change | 316 to 317 flops (0.32%), 7,603 scan flops, 4 lockup latches | 307 to 308 flops | `scripts/scan_report.tcl`, `scripts/scan_chain_view.tcl` |
 | Scan shift simulation | every chain | 24 passed, 0 failed | the same | `scripts/scan_shift_sim.sh` |
 | Control outputs after reset | none unknown | 1 passed, 0 failed, looking with `trst_n` held low and `tck` stopped, after `trst_n` rises with `tck` stopped, and with `tck` running; the RTL before the mends fails with `tap_tdo_en` unknown | the same | `scripts/reset_xcheck.sh` |
 | `tap_tdo` clock-to-pin | inside the 10 ns TAP budget | 0.246 ns at SS, 0.128 ns at FF | 0.260 and 0.138 ns | `scripts/tdo_delay.tcl` |
@@ -86,7 +87,7 @@ is the release 1.2 run at `d8ccdc1`, given where the figure changed.
 | Mutants, seeds 1 to 6 | the same bars | seeds 3 and 5 pass, 1, 2, 4 and 6 miss the all-modules bar | every seed passes | runs/mutants.rst |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the bench alone, on the mended RTL | 99.83% and 98.80% | `signoff run` |
 | DRC, LVS, equivalence, rtl match, gate simulation, routing | pass | pass | pass | same |
-| Hand-off views and their checks | every view read back, every planted fault caught | not run on the mended layout; pass, with the abstract compare, in the first release run | pass | `make signoff` views |
+| Hand-off views and their checks | every view read back, every planted fault caught | pass, with the abstract compare (`make views` on the final layout) | pass | `make signoff` views |
 | Stuck-at test coverage | at least 95% | not run on the mended layout; 96.61% in the first release run | 91.42% | `scripts/atpg.sh`, runs/atpg.rst |
 | Stuck-at fault coverage | reported | not run on the mended layout; 94.31% of 466,426 pin faults (320,625 collapsed) in the first release run | 87.97% of 440,680 | same |
 | Unknowns captured in scan | none | not run on the mended layout; none in the first release run, every flop observed but two falling-edge TAP flops | eight `bist_error` flops masked | same |
@@ -270,8 +271,7 @@ placed database.
 
 The mended RTL of revision 3 ended in SIGNOFF PASS on its own layout
 (runs/rtl_mends.rst). Release 2.0 is not made: its release run has not been
-run, and neither have the hand-off views, the ATPG and the pattern replay on
-this layout. Releases 1.0 to 1.2 stay signed off at their own commits. What
+run, and neither have the ATPG and the pattern replay on this layout. Releases 1.0 to 1.2 stay signed off at their own commits. What
 revision 3 leaves open or weak:
 
 - The layout was not built in one piece. `make signoff` in a fresh clone of
