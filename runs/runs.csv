@@ -74,4 +74,4 @@ r3_mended_route,210e476,route,0.0,0.0,4.7,0,0,,"implementation run of the mended
 r3_mended_eco_observe_first,7a2116f,eco,-4.4,-4.4,11.2,,0,,"ECO stage of 7a2116f on the mended RTL's routed database: observation clocks of banks 1; 4 and 5 four BUFx12 later; bank 0 two; banks 2 and 6 one; after the reroute func setup -4.4 ps at SS on bank 1's clock gate enable and scan-capture -39.3 ps at bank 5 observation[2] behind four hold buffers; the stage failed"
 r3_mended_eco,fe29bf9,final,0.0,0.0,10.7,,0,,"ECO stage of fe29bf9 over the implementation run's build folder: round 1 observation clocks of banks 4 and 1 three BUFx12 later; bank 0 two; banks 2 and 6 one; 112 sized; 435 added; func met; hold +11.5 ps FF; scan-capture +5.0 ps on flops; the floor check read the lockup latch's 0.0 and asked for round 2; round 2 one more buffer on bank 4; 20 sized; 55 added; hold +34.9 ps SS and +10.7 ps FF; final database at 12:20"
 r3_mended_signoff_first,fe29bf9,signoff,0,,10.7,,0,8956.1,"signoff run --record on the final layout of fe29bf9: SIGNOFF FAIL (28 passed); clocks: port skew in scan_capture at SS 50.9 ps at bank 0 observation[1] against 50; slack 78 of 78"
-r3_mended_signoff,fe415e9,signoff,0,,10.7,,0,8956.1,"observation clock delay buffers to SLVT (11; no wire changed) on the fe29bf9 ECO database; signoff run --record: SIGNOFF PASS (29 passed); slack 78 of 78; port skew core_clk at SS 22.0 ps func; 22.9 ps bist; 45.1 ps scan_capture; hold FF +10.7 ps func; +12.7 bist; +11.9 scan_capture and scan_shift; scan-capture setup +29.5 ps at SS; IR 1.70% at 61.96 mW; wire 501,594 um; project checks passed; views and ATPG not run"
+r3_mended_signoff,fe415e9,signoff,0,,10.7,,0,8956.1,"observation clock delay buffers to SLVT (11; no wire changed) on the fe29bf9 ECO database; signoff run --record: SIGNOFF PASS (29 passed); slack 78 of 78; port skew core_clk at SS 22.0 ps func; 22.9 ps bist; 45.1 ps scan_capture; hold FF +10.7 ps func; +12.7 bist; +11.9 scan_capture and scan_shift; scan-capture setup +29.5 ps at SS; IR 1.70% at 61.96 mW; wire 501,594 um; project checks passed; make views passed; ATPG not run"
