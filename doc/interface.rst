@@ -850,8 +850,11 @@ cover every E2M1 code in both signs, products of 144 in magnitude, block sums
 of 4,608 in magnitude, block values at the flush and saturation edges, 0xFF
 scale codes on key blocks, negative weights, a weight taken as +0, ties to
 even in the additions and the multiplication, exact cancellation, and three
-groups of equal keys around the 100th position. The generator checks that
-each of these occurs. ``python3 model/bonobo_idx_model.py selftest`` checks
+groups of equal keys around the 100th position. Four keys give weighted
+heads 0 and 1 whose sum carries out of its binade and rounds up only for a
+set bit three or more places below the round bit, two with each head the
+larger, while heads 2 and 3 weigh in at zero, so that the score is that sum.
+The generator checks that each of these occurs. ``python3 model/bonobo_idx_model.py selftest`` checks
 the FP32 rounding against exact fractions.
 
 .. list-table:: Vector files

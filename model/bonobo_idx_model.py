@@ -104,7 +104,33 @@ def fp32_add(a, b):
     total = signed_a + signed_b
     if total == 0 and (magnitude_a or magnitude_b):
         stats[("add", "cancel")] += 1
+    if rounds_on_last_sticky(abs(total), max(abs(signed_a), abs(signed_b))):
+        stats[("add", "last_sticky")] += 1
     return fp32_round(total < 0, abs(total), exponent, "add")
+
+
+def rounds_on_last_sticky(total, larger):
+    """True for a sum that carries out and rounds up only for a set bit three or more places below the round bit."""
+    if larger == 0 or total.bit_length() <= larger.bit_length():
+        return False
+    shift = total.bit_length() - 24
+    if shift < 1:
+        return False
+    kept = total >> shift
+    rest = total - (kept << shift)
+    half = 1 << (shift - 1)
+    return kept & 1 == 0 and half < rest < half + (half >> 2)
+
+
+def fp32_add_rounds_on_last_sticky(a, b):
+    negative_a, magnitude_a, exponent_a = fp32_unpack(a)
+    negative_b, magnitude_b, exponent_b = fp32_unpack(b)
+    if negative_a != negative_b or not magnitude_a or not magnitude_b:
+        return False
+    exponent = min(exponent_a, exponent_b)
+    signed_a = magnitude_a << (exponent_a - exponent)
+    signed_b = magnitude_b << (exponent_b - exponent)
+    return rounds_on_last_sticky(signed_a + signed_b, max(signed_a, signed_b))
 
 
 def fp32_mul(a, b):
@@ -186,13 +212,18 @@ def head_value(query_tdata, query_tuser, key_tdata, key_tuser):
     return relu(fp32_add(values[0], values[1]))
 
 
-def score(query, key_tdata, key_tuser):
+def weighted_heads(query, key_tdata, key_tuser):
     """query is four (tdata, tuser) beats, heads 0..3 in order."""
     weighted = []
     for query_tdata, query_tuser in query:
         head = head_value(query_tdata, query_tuser, key_tdata, key_tuser)
         weight, _ = weight_fp32(beat_weight(query_tuser))
         weighted.append(fp32_mul(head, weight))
+    return weighted
+
+
+def score(query, key_tdata, key_tuser):
+    weighted = weighted_heads(query, key_tdata, key_tuser)
     return fp32_add(fp32_add(weighted[0], weighted[1]), fp32_add(weighted[2], weighted[3]))
 
 
@@ -454,6 +485,24 @@ def build_pool(query, rng):
         assert score(query, *tokens[-1]) == 0
         expect_event(query, tokens[-1], ("add", "cancel"))
 
+    # head 0 and 1 sums rounded up by low sticky bits
+    # block 1 weighs 2^12 to 2^18 above block 0 and takes head 2 below zero, so the score is that sum
+    search = random.Random(86)
+    for head0_larger in (False, False, True, True):
+        while True:
+            tail = (0x0, 0x1, 0x8, 0x9) if head0_larger else range(8)
+            block0 = random_codes(search, 32)
+            block1 = [search.randrange(8, 16) for _ in range(16)] + [search.choice(tail) for _ in range(16)]
+            scale0 = search.randrange(104, 118)
+            beat = key_beat(block0, block1, scale0, scale0 + search.randrange(12, 19))
+            weighted = weighted_heads(query, *beat)
+            if (weighted[2] == 0 and weighted[3] == 0 and (weighted[0] > weighted[1]) == head0_larger
+                    and fp32_add_rounds_on_last_sticky(weighted[0], weighted[1])):
+                break
+        tokens.append(beat)
+        assert score(query, *beat) == fp32_add(weighted[0], weighted[1])
+        expect_event(query, beat, ("add", "last_sticky"))
+
     # ordinary tokens
     while len(tokens) < 496:
         tokens.append(key_beat(random_codes(rng, 32), random_codes(rng, 32),
@@ -505,7 +554,7 @@ def check_vector_coverage(query, tokens, keys, k, groups):
     assert min(biased) < 0 and max(biased) > 255, "no block value beyond the edges"
 
     for event in (("add", "tie_up"), ("add", "tie_down"), ("mul", "tie_up"),
-                  ("mul", "tie_down"), ("add", "cancel"), ("mul", "saturate"),
+                  ("mul", "tie_down"), ("add", "cancel"), ("add", "last_sticky"), ("mul", "saturate"),
                   ("add", "saturate"), ("block", "scale_error")):
         assert stats[event] > 0, "vectors never reach %s %s" % event
 
@@ -557,7 +606,7 @@ def write_vectors(outdir):
           (len(beats), len(keys), len(indices), events["scale_error"]))
     ties = ", ".join("%s %s %d" % (op, kind, stats[(op, kind)])
                      for op, kind in (("add", "tie_down"), ("add", "tie_up"),
-                                      ("mul", "tie_down"), ("mul", "tie_up")))
+                                      ("mul", "tie_down"), ("mul", "tie_up"), ("add", "last_sticky")))
     print("vectors: %s" % ties)
 
 
