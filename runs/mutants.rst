@@ -897,6 +897,9 @@ back through the score window, and the selection is unchanged by the fault.
        the default draw 93.3% and 95.0% by the design's own bench alone, as
        before
 
+Sign-off's gate simulations have not run the new vectors, since no
+netlist of the mended layout was at hand when they were written.
+
 The case is reached only in the pair of heads 0 and 1. A fault that touched
 only the upper pair or the final addition of the head sum in this case would
 not be shown by the vectors, and the bench's own traffic has not been shown
