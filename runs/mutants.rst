@@ -845,17 +845,17 @@ fail once on a copy with one change, run by the same script.
      - with ``scan_mode`` low the synchronized reset passes unchanged
      - ``scan_mode`` tied high
 
-A rounding fault outside the draws
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The sticky bit of the FP32 adder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One fault outside the draws passed every CI run at ``d551f58``. In
-``rtl/fp32_add.v`` line 86 it takes the sticky bit from ``normalized[2:1]``
-in place of ``normalized[2:0]``. The lowest bit of the normalized sum can
-only be set when the sum carries out of its binade, and it then holds the
-OR of the smaller operand's bits below the guard and round positions. The
-fault therefore shows only in a carried sum whose round bit is set, whose
-next two bits are clear and whose significand is even, which it rounds down
-by one unit in the last place instead of up.
+A fault in ``rtl/fp32_add.v`` line 86 that takes the sticky bit from
+``normalized[2:1]`` in place of ``normalized[2:0]`` lies outside the draws.
+The lowest bit of the normalized sum can only be set when the sum carries
+out of its binade, and it then holds the OR of the smaller operand's bits
+below the guard and round positions. The fault therefore shows only in a
+carried sum whose round bit is set, whose next two bits are clear and whose
+significand is even, which it rounds down by one unit in the last place
+instead of up.
 
 The block additions of the score lanes cannot reach that case. At an
 exponent difference d, a carry needs about d + 1 leading ones in the larger
@@ -863,42 +863,38 @@ operand and a set bit below place d - 2 needs 27 - d significant bits in the
 smaller, while a block value has at most 13. Of the three head sum
 additions, the numerics query adds two nonzero operands of one sign only in
 the pair of heads 0 and 1, since the weight of head 3 is +0 and the weight
-of head 2 is negative. The vectors before the change held no token with the
-case at any head sum addition, counted with the generator's new test on the
-old files.
+of head 2 is negative.
 
-The generator now adds four keys in which the sum of heads 0 and 1 meets
-the case, two with each head the larger, and in which heads 2 and 3 weigh in
-at zero, so that the score is that sum. It fails unless each key reaches the
-case, and it was seen to fail with a test that accepts any key (``token ...
-never reaches add last_sticky``). ``+test=numerics`` reads every stored key
-back through the score window, and the selection is unchanged by the fault.
+The vector generator holds four keys in which the sum of heads 0 and 1
+meets the case, two with each head the larger, and in which heads 2 and 3
+weigh in at zero, so that the score is that sum. It fails unless each key
+reaches the case, and it was seen to fail with a test that accepts any key
+(``token ... never reaches add last_sticky``). ``+test=numerics`` reads every
+stored key back through the score window. The selection does not change
+under the fault.
 
-.. list-table:: The fault against the new vectors
+.. list-table:: The fault against the numerics vectors
    :header-rows: 1
    :widths: 30 70
 
    * - Run
      - Result
-   * - ``signoff run --only bench``, the fault on, old vectors
-     - ``PASS  bench        17 of 17 items passed, 66 s``
-   * - the same, new vectors
+   * - ``signoff run --only bench``, the fault on
      - ``FAIL  bench        16 of 17 items passed, 86 s``, ``fail
        run/test=numerics: BENCH FAIL: 4 errors in +test=numerics``, first
        ``score window token 67: got key c7812ff4, expected c7812ff5``, and
        tokens 68, 69 and 70 likewise
-   * - the same, no fault, new vectors
+   * - the same, no fault
      - ``PASS  bench        17 of 17 items passed, 86 s``
    * - ``tests/unit/run.sh``, the fault on
      - ``fp32_add.hex: 100010 vectors, 9 errors``; CI does not run the
        unit tests
    * - ``signoff run --only lock,design,bench,coverage,mutants``, no fault
      - all five passed; coverage 99.5% of lines and 98.9% of branches, and
-       the default draw 93.3% and 95.0% by the design's own bench alone, as
-       before
+       the default draw 93.3% and 95.0% by the design's own bench alone
 
-Sign-off's gate simulations have not run the new vectors, since no
-netlist of the mended layout was at hand when they were written.
+Sign-off's gate simulations have not run these vectors, since no netlist of
+the mended layout was at hand when they were written.
 
 The case is reached only in the pair of heads 0 and 1. A fault that touched
 only the upper pair or the final addition of the head sum in this case would

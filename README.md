@@ -321,10 +321,10 @@ revision 3 leaves open or weak:
   (runs/mutants.rst).
 - The numerics vectors hold four keys whose sum of heads 0 and 1 carries out
   and rounds up only for a set bit three or more places below its round bit,
-  the case in which a sticky-bit fault of `rtl/fp32_add.v` had passed every
-  CI run. The vectors reach that case in no other head sum addition, since
-  their query adds two nonzero operands of one sign only there. Sign-off's
-  gate simulations have not yet run these vectors (runs/mutants.rst).
+  which shows a sticky-bit fault of `rtl/fp32_add.v` at the score window.
+  They reach that case in no other head sum addition, since their query adds
+  two nonzero operands of one sign only there. Sign-off's gate simulations
+  have not yet run these vectors (runs/mutants.rst).
 - The stuck-at loss that stays is the macro pins and clocks, which memory BIST
   tests and scan does not credit, the macro side of each read multiplexer, the
   buffers that placement put between a tap and its macro pin, compare legs
